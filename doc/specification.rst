@@ -104,7 +104,7 @@ With g the decoded gate logit, the log-gate magnitude in units of 2^-20 is
 
 so that lambda = -mu x 2^-20. 6051102 is round(2^20 x 4 log2 e), the clamp.
 The value is exact for every representable g. For g >= 16 it is 0, for
-|g| < 2^-18 it is 65536, and for g <= -64 it is the clamp.
+abs(g) < 2^-18 it is 65536, and for g <= -64 it is the clamp.
 
 For each head, token t (0 to 15) and dimension k of a sub-chunk:
 
@@ -122,7 +122,7 @@ With q, k the decoded query and key elements:
 - K''[s,k] = BF16(k[s,k] x 2^(b16[s,k] / 512));
 - K~: with x[s,k] = k[s,k] x 2^(-(e16[k] - b16[s,k]) / 512), each key
   dimension k forms one block of the 16 tokens. Its scale code is
-  c = clamp(floor(log2(max_s |x[s,k]|)) - 8 + 127, 0, 254), or 0 when every
+  c = clamp(floor(log2(max_s abs(x[s,k]))) - 8 + 127, 0, 254), or 0 when every
   x[s,k] is zero, and its elements are E4M3(x[s,k] / 2^(c - 127));
 - d[k] = FP32(2^(-E[k] / 2^20)).
 
@@ -164,9 +164,9 @@ N = max(Z, Ymax), acc = (acc >> (N - Z)) + (C >> (N - Ymax)) with arithmetic
 (flooring) right shifts, and Z = N. This add and its feedback close in one
 cycle.
 
-Saturation is never needed. A product is below 2^16, so |C| < 16 x 2^40 =
+Saturation is never needed. A product is below 2^16, so abs(C) < 16 x 2^40 =
 2^44. No accumulation has more than 8 non-zero cycles, and each shift only
-reduces magnitudes apart from flooring, so |acc| stays below 2^47.
+reduces magnitudes apart from flooring, so abs(acc) stays below 2^47.
 
 Conversion from the accumulator is rounded to nearest even from the exact
 value acc x 2^(Z - 38), with the saturation and zero rules of the target
@@ -230,6 +230,15 @@ The output of a step leaves in the order token t, group of 16 columns g
 (0 to 3), head h (0 to 3): one 256-bit beat holds o[t, 16g + j] of head h in
 ``out_data[16j+15:16j]``. ``out_last`` marks the beat of token 15, group 3,
 head 3 of a chunk's fourth step.
+
+Chunk time
+~~~~~~~~~~
+
+The throughput figure ``chunk_cycles`` is the larger of two counts taken with
+the sink always ready: the latency of a chunk from its first accepted input
+beat to its last output beat, with the engine idle before it, and the largest
+interval between the last output beats of consecutive chunks while the source
+stays valid. Both include the load. It must not exceed 60,000 cycles.
 
 State row bound
 ~~~~~~~~~~~~~~~
@@ -399,15 +408,22 @@ given in the interface document.
 
 Every level has full scan: ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are declared in the RTL (outputs tied low) and stitched after
-placement. Chains stay within one clock domain. Clock gates sit behind the
+placement. Each partition has four chains. At the top, chains 0 to 3 run
+through the top's own ``clk`` flops and then the same chain of lane 0 to 3
+and the gate, and chain 4 holds the ``reg_clk`` flops, since a chain stays in
+one clock domain. Chains stay within one clock domain. Clock gates sit behind the
 wrapper ``clock_gate`` (the kit's ICG, test enable on ``scan_en``). In
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1.
 
 Known limits
 ------------
 
-- K'' saturates at the largest finite BF16 when |k| exceeds about 2^35 and
+- K'' saturates at the largest finite BF16 when abs(k) exceeds about 2^35 and
   the sub-chunk decays by nearly 2^-92.
 - A log gate below 2^-21 (a gate logit above about 12) rounds to no decay.
 - The block exponent of the accumulator truncates products more than 2^24
   below the largest product of their cycle.
+- The K~ block scale follows the usual MX rule (the exponent of the block
+  maximum less 8), so a block maximum between 448 and 512 times the scale
+  saturates at 448, up to 12.5% low. We keep the rule because the
+  projection engine's MXFP8 data uses it too.

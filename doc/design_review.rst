@@ -1,0 +1,294 @@
+Design review
+=============
+
+The architecture plan of Hickory-GLA was reviewed before design work by
+working concrete cases through it. Rows 1 to 14 are the findings of that
+review and rows 15 to 18 those of a second review of the plan. Rows 19 to 23
+are decisions of the specification, each listed with the case in the plan
+that it answers. The fix is given as the specification now states it, and
+where this differs from the fix first agreed, the row says so.
+
+Severity is high where results or the chunk-time target fail in normal
+operation, medium where a corner case or a protocol rule fails, and low
+where only cost or clarity suffers. A row is marked planned until its test
+has run and passed, which no row has yet. Bench runs are named as in the
+testbench, and ``model.check_accuracy`` is the reference model's accuracy
+check (``python3 -m model.check_accuracy``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Q~ held as MXFP8 shares one scale across 32 dimensions. With one
+       dimension at a = 0 and another at a = -1 a token, the fast one's Q~
+       at t = 12 is 2^-18.8 of the block maximum and rounds to zero or to
+       about twice its value. At the clamp (a = -4) the term is wrong from
+       t = 2 and zero from t = 3, and on the diagonal K'' scales the same
+       elements up by as much as 2^92.
+     - high
+     - Q~ is BF16 for both the output and the diagonal, and the Q tile holds
+       two halves of 128 words (specification, Rescaled operands and
+       Memories).
+     - Run ``review`` with both dimensions in one block and at the clamp,
+       against the model. ``model.check_accuracy`` against GLA in FP64.
+       Planned.
+   * - 2
+     - K'' reaches 2^92.3 times abs(k) and overflows BF16 once abs(k)
+       exceeds 2^35.7, for example element 448 with scale code 160 in a
+       sub-chunk at the clamp. Inf times a zero query then gives NaN in A.
+     - medium
+     - K'' saturates at the largest finite BF16, and the case is a known
+       limit (specification, Internal formats and Known limits).
+     - Run ``review`` with K at scale code 160 and the clamp, against the
+       model. Planned.
+   * - 3
+     - Requirement 5 allows 10 cycles a state row. With S stored as 16 key
+       dimensions a column, the rows of one key dimension stay open for
+       about 1,000 cycles, and no word has a single decay.
+     - high
+     - A bank row holds four columns of one key dimension. The pass writes
+       back each row it reads within 10 cycles, with no other read of the
+       row in between. Holding all 64 values of a key dimension to 10
+       cycles would take seven FP32 multiply-adds, so the bound applies to
+       the stored row (specification, State row bound).
+     - Lane assertion on every state row, active in every run. Planned.
+   * - 4
+     - K'' of the next sub-chunk has no room while the state update reads
+       K~ every cycle, so it loads only after the update and adds about
+       1,000 cycles to each step. The plan's 28% margin was also counted
+       from an undefined start.
+     - medium
+     - The K~ word of k is held in flops for 64 cycles, so the K tile is
+       free during the update and the gate sends K'' then (specification,
+       Schedule and Sequencing). The chunk time is the larger of the
+       isolated chunk's latency and the steady interval between chunks,
+       both including the load.
+     - Run ``workload`` over at least four chunks, with
+       ``FIGURE chunk_cycles`` held to 60,000. Planned.
+   * - 5
+     - A 12-wide array needs two beats for each 16-element reduction, so a
+       step takes 17,500 to 19,500 cycles against the 13,739 that inverse
+       scaling allows. Beyond 16, one SRAM word and four state banks cannot
+       feed the array.
+     - medium
+     - DOT_WIDTH is 16, set by the memory organization. A trial synthesis
+       that misses the planned size corrects the size, not the function.
+     - Trial synthesis cell count of each level in ``runs/``. Planned.
+   * - 6
+     - rst_n falls just after an edge with in_valid high. The synchronized
+       reset reaches the in_ready flop three edges later, and the beats
+       taken meanwhile are lost without a rule. out_valid and reg_ack
+       behave alike.
+     - medium
+     - Beats transferred at the first three edges belong to the discarded
+       chunk, and no handshake completes from the fourth edge (interface,
+       Core reset alone). The plan gated the three outputs with the
+       asynchronous reset instead, which row 18 replaces.
+     - Runs ``core_reset``, ``reg_reset`` and ``reset_min`` at each cycle
+       offset, with the source always valid and the sink always ready. No
+       handshake completes from the fourth edge after the reset falls
+       until it ends. Planned.
+   * - 7
+     - A register write completes in clk and rst_n falls just after. In
+       about 41% of reg_clk phases reg_ack rises while the core is in
+       reset, and otherwise the write is performed again after the reset.
+     - medium
+     - The core reset is synchronized into reg_clk. reg_ack does not rise
+       during a core reset, and an access not yet acknowledged is performed
+       once after it. An acknowledged access keeps reg_ack high until
+       reg_req falls (interface, Core reset alone). The plan held reg_ack
+       low instead, which row 17 shows to be unsafe.
+     - Run ``reset_min`` with rst_n at its minimum length at clk offsets 0
+       to 20 across a write and a read. reg_ack never rises in reset and
+       WRITE_COUNT counts each write once. Run ``core_reset``. Planned.
+   * - 8
+     - Gate unit with three SRAMs on its north edge and three on its south
+       edge. In a 145 um square the 84 um rows overlap by 23 um, so each
+       row takes half the width, the logic splits into two regions joined
+       by a 4.7 um gap, and 160 pins compete for 70% of its tracks.
+     - medium
+     - The six SRAMs stand upright in one band with a pin channel each, the
+       logic forms one region beside them, and signals cross the SRAMs on
+       M5 and M6.
+     - Floorplan check in ``scripts/`` (CI), and global-route overflow of
+       ``gla_gate`` at its first placement. Planned.
+   * - 9
+     - With every channel 12 um wide the top outline is 585 x 298 um, an
+       aspect ratio of 1.96 instead of 2.
+     - low
+     - Channel widths are chosen at most 12 um so that the outline is 2:1.
+       At the planned sizes, 11.75 um across and 10 um down give
+       584 x 292 um.
+     - Floorplan check in ``scripts/`` (CI), aspect ratio and channel
+       widths. Planned.
+   * - 10
+     - The state banks are never cleared and the stream has no sequence
+       start. The first chunk after reset reads an unwritten SRAM (X in
+       simulation, any value in silicon, and a NaN survives every decay),
+       and a new sequence needs a register write that has no place in the
+       stream.
+     - high
+     - A chunk whose first beat carries the start flag, and the first step
+       after a core reset, begin with a starting step. Its output state
+       term is forced to zero and its pass writes U without reading S.
+       Padding carries k = 0, v = 0 and a gate logit of 16 or more, where
+       the plan asked for a = 0, which no finite logit gives
+       (specification, Sequences).
+     - Runs ``sequences`` and ``core_reset``, and the four-state simulation
+       with no unknown on out_data after reset. Planned.
+   * - 11
+     - The decay vector (64 FP32 values a step, needed one step ahead) has
+       no storage in the lane. Double-buffered flops would take 4,096
+       flops, about 18% of the lane.
+     - medium
+     - d of two steps sits in spare words of the V tile and is read four
+       values at a time (specification, Memories).
+     - Run ``workload`` with a different decay per dimension over several
+       chunks, against the model. Planned.
+   * - 12
+     - A 16-bit log gate over [-64, 0] has a step of 2^-10, so a gate logit
+       above about 4.9 gives no decay. At g = 5 a token 64k back keeps
+       weight 1 instead of about 2 x 10^-12, and undecayed state grows
+       toward the accumulator's range.
+     - medium
+     - Log gates and their sums are kept in units of 2^-20, and d is formed
+       from the unrounded sum. Only the 16-bit value used for rescaling is
+       rounded (specification, Log gates). A logit above about 12 still
+       gives no decay and is listed as a known limit.
+     - Run ``slow_decay`` with g = 5 and g = 6 over many chunks.
+       ``model.check_accuracy``, d against FP64. Planned.
+   * - 13
+     - The block scale of K~ runs along tokens and is known only once a
+       16-token slice is complete, and the input scales of the raw keys
+       have no storage.
+     - low
+     - K~ is quantized in two reads of the raw-key buffer (block maximum,
+       then values), so the transpose register holds bytes. The raw keys'
+       scales sit in flops beside the buffer (specification, Rescaled
+       operands and Memories).
+     - Cell count of ``gla_gate`` at trial synthesis in ``runs/``. Run
+       ``review`` with keys of mixed scales. Planned.
+   * - 14
+     - The plan runs four state passes a chunk, while the requirements
+       describe one pass that adds the chunk update.
+     - low
+     - Kept. The four step updates compose exactly, and a chunk-level pass
+       would need four times the gate's buffers (specification,
+       Algorithm).
+     - ``model.check_accuracy``, four sub-chunk steps against a chunk-level
+       FP64 reference. Planned.
+   * - 15
+     - The order of output beats is undefined. Mirroring the input order
+       sends one head after another, which serializes the lanes at
+       4 heads x 5,120 cycles x 4 steps = 81,920 cycles a chunk, above
+       60,000. Holding the other three heads' outputs instead needs 6 KB
+       (3 x 16 tokens x 64 values x 2 bytes), which the top does not have.
+     - high
+     - Beats leave in the order token, 16-column group, head, and out_last
+       marks token 15, group 3, head 3 of the fourth step (specification,
+       Schedule).
+     - Every run that checks outputs, ``workload`` first. Planned.
+   * - 16
+     - The tag carries no sub-chunk number. After a core reset in
+       mid-chunk, the rest of the old chunk is taken as a new one, and
+       every later chunk is shifted by the same number of beats.
+     - high
+     - After a core reset the input stage accepts and discards beats until
+       one carries the start flag, and STATUS.SYNCING is 1 meanwhile
+       (specification, Sequences).
+     - Runs ``core_reset`` and ``sequences``. Planned.
+   * - 17
+     - With row 7's first fix, a core reset repeats an access that was
+       acknowledged while reg_req is still high. Its second acknowledge
+       then answers the master's next access.
+     - medium
+     - A flag in reg_clk holds reg_ack high and masks the request until
+       reg_req falls, whatever the core reset does (interface, Core reset
+       alone).
+     - Runs ``core_reset`` and ``reset_min``. Planned.
+   * - 18
+     - Row 6's first fix gated in_ready, out_valid and reg_ack with the
+       asynchronously asserted reset. They then change between clock edges
+       while their receivers run, and the master's flops can go
+       metastable.
+     - medium
+     - Handshake outputs come only from flops. The assertion of a reset is
+       synchronized into each port's clock, the port closes first and the
+       logic behind it resets later (specification, Clocks, resets and
+       modes).
+     - Runs ``core_reset``, ``reg_reset`` and ``reset_min`` as in row 6,
+       and a check in every run that these outputs change only at an edge
+       of their clock. Planned.
+   * - 19
+     - With natural-log gates, each exponential unit (Q~, K~, K'' and d)
+       must multiply its sum by log2 e before it can split the result into
+       an exponent and a fraction. For a sum of -10 the value 2^-14.43 has
+       exponent -15, which is known only after the multiply.
+     - low
+     - Log gates are kept in base 2, lambda = a log2 e, with the clamp at
+       4 log2 e (6051102 units of 2^-20). The integer part of a sum is the
+       exponent (specification, Algorithm and Log gates). The values are
+       unchanged, since 2^(a log2 e) = e^a. Over all 65,280 gate values
+       with scale codes 0 to 254, lambda is within 2^-21 of the clamped
+       a log2 e.
+     - ``model.check_accuracy``, lambda against a log2 e for every gate
+       value. Planned.
+   * - 20
+     - The plan's 48-bit fixed-point accumulator cannot span its products,
+       whose exponents run from -266 to 272 (E4M3 at scale codes 0 to
+       255). A head sent at scale code 150 (elements near 2^23) gives
+       products near 2^46, one at code 100 gives products near 2^-54, and
+       no 48-bit window holds both.
+     - high
+     - The accumulator keeps 48 bits with a block exponent, and each
+       cycle's products are aligned to its largest (specification,
+       Accumulator). Products more than 2^24 below it are truncated, a
+       known limit. acc stays below 2^47, so no saturation is needed.
+     - Run ``review`` with scale codes near both ends, against the model.
+       ``model.check_accuracy``. Planned.
+   * - 21
+     - With a block exponent the result depends on the order of cycles.
+       Three one-product cycles with P = -16522, 33838 and 55125 at
+       Y = 0, 20 and 55 end one unit apart in acc when the last two are
+       swapped.
+     - low
+     - The order of cycles of each accumulation is fixed (specification,
+       Accumulations), so the RTL and the model agree bit for bit.
+     - Every run that compares outputs with the model bit for bit,
+       ``workload`` first. Planned.
+   * - 22
+     - The plan leaves overflow open. Keys and values sent at scale code
+       200 (elements up to 448 x 2^73) give products near 2^163.6, above
+       the FP32 range, so U is Inf. A later U
+       of the other sign gives Inf - Inf = NaN, which d x S keeps in the
+       state until the next start. The E4M3 NaN code does the same from
+       the input.
+     - medium
+     - No Inf, NaN or negative zero is produced. Every conversion
+       saturates at the largest finite value of its format, and the E4M3
+       NaN code reads as +-480 (specification, Input elements and
+       Internal formats).
+     - Run ``review`` with K and V at scale code 200, against the model.
+       Planned.
+   * - 23
+     - A sub-chunk arrives every 1,024 cycles at full source rate, and a
+       step takes about 10,400. Without credits the gate writes sub-chunk
+       n into tile half n mod 2 while step n - 2 still reads it. At cycle
+       1,100 of that step, for example, the lanes are at token 3, so
+       tokens 4 to 15 use the queries of sub-chunk n and the state update
+       reads its K~ and V. K'' sent early overwrites the keys of the
+       diagonal in the same way.
+     - high
+     - The gate holds two tile-half credits and one K'' credit after
+       reset (specification, Sequencing). half_free returns a tile half
+       once all four lanes have finished a step, and kfree returns the K''
+       region once all four have finished its diagonal and output phases.
+     - Runs ``workload`` and ``backpressure``, and a lane assertion that no
+       operand write reaches a tile half or the K'' region that a running
+       step still reads. Planned.
