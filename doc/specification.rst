@@ -164,6 +164,11 @@ N = max(Z, Ymax), acc = (acc >> (N - Z)) + (C >> (N - Ymax)) with arithmetic
 (flooring) right shifts, and Z = N. This add and its feedback close in one
 cycle.
 
+A cycle with a non-zero product counts as non-zero and sets Z, even when its
+aligned products cancel to C = 0. A shift by 48 or more gives 0 or -1. An
+accumulation with no non-zero cycle gives +0. The operand exponent X lies in
+[-133, 136] and Y in [-266, 272].
+
 Saturation is never needed. A product is below 2^16, so abs(C) < 16 x 2^40 =
 2^44. No accumulation has more than 8 non-zero cycles, and each shift only
 reduces magnitudes apart from flooring, so abs(acc) stays below 2^47.

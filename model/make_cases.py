@@ -1,0 +1,243 @@
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+from . import engine, numerics
+from .engine import DIMENSION, HEADS, STEPS, TOKENS
+
+CASE_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# E4M3 bytes at scale code 127
+LOGIT_16 = 0x58
+LOGIT_448 = 0x7E
+LOGIT_MINUS_16 = 0xD8
+LOGIT_MINUS_448 = 0xFE
+LOGIT_5 = 0x4A
+LOGIT_6 = 0x4C
+
+
+# RANDOM DATA
+
+def quantize(values, scale):
+    """E4M3 bytes of values / 2^(scale - 127), saturated at 448."""
+    return numerics.from_float(numerics.E4M3, np.ldexp(values, 127 - np.asarray(scale)))
+
+
+def random_chunk(rng, start):
+    """Typical traffic: logits mostly in [-4, 8], codes 120 to 134 on q, k and v."""
+    shape = (STEPS, HEADS, TOKENS, DIMENSION)
+    token_scale_shape = (STEPS, HEADS, TOKENS, 2)
+
+    # gate logits
+    logits = rng.uniform(-4, 8, shape)
+    wide = rng.random(shape) < 0.05
+    logits = np.where(wide, rng.uniform(-40, 20, shape), logits)
+    gate_scale = rng.integers(126, 129, token_scale_shape)
+    gate = quantize(logits, np.repeat(gate_scale, 32, axis=-1))
+
+    # q, k and v
+    def operand(scale_shape):
+        scale = rng.integers(120, 135, scale_shape)
+        elements = numerics.from_float(numerics.E4M3, rng.normal(0, 48, shape))
+        return elements, scale
+
+    query, query_scale = operand(token_scale_shape)
+    key, key_scale = operand(token_scale_shape)
+    value, value_scale = operand((STEPS, HEADS, 32))
+    return engine.Chunk(gate, gate_scale, query, query_scale, key, key_scale, value, value_scale, start)
+
+
+# CASES
+
+def case_workload():
+    rng = np.random.default_rng(101)
+    return [random_chunk(rng, start=index == 0) for index in range(5)]
+
+
+def case_sequences():
+    rng = np.random.default_rng(102)
+    chunks = [random_chunk(rng, start=index in (0, 2)) for index in range(4)]
+
+    # 24 padding tokens end the first sequence: tokens 8 to 15 of step 2 and all of step 3
+    padded = chunks[1]
+    for step, first_token in ((2, 8), (3, 0)):
+        tokens = slice(first_token, TOKENS)
+        padded.key[step, :, tokens] = 0
+        padded.value[step, :, tokens] = 0
+        padded.gate_scale[step, :, tokens] = rng.choice([127, 130], size=padded.gate_scale[step, :, tokens].shape)
+        choices = rng.choice([LOGIT_16, 0x5C, 0x60, LOGIT_448], size=padded.gate[step, :, tokens].shape)
+        padded.gate[step, :, tokens] = choices
+    return chunks
+
+
+def case_decay_block():
+    rng = np.random.default_rng(103)
+    chunk = random_chunk(rng, start=True)
+    shape = (STEPS, TOKENS)
+
+    # heads 0 and 1: a = 0 beside a = -1 or the clamp, with equal q and k
+    chunk.gate_scale[:, :, :, 0] = 127
+    for head, slow, other, other_logit in ((0, 0, 1, LOGIT_MINUS_16), (1, 0, 2, LOGIT_MINUS_448)):
+        chunk.gate[:, head, :, slow] = LOGIT_448
+        chunk.gate[:, head, :, other] = other_logit
+        for operand in (chunk.query, chunk.key):
+            elements = numerics.from_float(numerics.E4M3, rng.normal(0, 48, shape))
+            operand[:, head] = 0
+            operand[:, head, :, slow] = elements
+            operand[:, head, :, other] = elements
+
+    # head 2: first block alternates a = 0 and a = -1, second block at the clamp
+    chunk.gate_scale[:, 2] = 127
+    chunk.gate[:, 2, :, 0:32:2] = LOGIT_448
+    chunk.gate[:, 2, :, 1:32:2] = LOGIT_MINUS_16
+    chunk.gate[:, 2, :, 32:] = LOGIT_MINUS_448
+
+    # head 3: each dimension picks one of the three
+    chunk.gate_scale[:, 3] = 127
+    chosen = rng.choice([LOGIT_448, LOGIT_MINUS_16, LOGIT_MINUS_448], size=(STEPS, 1, DIMENSION))
+    chunk.gate[:, 3] = np.broadcast_to(chosen, (STEPS, TOKENS, DIMENSION))
+    return [chunk]
+
+
+def case_key_scale():
+    rng = np.random.default_rng(104)
+    chunk = random_chunk(rng, start=True)
+
+    # first key block at code 160 and the clamp, so that K'' saturates on tokens 14 and 15
+    chunk.gate_scale[..., 0] = 127
+    chunk.gate[..., :32] = LOGIT_MINUS_448
+    chunk.key_scale[..., 0] = 160
+    large = rng.choice([0x70, 0x74, 0x78, 0x7C, 0x7E], size=chunk.key[..., :32].shape)
+    chunk.key[..., :32] = large | (rng.integers(0, 2, size=large.shape) << 7)
+
+    # heads 0 and 1 have zero queries where the saturated keys meet them
+    chunk.query[:, 0:2, 14:, :32] = 0
+    return [chunk]
+
+
+def case_slow_decay():
+    rng = np.random.default_rng(105)
+    chunks = [random_chunk(rng, start=index == 0) for index in range(4)]
+    for chunk in chunks:
+        chunk.gate_scale[..., 0] = 127
+        chunk.gate[..., 0:48:2] = LOGIT_5
+        chunk.gate[..., 1:48:2] = LOGIT_6
+        chunk.gate_scale[..., 1] = 127
+    return chunks
+
+
+def case_mixed_scales():
+    rng = np.random.default_rng(106)
+    chunk = random_chunk(rng, start=True)
+    chunk.key_scale[..., 0] = rng.integers(100, 113, size=chunk.key_scale[..., 0].shape)
+    chunk.key_scale[..., 1] = rng.integers(140, 153, size=chunk.key_scale[..., 1].shape)
+    return [chunk]
+
+
+def case_special_codes():
+    rng = np.random.default_rng(107)
+    chunk = random_chunk(rng, start=True)
+    nan_codes = np.array([0x7F, 0xFF])
+
+    # NaN codes read as +-480
+    for operand in (chunk.gate, chunk.query, chunk.key, chunk.value):
+        mask = rng.random(operand.shape) < 0.05
+        operand[mask] = rng.choice(nan_codes, size=int(mask.sum()))
+
+    # Reserved scale code on gate beats anywhere, but on q, k and v only in the
+    # last step, since a saturated state would hide every later output.
+    mask = rng.random(chunk.gate_scale.shape) < 0.04
+    chunk.gate_scale[mask] = 0xFF
+    chunk.query_scale[3, 0, 5, 1] = 0xFF
+    chunk.key_scale[3, 1, 9, 0] = 0xFF
+    chunk.value_scale[3, 2, 7] = 0xFF
+
+    # subnormal elements, at ordinary and at the smallest codes
+    for operand in (chunk.query, chunk.key, chunk.value):
+        mask = rng.random(operand.shape) < 0.1
+        operand[mask] = rng.integers(0, 8, size=int(mask.sum())) | (rng.integers(0, 2, size=int(mask.sum())) << 7)
+    chunk.query_scale[1, 1, :4] = 0
+    chunk.query[1, 1, :4] &= 0x87
+    chunk.key_scale[1, 2, :, 1] = 1
+
+    # all-zero blocks: whole beats and whole K~ blocks
+    chunk.query[2, 0, 3, :32] = 0
+    chunk.key[2, 1, :, :16] = 0
+    chunk.key[3, 3] = 0
+    chunk.value[2, 2, :, 10:12] = 0
+    chunk.gate[0, 3, 5, 32:] = 0
+    return [chunk]
+
+
+def case_restart():
+    rng = np.random.default_rng(108)
+    return [random_chunk(rng, start=True)]
+
+
+CASES = {
+    "workload": case_workload,
+    "sequences": case_sequences,
+    "decay_block": case_decay_block,
+    "key_scale": case_key_scale,
+    "slow_decay": case_slow_decay,
+    "mixed_scales": case_mixed_scales,
+    "special_codes": case_special_codes,
+    "restart": case_restart,
+}
+
+
+# FILES
+
+def input_line(beat):
+    return f"{(int(beat.last) << 5) | beat.tag:02x}{beat.scale:02x}{bytes(reversed(beat.data)).hex()}"
+
+
+def output_line(beat):
+    last, data = beat
+    return f"{int(last):01x}{data:064x}"
+
+
+def case_files(name):
+    beats = [beat for chunk in CASES[name]() for beat in engine.chunk_beats(chunk)]
+    output, _, mismatches = engine.Engine().run_stream(beats)
+    if mismatches:
+        raise RuntimeError(f"{name}: {mismatches} beats out of order")
+    return {
+        f"{name}.in.hex": "".join(input_line(beat) + "\n" for beat in beats),
+        f"{name}.out.hex": "".join(output_line(beat) + "\n" for beat in output),
+        f"{name}.len.hex": f"{len(beats):08x}\n{len(output):08x}\n",
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("--output", type=pathlib.Path, default=CASE_DIRECTORY)
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    parser.add_argument("cases", nargs="*", metavar="CASE", help=", ".join(CASES))
+    arguments = parser.parse_args()
+    unknown = set(arguments.cases) - set(CASES)
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+
+    arguments.output.mkdir(parents=True, exist_ok=True)
+    stale = 0
+    for name in arguments.cases or CASES:
+        files = case_files(name)
+        for file_name, text in files.items():
+            path = arguments.output / file_name
+            if not arguments.check:
+                path.write_text(text)
+            elif not path.exists() or path.read_text() != text:
+                print(f"{file_name}: differs from the model")
+                stale += 1
+        counts = files[f"{name}.len.hex"].split()
+        print(f"{name}: {int(counts[0], 16)} input beats, {int(counts[1], 16)} output beats")
+    if arguments.check:
+        print(f"cases: {len(arguments.cases or CASES) * 3 - stale} passed, {stale} failed")
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
