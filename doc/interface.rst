@@ -51,8 +51,9 @@ tag and ``in_last`` against that position, and a mismatch sets
 ``STATUS.ORDER_ERR`` without changing how the beat is used. A start flag on a
 beat other than a chunk's first is ignored and sets ``ORDER_ERR`` as well.
 
-``in_ready`` comes from a flip-flop at the pin, and two beats of skid buffer
-sit behind it, so the source sees at most one cycle of delay.
+``in_ready`` comes from a flip-flop at the pin and does not depend on
+``in_valid`` in the same cycle. The input stage turns each beat into two
+internal words, so it accepts at most one beat every two cycles.
 
 Output stream
 -------------
@@ -72,7 +73,8 @@ performs the access in the ``clk`` domain and raises ``reg_ack`` (with
 ``reg_rdata`` for a read), the master lowers ``reg_req``, and the engine
 lowers ``reg_ack``. The master holds address and data until ``reg_ack`` is
 high, and raises ``reg_req`` again only after it has seen ``reg_ack`` low.
-Each access is performed exactly once.
+Each access is performed exactly once. A write returns the register's old
+value on ``reg_rdata``.
 
 Registers
 ~~~~~~~~~
@@ -110,7 +112,9 @@ Resets
 Either reset may be asserted at any time, in any phase of either clock. Each
 must be held low for at least 48 ns, which covers six cycles of ``reg_clk``
 and 43 of ``clk``: the two synchronizer stages, the port flop and the
-registered reset fan-out in each domain.
+registered reset fan-out in each domain. The register port needs the core
+reset to last at least one ``reg_clk`` period, since the core reset reaches
+the acknowledge logic through a synchronizer in that domain.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
