@@ -172,7 +172,12 @@ module gate_decay (
         end
 
         if (state == STATE_STORE && !word_valid) begin
-            word_data[slot * 32 +: 32] <= result;
+            case (slot)
+                2'd0: word_data[31:0]   <= result;
+                2'd1: word_data[63:32]  <= result;
+                2'd2: word_data[95:64]  <= result;
+                default: word_data[127:96] <= result;
+            endcase
         end
     end
 
