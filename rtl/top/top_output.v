@@ -70,7 +70,15 @@ module top_output (
 
     always @(posedge out_clk) begin
         out_data <= skid_valid ? skid_data : lane_data;
-        out_last <= skid_valid ? skid_last : take_last;
+    end
+
+    // The last flag is a control output, so it is reset rather than left to the first beat
+    always @(posedge clk) begin
+        if (!logic_reset_n) begin
+            out_last <= 1'b0;
+        end else if (out_load) begin
+            out_last <= skid_valid ? skid_last : take_last;
+        end
     end
 
     always @(posedge skid_clk) begin

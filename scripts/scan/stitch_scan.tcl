@@ -1,0 +1,200 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CHAINS BY CLOCK
+# Every level has chains 0 to 3 on clk. The top adds chain 4 for reg_clk.
+set chains_of_clock [dict create clk {0 1 2 3}]
+if { [$block findBTerm reg_clk] ne "NULL" } {
+  dict set chains_of_clock reg_clk {4}
+}
+set chain_count 0
+while { [$block findBTerm "scan_in\[$chain_count\]"] ne "NULL" } {
+  incr chain_count
+}
+if { $chain_count != [llength [concat {*}[dict values $chains_of_clock]]] } {
+  utl::error FLW 960 "$chain_count scan inputs do not match the chains of [dict keys $chains_of_clock]"
+}
+
+# CLOCK OF EACH FLOP
+# The clock pin's net is followed back through clock gates and buffers to a port.
+proc scan_clock_root { net } {
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [string match ICG* $master_name] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|HB|CKINV|INV)} $master_name] } {
+      set net [[$inst getFirstInput] getNet]
+    } else {
+      return ""
+    }
+    if { $net eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops_of_clock [dict create]
+set root_of_net [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { ![$inst isPlaced] } {
+    utl::error FLW 966 "Scan flop [$inst getName] is not placed, so chains cannot follow locations"
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net eq "NULL" } {
+    utl::error FLW 961 "Scan flop [$inst getName] has no clock"
+  }
+  if { ![dict exists $root_of_net $clock_net] } {
+    dict set root_of_net $clock_net [scan_clock_root $clock_net]
+  }
+  set root [dict get $root_of_net $clock_net]
+  if { ![dict exists $chains_of_clock $root] } {
+    utl::error FLW 962 "Scan flop [$inst getName] is clocked from '$root', which has no chain"
+  }
+  dict lappend flops_of_clock $root $inst
+}
+
+# ORDER BY LOCATION
+# One serpentine walks each clock's flops in bands across the core, and consecutive
+# stretches of equal length become its chains. A band height of sqrt(3 area / flops)
+# roughly balances the vertical and horizontal steps between neighbours.
+set order_of_clock [dict create]
+dict for {clock flops} $flops_of_clock {
+  set x_min 1e18
+  set y_min 1e18
+  set x_max -1e18
+  set y_max -1e18
+  set points {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set x_min [expr { min($x_min, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_max [expr { max($y_max, $y) }]
+    lappend points [list $inst $x $y]
+  }
+  set area [expr { max(1.0, double($x_max - $x_min) * ($y_max - $y_min)) }]
+  set band [expr { max(1, int(sqrt(3.0 * $area / [llength $flops]))) }]
+  set keyed {}
+  foreach point $points {
+    lassign $point inst x y
+    set row [expr { int(($y - $y_min) / $band) }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $inst $row $along]
+  }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set order {}
+  foreach item $keyed {
+    lappend order [lindex $item 0]
+  }
+  dict set order_of_clock $clock $order
+  utl::info FLW 963 "$clock: [llength $order] scan flops, serpentine bands of [format %.2f [expr { $band / double($dbu) }]] um"
+}
+
+# DEAD TIE DRIVERS
+# The RTL ties unused scan outputs low through buffers. Once a port leaves such a net,
+# the buffers and ties that drive nothing else are removed.
+proc scan_remove_dead_drivers { net } {
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 } {
+      return
+    }
+    set driver [$net getFirstOutput]
+    set next "NULL"
+    if { $driver ne "NULL" } {
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [string match TIE* $master_name] } {
+        odb::dbInst_destroy $inst
+      } elseif { [string match BUF* $master_name] } {
+        set next [[$inst getFirstInput] getNet]
+        odb::dbInst_destroy $inst
+      } else {
+        utl::error FLW 964 "Scan output net [$net getName] is driven by $master_name, not by a tie"
+      }
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# STITCHING
+# At the top, a chain that the RTL already passes through the partitions keeps those
+# loads at its far end, so the top's own flops come first.
+dict for {clock chains} $chains_of_clock {
+  set order [dict get $order_of_clock $clock]
+  set count [llength $order]
+  set chain_total [llength $chains]
+  for { set j 0 } { $j < $chain_total } { incr j } {
+    set chain [lindex $chains $j]
+    set first [expr { $j * $count / $chain_total }]
+    set last [expr { ($j + 1) * $count / $chain_total - 1 }]
+    set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    set onward {}
+    foreach iterm [$input_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend onward $iterm
+      }
+    }
+    foreach iterm $onward {
+      $iterm disconnect
+    }
+
+    set previous $input_net
+    set wire 0
+    set last_point {}
+    foreach inst [lrange $order $first $last] {
+      set point [$inst getLocation]
+      if { $last_point ne {} } {
+        set wire [expr { $wire + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1]) }]
+      }
+      set last_point $point
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if { $previous eq "NULL" } {
+        set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
+        $output connect $previous
+      }
+    }
+
+    if { [llength $onward] > 0 } {
+      foreach iterm $onward {
+        $iterm connect $previous
+      }
+    } else {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      set tied [$port getNet]
+      $port disconnect
+      $port connect $previous
+      scan_remove_dead_drivers $tied
+    }
+    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them"
+  }
+}
+
+source [file join [file dirname [info script]] trace_scan.tcl]
