@@ -1,0 +1,78 @@
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+PROJECT := $(CURDIR)
+WORK_HOME := $(PROJECT)/build/flow
+LEVELS := gla_lane gla_gate gla_top
+PARTITIONS := gla_lane gla_gate
+
+# The platform overwrites DONT_USE_CELLS, so the list is passed on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+	WORK_HOME=$(WORK_HOME) PROJECT=$(PROJECT) \
+	DONT_USE_CELLS="$(DONT_USE)" $(2)
+
+results = $(WORK_HOME)/results/asap7/$(1)/base
+
+.PHONY: all $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
+	$(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
+	$(addprefix views-,$(PARTITIONS)) $(addprefix ir-,$(PARTITIONS)) ci-place clean-flow
+
+all: $(addprefix place-,$(LEVELS))
+
+# SYNTHESIS, FLOORPLAN AND PLACEMENT
+$(addprefix synth-,$(LEVELS)): synth-%:
+	$(call orfs,$*,synth)
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%:
+	$(call orfs,$*,floorplan)
+
+$(addprefix place-,$(LEVELS)): place-%:
+	$(call orfs,$*,place)
+
+# The top reads its partitions as macros, so their views must exist first.
+synth-gla_top floorplan-gla_top place-gla_top: views-gla_lane views-gla_gate
+
+# PARTITION VIEWS
+# One session a corner, because a second loaded corner gives every view the slow clock-to-output.
+$(addprefix views-,$(PARTITIONS)): views-%: place-%
+	for corner in WC BC; do \
+		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) || exit 1; \
+		test -s $(call results,$*)/$*_$$corner.lib || exit 1; \
+	done
+	test -s $(call results,$*)/$*.lef
+
+# STATIC DROP ESTIMATE
+$(addprefix ir-,$(PARTITIONS)): ir-%:
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=ir)
+	test -s $(WORK_HOME)/reports/asap7/$*/base/3_place_ir.rpt
+
+# FLOORPLAN CHECK
+check_utilization_gla_lane := 52
+check_utilization_gla_gate := 54
+check_aspect_gla_lane := 1.5
+check_aspect_gla_gate := 1.0
+check_aspect_gla_top := 2.0
+check_layer_gla_lane := M6
+check_layer_gla_gate := M6
+check_layer_gla_top := M7
+
+$(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%:
+	PROJECT=$(PROJECT) LEVEL=$* RESULTS=$(call results,$*) ODB=$(ODB) \
+	UTILIZATION=$(or $(UTILIZATION),$(check_utilization_$*)) \
+	ASPECT=$(or $(ASPECT),$(check_aspect_$*)) \
+	TOP_LAYER=$(check_layer_$*) \
+	openroad -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+# The lane's flow through global placement, whose own checks fail on unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies, and then the floorplan check on that placement.
+ci-place:
+	$(call orfs,gla_lane,3_3_place_gp)
+	$(MAKE) check-floorplan-gla_lane ODB=$(call results,gla_lane)/3_3_place_gp.odb
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,166 @@
+Floorplan
+=========
+
+The engine is hardened in three levels. The lane is placed four times and
+the gate once, and the top joins them with its own logic in the channels and
+the centre column. Every outline is sized from the level's first synthesis
+and its utilization target, and the scripts in ``flow/`` place macros, pins
+and keep-outs by querying the netlist, so the figures below follow the
+netlist when it changes.
+
+Sizes
+-----
+
+Utilization counts the synthesized standard cells and the SRAMs over the
+core. The core sits two rows (0.54 um) inside the die, so that the outermost
+supply rails still meet the straps.
+
+======== ================ =========== =========== ================= ===============
+level    synthesized area utilization shape       core (um)         die (um)
+======== ================ =========== =========== ================= ===============
+lane     about 17,540 um2 52%         3:2         225.13 x 149.85   226.21 x 151.17
+gate     13,945 um2       54%         square      161.68 x 161.68   162.76 x 162.76
+======== ================ =========== =========== ================= ===============
+
+The lane's RTL is still changing, so its area and outline move with each
+synthesis. The figures are those of the latest lane floorplan. The
+synthesized area includes the SRAMs (1,404.5 um2 each, seven in the lane
+and six in the gate). The cell counts are in the runs table.
+
+Lane
+----
+
+The seven SRAMs stand in one row along the lane's south edge, which is the
+long edge away from the top's centre line once the lane is mirrored into its
+quadrant. Each is turned R180, so its pins face east into its own 10 um pin
+channel and its read data pins sit at the top, next to the logic that flops
+them. The row takes 7 x (16.72 + 10) = 187.0 um of the 225 um core, and
+the strip east of it joins the logic region above. The channel east of the
+last SRAM opens onto that strip, so it shares the strip's rows and only
+limits cell density to 30%.
+
+From west to east the row holds the query tile, the four state banks and the
+key and value tiles. The state banks stay in the middle, under the dot-product
+array and the state pass, and the key and value tiles sit nearest the
+operand pins.
+
+The logic region is the full width above the SRAMs (149.9 - 84.0 - 0.3 =
+65 um tall) and the 38 um strip east of the row.
+
+All lane pins are on the east edge, in its upper half, which faces the gate
+and the centre line in every quadrant:
+
+================================ ===================
+ports                            east edge, from
+================================ ===================
+``op_*``                         78% to 100% of the height
+``step_*``, clock, reset, scan   70% to 78%
+``res_*``                        50% to 70%
+================================ ===================
+
+Gate
+----
+
+Two rows of 84 um SRAMs do not fit in 162 um, so the six stand upright in one
+band along the south edge, each turned R180 with a pin channel to its east.
+The band leaves (161.68 - 6 x 16.72) / 6 = 10.2 um for each channel. From west
+to east it holds buffer A's two log-gate SRAMs and its raw-key SRAM, then
+buffer B's in mirror order, so that the keys and log gates that the rescale
+reads together stand side by side.
+
+The logic forms one region north of the band, about 77 um tall. Its faces
+carry the pins:
+
+=================== ===================== ==========================
+face                ports                 reason
+=================== ===================== ==========================
+west, upper half    ``lane0_op_*``        lane 0 is north-west
+west, lower half    ``lane2_op_*``,       lane 2 is south-west, the
+                    ``feed_*``            feed arrives on the
+                                          middle channel
+east, upper half    ``lane1_op_*``        lane 1 is north-east
+east, lower half    ``lane3_op_*``        lane 3 is south-east
+north, middle 40%   sequencer handshake,  sequencer and register
+                    clock, reset, scan    file are north of the gate
+=================== ===================== ==========================
+
+Top
+---
+
+The lanes take the four quadrants and the gate the centre column, centred
+vertically. The top's die must be exactly 2:1 with channels of at most
+12 um, so the channels take up whatever the partitions leave:
+
+- width = 2 x lane width + gate width + 4 x column channel
+- height = 2 x lane height + 3 x row channel
+- width = 2 x height
+
+We start from 10 um between rows, round the height up to a whole row
+(0.27 um) and take the column channel from the width. If that exceeds
+12 um, the column channel is set to 12 um and the row channel follows. With
+the lane at about 226.2 x 151.2 um and the gate at 162.76 um this gives
+channels of 11.98 um between columns and 9.74 um between rows, and a die
+of 663.12 x 331.56 um. These figures are estimates until the top
+is placed. ``scripts/top_outline.py`` computes the die from the
+partitions' abstracts, and ``flow/macros_top.tcl`` derives the same channels
+from the die.
+
+=========== ========= =========== =========================================
+instance    quadrant  orientation effect
+=========== ========= =========== =========================================
+``u_lane0`` NW        MX          SRAMs north, pins east in the lower half
+``u_lane1`` NE        R180        SRAMs north, pins west in the lower half
+``u_lane2`` SW        R0          SRAMs south, pins east in the upper half
+``u_lane3`` SE        MY          SRAMs south, pins west in the upper half
+``u_gate``  centre    R0          SRAM band south, logic and pins north
+=========== ========= =========== =========================================
+
+So every lane's pins face the centre column, in the half of the lane's edge
+nearest the centre line. The register port, register file and sequencer sit
+north of the gate, and the output merge south of it. The input stream
+enters on the west edge around mid height, where the input stage meets the
+middle channel, and the output stream leaves on the east edge. The register
+port is on the north edge over the centre column, and the clock, resets and
+scan ports are on the south edge at its centre.
+
+Keep-outs and rows
+------------------
+
+- Each SRAM has a hard keep-out of one row (0.27 um) on its closed sides.
+  Its pin channel is a hard keep-out too, kept for the 267 pin wires on M3
+  and M5, so hold buffers for the SRAM inputs are placed at the channel's
+  mouth.
+- Each partition at the top has a hard keep-out of one row all round.
+- The partitions drop rows shorter than 14 um, because tapcell puts no tap in
+  them and the M5 straps need not cross them. The top keeps its narrow
+  channel rows, and ``flow/taps.tcl`` taps any row that tapcell left bare.
+
+Power
+-----
+
+The partitions route signals on M1 to M6. Their grid has M1 and M2 rails,
+M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um
+pitch), and the M6 straps are the supply pins. SRAM supply pins on M4 are
+dropped onto the M5 straps above them. The top routes signals on M1 to M7 and
+carries the grid on M7 (0.288 um, 5.4 um pitch, so that every channel row
+meets a strap), M8 and M9 (1.6 um, 21.6 um pitch). M7 steps down onto the
+partitions' M6 pins. The static drop is shared as 1% in each partition and
+2% at the top. A first estimate on the placed gate is in the runs.
+
+Spares
+------
+
+Spare groups are placed at the floorplan, before any other cell. A group
+holds a tie cell, NAND2, NOR2, INV, AOI22, AO22 (with the inverter, the
+group's 2:1 mux, since the kit has no MUX2), XOR2 and two SDFHx1 flops on
+``clk`` with their scan enable on ``scan_en``, all inputs tied low. The
+groups stand on a grid fine enough to give about 2% of the cell area, and
+extra groups are added wherever a row site is more than 30 um from one.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT, RVT and SLVT, with LVT first, so flops and clock
+buffers are LVT. After placement repair, the SLVT cells with the most setup
+slack are turned back into LVT until at most 30% of the cells are SLVT,
+inside the limit of 32%.

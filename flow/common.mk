@@ -1,0 +1,42 @@
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock, so adders go through ABC.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+# The scale register files and the gate's transpose register are flops by design, up to 11,776 bits in one array.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# TIMING CORNERS
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# FLOORPLAN
+# Two rows between core and die, so that the outermost rails meet the straps inside the die.
+export CORE_MARGIN = 0.54
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAP_ROW_MIN_WIDTH = 14
+export TAPCELL_TCL = $(PROJECT)/flow/taps.tcl
+export POST_TAPCELL_TCL = $(PROJECT)/flow/spares.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/pdn_check.tcl
+
+# PLACEMENT
+export NUM_CORES = 4
+export IO_PLACER_H = M4 M6
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/check_setup.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/vt_limit.tcl
+# Repair puts buffers next to the SRAM pins, inside the pin channels, which have no rows. The nearest row can be 84 um away, so cells may move up to 100 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/report_place.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2

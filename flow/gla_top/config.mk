@@ -1,0 +1,37 @@
+export DESIGN_NAME = gla_top
+export DESIGN_NICKNAME = gla_top
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/top/*.v $(PROJECT)/rtl/top/*.sv)) \
+                       $(PROJECT)/rtl/common/clock_gate.v \
+                       $(PROJECT)/rtl/common/reset_sync.v \
+                       $(PROJECT)/rtl/common/sync_2ff.v
+export SDC_FILE = $(PROJECT)/constraints/gla_top_func.sdc
+
+# PARTITIONS
+# Each partition enters as a macro with its placed abstract and its own timing view at each corner.
+PARTITION_RESULTS = $(WORK_HOME)/results/asap7
+export SYNTH_BLACKBOXES = gla_lane gla_gate
+export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/gla_lane/base/gla_lane.lef \
+                         $(PARTITION_RESULTS)/gla_gate/base/gla_gate.lef
+export ADDITIONAL_LIBS = $(PARTITION_RESULTS)/gla_lane/base/gla_lane_WC.lib \
+                         $(PARTITION_RESULTS)/gla_gate/base/gla_gate_WC.lib
+
+include $(PROJECT)/flow/common.mk
+
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                      $(PARTITION_RESULTS)/gla_lane/base/gla_lane_BC.lib \
+                      $(PARTITION_RESULTS)/gla_gate/base/gla_gate_BC.lib
+
+# FLOORPLAN
+# Four lanes and the gate with channels of at most 12 um, in an outline of exactly 2:1.
+export DIE_AREA = $(shell python3 $(PROJECT)/scripts/top_outline.py $(ADDITIONAL_LEFS))
+export CORE_AREA = $(shell python3 $(PROJECT)/scripts/top_outline.py --core $(ADDITIONAL_LEFS))
+export TAP_ROW_MIN_WIDTH = 0
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros_top.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn_top.tcl
+export PLACE_DENSITY = 0.60
+export IO_PLACER_V = M5 M7
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7
