@@ -76,3 +76,44 @@ ci-place:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# EARLY CHECKS
+# The top's early netlist keeps the partitions as black boxes; the gate's comes from the flow's synthesis.
+build/early/gla_top.v: $(wildcard rtl/top/*.v rtl/common/*.v) rtl/lane/gla_lane.v rtl/gate/gla_gate.v flow/synth_early.tcl
+	mkdir -p build/early
+	EARLY_NETLIST=$@ yosys -q -c flow/synth_early.tcl
+
+early-gla_lane:
+	signoff run signoff/gla_lane.toml --early $(call results,gla_lane)/3_3_place_gp.odb -j 4
+
+early-gla_gate: synth-gla_gate
+	signoff run signoff/gla_gate.toml --early $(call results,gla_gate)/1_2_yosys.v -j 4
+
+early-gla_top: build/early/gla_top.v
+	signoff run signoff/gla_top.toml --early $< -j 4
+
+# FOUR-STATE SIMULATION
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+build/xcheck/xcheck.vvp: tb/xcheck/xcheck_tb.sv $(wildcard rtl/*/*.v rtl/*/*.sv) sim/fakeram_256x128.v
+	mkdir -p build/xcheck
+	iverilog -g2012 -o $@ -s xcheck_tb $^ $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck: build/xcheck/xcheck.vvp
+	vvp -n $<
+
+xcheck-selftest: build/xcheck/xcheck.vvp
+	! vvp -n $< +skip_reset
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff lock
+	signoff run signoff/gla_top.toml --only lock,design,bench,mutants --out build/signoff/ci-gla_top -j 8
+	signoff run signoff/gla_lane.toml --only lock,design --out build/signoff/ci-gla_lane
+	signoff run signoff/gla_gate.toml --only lock,design --out build/signoff/ci-gla_gate
+	$(MAKE) xcheck xcheck-selftest
+	$(MAKE) ci-place
+	$(MAKE) early-gla_lane early-gla_gate early-gla_top
+	@echo "ci: every step passed"
+
+.PHONY: early-gla_lane early-gla_gate early-gla_top xcheck xcheck-selftest ci

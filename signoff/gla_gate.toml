@@ -4,3 +4,28 @@ design = "designs/gla_gate.json"
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gla_gate_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gla_gate_shift.sdc"]
+
+# Partition budgets, derived in the port budget document from the top's.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.647]
+output_ns = [0.0, 0.647]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
