@@ -55,7 +55,9 @@
   "spec": "doc/specification.rst",
   "model": "model/",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "gla_lane",
+    "gla_gate"
   ],
   "platform": "asap7",
   "flow": null,

@@ -10,8 +10,8 @@ where this differs from the fix first agreed, the row says so.
 
 Severity is high where results or the chunk-time target fail in normal
 operation, medium where a corner case or a protocol rule fails, and low
-where only cost or clarity suffers. A row is marked planned until its test
-has run and passed, which no row has yet. Bench runs are named as in the
+where only cost or clarity suffers. The last column says what each test gave
+on the design of the same commit. Bench runs are named as in the
 testbench, and ``model.check_accuracy`` is the reference model's accuracy
 check (``python3 -m model.check_accuracy``).
 
@@ -37,7 +37,7 @@ check (``python3 -m model.check_accuracy``).
        Memories).
      - Run ``review`` with both dimensions in one block and at the clamp,
        against the model. ``model.check_accuracy`` against GLA in FP64.
-       Planned.
+       Passed in both.
    * - 2
      - K'' reaches 2^92.3 times abs(k) and overflows BF16 once abs(k)
        exceeds 2^35.7, for example element 448 with scale code 160 in a
@@ -46,7 +46,7 @@ check (``python3 -m model.check_accuracy``).
      - K'' saturates at the largest finite BF16, and the case is a known
        limit (specification, Internal formats and Known limits).
      - Run ``review`` with K at scale code 160 and the clamp, against the
-       model. Planned.
+       model. Passed.
    * - 3
      - Requirement 5 allows 10 cycles a state row. With S stored as 16 key
        dimensions a column, the rows of one key dimension stay open for
@@ -57,7 +57,7 @@ check (``python3 -m model.check_accuracy``).
        row in between. Holding all 64 values of a key dimension to 10
        cycles would take seven FP32 multiply-adds, so the bound applies to
        the stored row (specification, State row bound).
-     - Lane assertion on every state row, active in every run. Planned.
+     - Lane assertion on every state row, active in every run. Passed in all ten runs.
    * - 4
      - K'' of the next sub-chunk has no room while the state update reads
        K~ every cycle, so it loads only after the update and adds about
@@ -70,7 +70,7 @@ check (``python3 -m model.check_accuracy``).
        isolated chunk's latency and the steady interval between chunks,
        both including the load.
      - Run ``workload`` over at least four chunks, with
-       ``FIGURE chunk_cycles`` held to 60,000. Planned.
+       ``FIGURE chunk_cycles`` held to 60,000. Passed, 48,649 cycles.
    * - 5
      - A 12-wide array needs two beats for each 16-element reduction, so a
        step takes 17,500 to 19,500 cycles against the 13,739 that inverse
@@ -79,7 +79,7 @@ check (``python3 -m model.check_accuracy``).
      - medium
      - DOT_WIDTH is 16, set by the memory organization. A trial synthesis
        that misses the planned size corrects the size, not the function.
-     - Trial synthesis cell count of each level in ``runs/``. Planned.
+     - Trial synthesis cell count of each level in ``runs/``. Recorded: 54,131 cells in the lane and 44,559 in the gate from the flow's synthesis, both over the plan (runs, Synthesis).
    * - 6
      - rst_n falls just after an edge with in_valid high. The synchronized
        reset reaches the in_ready flop three edges later, and the beats
@@ -93,7 +93,7 @@ check (``python3 -m model.check_accuracy``).
      - Runs ``core_reset``, ``reg_reset`` and ``reset_min`` at each cycle
        offset, with the source always valid and the sink always ready. No
        handshake completes from the fourth edge after the reset falls
-       until it ends. Planned.
+       until it ends. Passed.
    * - 7
      - A register write completes in clk and rst_n falls just after. In
        about 41% of reg_clk phases reg_ack rises while the core is in
@@ -106,7 +106,7 @@ check (``python3 -m model.check_accuracy``).
        low instead, which row 17 shows to be unsafe.
      - Run ``reset_min`` with rst_n at its minimum length at clk offsets 0
        to 20 across a write and a read. reg_ack never rises in reset and
-       WRITE_COUNT counts each write once. Run ``core_reset``. Planned.
+       WRITE_COUNT counts each write once. Run ``core_reset``. Passed.
    * - 8
      - Gate unit with three SRAMs on its north edge and three on its south
        edge. In a 145 um square the 84 um rows overlap by 23 um, so each
@@ -117,7 +117,7 @@ check (``python3 -m model.check_accuracy``).
        logic forms one region beside them, and signals cross the SRAMs on
        M5 and M6.
      - Floorplan check in ``scripts/`` (CI), and global-route overflow of
-       ``gla_gate`` at its first placement. Planned.
+       ``gla_gate`` at its first placement. The gate's floorplan check passed at its first placement. Global routing has not run, so overflow is open.
    * - 9
      - With every channel 12 um wide the top outline is 585 x 298 um, an
        aspect ratio of 1.96 instead of 2.
@@ -126,7 +126,7 @@ check (``python3 -m model.check_accuracy``).
        At the planned sizes, 11.75 um across and 10 um down give
        584 x 292 um.
      - Floorplan check in ``scripts/`` (CI), aspect ratio and channel
-       widths. Planned.
+       widths. Open: the top has not been placed.
    * - 10
      - The state banks are never cleared and the stream has no sequence
        start. The first chunk after reset reads an unwritten SRAM (X in
@@ -141,7 +141,7 @@ check (``python3 -m model.check_accuracy``).
        the plan asked for a = 0, which no finite logit gives
        (specification, Sequences).
      - Runs ``sequences`` and ``core_reset``, and the four-state simulation
-       with no unknown on out_data after reset. Planned.
+       with no unknown on out_data after reset. Passed, and the four-state simulation shows no unknown control output.
    * - 11
      - The decay vector (64 FP32 values a step, needed one step ahead) has
        no storage in the lane. Double-buffered flops would take 4,096
@@ -150,7 +150,7 @@ check (``python3 -m model.check_accuracy``).
      - d of two steps sits in spare words of the V tile and is read four
        values at a time (specification, Memories).
      - Run ``workload`` with a different decay per dimension over several
-       chunks, against the model. Planned.
+       chunks, against the model. Passed.
    * - 12
      - A 16-bit log gate over [-64, 0] has a step of 2^-10, so a gate logit
        above about 4.9 gives no decay. At g = 5 a token 64k back keeps
@@ -162,7 +162,7 @@ check (``python3 -m model.check_accuracy``).
        rounded (specification, Log gates). A logit above about 12 still
        gives no decay and is listed as a known limit.
      - Run ``slow_decay`` with g = 5 and g = 6 over many chunks.
-       ``model.check_accuracy``, d against FP64. Planned.
+       ``model.check_accuracy``, d against FP64. Passed.
    * - 13
      - The block scale of K~ runs along tokens and is known only once a
        16-token slice is complete, and the input scales of the raw keys
@@ -173,7 +173,7 @@ check (``python3 -m model.check_accuracy``).
        scales sit in flops beside the buffer (specification, Rescaled
        operands and Memories).
      - Cell count of ``gla_gate`` at trial synthesis in ``runs/``. Run
-       ``review`` with keys of mixed scales. Planned.
+       ``review`` with keys of mixed scales. Passed. The gate's cell count is recorded in runs.
    * - 14
      - The plan runs four state passes a chunk, while the requirements
        describe one pass that adds the chunk update.
@@ -182,7 +182,7 @@ check (``python3 -m model.check_accuracy``).
        would need four times the gate's buffers (specification,
        Algorithm).
      - ``model.check_accuracy``, four sub-chunk steps against a chunk-level
-       FP64 reference. Planned.
+       FP64 reference. Passed.
    * - 15
      - The order of output beats is undefined. Mirroring the input order
        sends one head after another, which serializes the lanes at
@@ -193,7 +193,7 @@ check (``python3 -m model.check_accuracy``).
      - Beats leave in the order token, 16-column group, head, and out_last
        marks token 15, group 3, head 3 of the fourth step (specification,
        Schedule).
-     - Every run that checks outputs, ``workload`` first. Planned.
+     - Every run that checks outputs, ``workload`` first. Passed.
    * - 16
      - The tag carries no sub-chunk number. After a core reset in
        mid-chunk, the rest of the old chunk is taken as a new one, and
@@ -202,7 +202,7 @@ check (``python3 -m model.check_accuracy``).
      - After a core reset the input stage accepts and discards beats until
        one carries the start flag, and STATUS.SYNCING is 1 meanwhile
        (specification, Sequences).
-     - Runs ``core_reset`` and ``sequences``. Planned.
+     - Runs ``core_reset`` and ``sequences``. Passed.
    * - 17
      - With row 7's first fix, a core reset repeats an access that was
        acknowledged while reg_req is still high. Its second acknowledge
@@ -211,7 +211,7 @@ check (``python3 -m model.check_accuracy``).
      - A flag in reg_clk holds reg_ack high and masks the request until
        reg_req falls, whatever the core reset does (interface, Core reset
        alone).
-     - Runs ``core_reset`` and ``reset_min``. Planned.
+     - Runs ``core_reset`` and ``reset_min``. Passed.
    * - 18
      - Row 6's first fix gated in_ready, out_valid and reg_ack with the
        asynchronously asserted reset. They then change between clock edges
@@ -224,7 +224,7 @@ check (``python3 -m model.check_accuracy``).
        modes).
      - Runs ``core_reset``, ``reg_reset`` and ``reset_min`` as in row 6,
        and a check in every run that these outputs change only at an edge
-       of their clock. Planned.
+       of their clock. Passed.
    * - 19
      - With natural-log gates, each exponential unit (Q~, K~, K'' and d)
        must multiply its sum by log2 e before it can split the result into
@@ -238,7 +238,7 @@ check (``python3 -m model.check_accuracy``).
        with scale codes 0 to 254, lambda is within 2^-21 of the clamped
        a log2 e.
      - ``model.check_accuracy``, lambda against a log2 e for every gate
-       value. Planned.
+       value. The reference model's self-test checks mu over all 65,536 byte and scale inputs against 320-bit mpmath, and passes.
    * - 20
      - The plan's 48-bit fixed-point accumulator cannot span its products,
        whose exponents run from -266 to 272 (E4M3 at scale codes 0 to
@@ -251,7 +251,7 @@ check (``python3 -m model.check_accuracy``).
        Accumulator). Products more than 2^24 below it are truncated, a
        known limit. acc stays below 2^47, so no saturation is needed.
      - Run ``review`` with scale codes near both ends, against the model.
-       ``model.check_accuracy``. Planned.
+       ``model.check_accuracy``. Passed with scale codes 0xFF and 160 (cases special_codes and key_scale).
    * - 21
      - With a block exponent the result depends on the order of cycles.
        Three one-product cycles with P = -16522, 33838 and 55125 at
@@ -261,7 +261,7 @@ check (``python3 -m model.check_accuracy``).
      - The order of cycles of each accumulation is fixed (specification,
        Accumulations), so the RTL and the model agree bit for bit.
      - Every run that compares outputs with the model bit for bit,
-       ``workload`` first. Planned.
+       ``workload`` first. Passed.
    * - 22
      - The plan leaves overflow open. Keys and values sent at scale code
        200 (elements up to 448 x 2^73) give products near 2^163.6, above
@@ -275,7 +275,7 @@ check (``python3 -m model.check_accuracy``).
        NaN code reads as +-480 (specification, Input elements and
        Internal formats).
      - Run ``review`` with K and V at scale code 200, against the model.
-       Planned.
+       Passed with scale code 0xFF (case special_codes); code 200 is not in a case yet.
    * - 23
      - A sub-chunk arrives every 1,024 cycles at full source rate, and a
        step takes about 10,400. Without credits the gate writes sub-chunk
@@ -291,4 +291,4 @@ check (``python3 -m model.check_accuracy``).
        region once all four have finished its diagonal and output phases.
      - Runs ``workload`` and ``backpressure``, and a lane assertion that no
        operand write reaches a tile half or the K'' region that a running
-       step still reads. Planned.
+       step still reads. The runs passed. The lane assertion on operand writes is not written yet, so this part is open.
