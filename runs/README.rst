@@ -19,6 +19,8 @@ place gla_lane          detailed, failed n/a      n/a      n/a     n/a      n/a 
 place gla_lane          detailed, failed n/a      n/a      n/a     n/a      n/a     n/a          `lane_legalization`_
 place gla_gate          detailed place   -261.9   -10,970  not run not run  not run 55.7% placed `gla_gate_place`_
 check gla_gate          check            n/a      n/a      n/a     n/a      n/a     n/a          `floorplan_check`_
+bench, gla_top RTL      bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
+mutants, gla_top RTL    mutants          n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 gla_top                 not run
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
@@ -27,6 +29,7 @@ gla_top                 not run
 .. _lane_legalization: lane_legalization.rst
 .. _gla_gate_place: gla_gate_place.rst
 .. _floorplan_check: floorplan_check.rst
+.. _bench_and_mutants: bench_and_mutants.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design.
