@@ -8,6 +8,7 @@ HERE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ga
 FRACTION_BITS = 19          # fraction table, 2^(-j/512) scaled by 2^19
 DECAY_BITS = 53             # decay tables, scaled by 2^53
 MU_CLAMP = 6051102
+MU_ONE = 65536
 
 
 def write_table(name, comment, inputs, output, entries, default):
@@ -33,13 +34,19 @@ def write_table(name, comment, inputs, output, entries, default):
 
 
 def mu_entries():
-    # index {sign, X + 18, m}: gate logit (-1)^sign (1 + m/8) 2^X for X in -18 .. 5
+    # index {sign, X + 18, m}: gate logit (-1)^sign (1 + m/8) 2^X for X in -18 .. 5. Offset 24
+    # stands for a logit below 2^-18 in magnitude and 25 for one of 64 or more.
     for sign in range(2):
-        for offset in range(24):
+        for offset in range(26):
             for mantissa in range(8):
-                logit = (-1) ** sign * (8 + mantissa) * mpf(2) ** (offset - 18 - 3)
-                scaled = mpf(2) ** 16 * log(1 + exp(-logit), 2)
-                value = min(MU_CLAMP, int(floor(scaled + mpf(1) / 2)))
+                if offset == 24:
+                    value = MU_ONE
+                elif offset == 25:
+                    value = MU_CLAMP if sign else 0
+                else:
+                    logit = (-1) ** sign * (8 + mantissa) * mpf(2) ** (offset - 18 - 3)
+                    scaled = mpf(2) ** 16 * log(1 + exp(-logit), 2)
+                    value = min(MU_CLAMP, int(floor(scaled + mpf(1) / 2)))
                 yield (sign << 8) | (offset << 3) | mantissa, value
 
 

@@ -16,29 +16,42 @@ module gate_decay (
     input  wire         word_accept
 );
 
-    localparam STATE_IDLE   = 3'd0;
-    localparam STATE_TAKE   = 3'd1;
-    localparam STATE_LOAD   = 3'd2;
-    localparam STATE_MIDDLE = 3'd3;
-    localparam STATE_FINE   = 3'd4;
-    localparam STATE_STORE  = 3'd5;
+    localparam STATE_IDLE     = 3'd0;
+    localparam STATE_TAKE     = 3'd1;
+    localparam STATE_WAIT     = 3'd2;
+    localparam STATE_LOAD     = 3'd3;
+    localparam STATE_MIDDLE   = 3'd4;
+    localparam STATE_SUBTRACT = 3'd5;
+    localparam STATE_FINE     = 3'd6;
+    localparam STATE_STORE    = 3'd7;
 
     reg [2:0]  state;
     reg [5:0]  pairs_left;
     reg        second;
+    reg        follows;                  // another pair was taken for this head
     reg [3:0]  word_index;
     reg [1:0]  slot;
     reg        half;
     reg [2:0]  digit_count;
+    reg        fine_done;                // the subtract ends the fine pass
     reg [26:0] pair_high;
-    reg [26:0] current;
+    reg [26:0] current;                  // next E to load, indexes the tables
+    reg [6:0]  whole;                    // integer part of the E in the datapath
     reg [53:0] value;
+    reg [47:0] digits;                   // complement still to multiply, low byte next
+    reg [61:0] product_sum;              // value times the digit, in carry-save form
+    reg [61:0] product_carry;
     reg [53:0] partial;
 
     // FACTOR TABLES
+    // The table outputs are registered, so current moves to the next E at the first subtract,
+    // at least seven cycles before the load that needs it.
     wire [53:0] coarse;
     wire [47:0] middle;
     wire [39:0] fine;
+    reg  [53:0] coarse_q;
+    reg  [47:0] middle_q;
+    reg  [39:0] fine_q;
 
     gate_decay_coarse_table u_coarse (
         .index  (current[19:13]),
@@ -55,21 +68,60 @@ module gate_decay (
         .complement (fine)
     );
 
+    always @(posedge clk) begin
+        coarse_q <= coarse;
+        middle_q <= middle;
+        fine_q   <= fine;
+    end
+
     // DIGIT-SERIAL PRODUCT
-    // Each cycle adds value times one byte of the complement and drops the byte below, so the
-    // partial product ends as floor(value * complement / 2^(8 * digits)).
-    wire [7:0]  digit = (state == STATE_MIDDLE) ? middle[digit_count * 8 +: 8] : fine[digit_count * 8 +: 8];
-    wire [61:0] accumulated = value * digit + {8'd0, partial};
-    wire        last_digit = (state == STATE_MIDDLE) ? (digit_count == 3'd5) : (digit_count == 3'd4);
+    // One byte of the complement is multiplied a cycle, kept in carry-save form, and added to the
+    // partial sum in the next cycle with the byte below dropped, so the partial sum ends as
+    // floor(value * complement / 2^(8 * digits)). The last addition aligns it to 2^53 instead, and
+    // the subtract takes it from the value a cycle later, so no cycle holds two wide carry chains.
+    wire [61:0] row_0 = {8'd0, value & {54{digits[0]}}};
+    wire [61:0] row_1 = {7'd0, value & {54{digits[1]}}, 1'd0};
+    wire [61:0] row_2 = {6'd0, value & {54{digits[2]}}, 2'd0};
+    wire [61:0] row_3 = {5'd0, value & {54{digits[3]}}, 3'd0};
+    wire [61:0] row_4 = {4'd0, value & {54{digits[4]}}, 4'd0};
+    wire [61:0] row_5 = {3'd0, value & {54{digits[5]}}, 5'd0};
+    wire [61:0] row_6 = {2'd0, value & {54{digits[6]}}, 6'd0};
+    wire [61:0] row_7 = {1'd0, value & {54{digits[7]}}, 7'd0};
+
+    // CARRY-SAVE TREE
+    wire [61:0] sum_a = row_0 ^ row_1 ^ row_2;
+    wire [61:0] carry_a = {(row_0[60:0] & row_1[60:0]) | (row_0[60:0] & row_2[60:0]) | (row_1[60:0] & row_2[60:0]), 1'b0};
+    wire [61:0] sum_b = row_3 ^ row_4 ^ row_5;
+    wire [61:0] carry_b = {(row_3[60:0] & row_4[60:0]) | (row_3[60:0] & row_5[60:0]) | (row_4[60:0] & row_5[60:0]), 1'b0};
+    wire [61:0] sum_c = sum_a ^ carry_a ^ sum_b;
+    wire [61:0] carry_c = {(sum_a[60:0] & carry_a[60:0]) | (sum_a[60:0] & sum_b[60:0]) | (carry_a[60:0] & sum_b[60:0]), 1'b0};
+    wire [61:0] sum_d = carry_b ^ row_6 ^ row_7;
+    wire [61:0] carry_d = {(carry_b[60:0] & row_6[60:0]) | (carry_b[60:0] & row_7[60:0]) | (row_6[60:0] & row_7[60:0]), 1'b0};
+    wire [61:0] sum_e = sum_c ^ carry_c ^ sum_d;
+    wire [61:0] carry_e = {(sum_c[60:0] & carry_c[60:0]) | (sum_c[60:0] & sum_d[60:0]) | (carry_c[60:0] & sum_d[60:0]), 1'b0};
+    wire [61:0] sum_f = sum_e ^ carry_e ^ carry_d;
+    wire [61:0] carry_f = {(sum_e[60:0] & carry_e[60:0]) | (sum_e[60:0] & carry_d[60:0]) | (carry_e[60:0] & carry_d[60:0]), 1'b0};
+
+    // ACCUMULATION
+    wire        multiply = (state == STATE_MIDDLE) || (state == STATE_FINE);
+    wire        last_digit = (state == STATE_MIDDLE) ? (digit_count == 3'd6) : (digit_count == 3'd5);
+    wire [61:0] partial_wide = {8'd0, partial};
+    wire [61:0] merged_sum = product_sum ^ product_carry ^ partial_wide;
+    wire [61:0] merged_carry = {(product_sum[60:0] & product_carry[60:0]) | (product_sum[60:0] & partial_wide[60:0])
+                                | (product_carry[60:0] & partial_wide[60:0]), 1'b0};
+    wire [61:0] accumulated = merged_sum + merged_carry;
+
+    // NEXT E
+    wire        fetch = (state == STATE_SUBTRACT) && !fine_done;
+    wire        take_next = fetch && second && (pairs_left != 6'd0);
 
     // ROUNDING TO FP32
     wire        exactly_one = value[53];
     wire [23:0] rounded = value[52:29] + {23'd0, value[28]};
-    wire [7:0]  whole = {1'b0, current[26:20]};
-    wire [31:0] result = exactly_one ? {1'b0, 8'd127 - whole, 23'd0}
-                                     : {1'b0, 8'd126 - whole, rounded[22:0]};
+    wire [31:0] result = exactly_one ? {1'b0, 8'd127 - {1'b0, whole}, 23'd0}
+                                     : {1'b0, 8'd126 - {1'b0, whole}, rounded[22:0]};
 
-    assign take = (state == STATE_TAKE);
+    assign take = (state == STATE_TAKE) || take_next;
     assign taking = (pairs_left != 6'd0);
     assign busy = (state != STATE_IDLE) || word_valid;
     assign word_address = {3'b100, half, word_index};
@@ -79,16 +131,21 @@ module gate_decay (
             state       <= STATE_IDLE;
             pairs_left  <= 6'd0;
             second      <= 1'b0;
+            follows     <= 1'b0;
             word_index  <= 4'd0;
             slot        <= 2'd0;
             half        <= 1'b0;
             digit_count <= 3'd0;
+            fine_done   <= 1'b0;
             word_valid  <= 1'b0;
             word_lane   <= 2'd0;
         end else begin
             if (word_valid && word_accept) begin
                 word_valid <= 1'b0;
                 word_index <= word_index + 4'd1;
+            end
+            if (take) begin
+                pairs_left <= pairs_left - 6'd1;
             end
 
             case (state)
@@ -103,40 +160,46 @@ module gate_decay (
                     end
                 end
                 STATE_TAKE: begin
-                    state      <= STATE_LOAD;
-                    pairs_left <= pairs_left - 6'd1;
-                    second     <= 1'b0;
+                    state  <= STATE_WAIT;
+                    second <= 1'b0;
+                end
+                STATE_WAIT: begin
+                    state <= STATE_LOAD;
                 end
                 STATE_LOAD: begin
                     state       <= STATE_MIDDLE;
                     digit_count <= 3'd0;
+                    fine_done   <= 1'b0;
+                    follows     <= 1'b0;
                 end
                 STATE_MIDDLE: begin
-                    digit_count <= last_digit ? 3'd0 : digit_count + 3'd1;
+                    digit_count <= digit_count + 3'd1;
                     if (last_digit) begin
-                        state <= STATE_FINE;
+                        state <= STATE_SUBTRACT;
+                    end
+                end
+                STATE_SUBTRACT: begin
+                    digit_count <= 3'd0;
+                    fine_done   <= 1'b1;
+                    state       <= fine_done ? STATE_STORE : STATE_FINE;
+                    if (take_next) begin
+                        follows <= 1'b1;
                     end
                 end
                 STATE_FINE: begin
                     digit_count <= digit_count + 3'd1;
                     if (last_digit) begin
-                        state <= STATE_STORE;
+                        state <= STATE_SUBTRACT;
                     end
                 end
                 STATE_STORE: begin
                     if (!word_valid) begin
-                        slot <= slot + 2'd1;
+                        slot   <= slot + 2'd1;
+                        second <= !second;
                         if (slot == 2'd3) begin
                             word_valid <= 1'b1;
                         end
-                        if (!second) begin
-                            state  <= STATE_LOAD;
-                            second <= 1'b1;
-                        end else if (pairs_left != 6'd0) begin
-                            state <= STATE_TAKE;
-                        end else begin
-                            state <= STATE_IDLE;
-                        end
+                        state <= (!second || follows) ? STATE_LOAD : STATE_IDLE;
                     end
                 end
                 default: begin
@@ -148,27 +211,38 @@ module gate_decay (
 
     // DATAPATH
     always @(posedge clk) begin
-        if (state == STATE_TAKE) begin
+        if (state == STATE_TAKE || take_next) begin
             current   <= pair[26:0];
             pair_high <= pair[53:27];
         end
-        if (state == STATE_STORE && !word_valid && !second) begin
+        if (fetch && !second) begin
             current <= pair_high;
         end
 
         if (state == STATE_LOAD) begin
-            value   <= coarse;
+            value   <= coarse_q;
+            digits  <= middle_q;
             partial <= 54'd0;
+            whole   <= current[26:20];
         end
-        if (state == STATE_MIDDLE || state == STATE_FINE) begin
-            partial <= accumulated[61:8];
+        if (multiply) begin
+            product_sum   <= sum_f;
+            product_carry <= carry_f;
+            digits        <= {8'd0, digits[47:8]};
         end
-        if (state == STATE_MIDDLE && last_digit) begin
-            value   <= value - {5'd0, accumulated[61:13]};
+        if (multiply && digit_count != 3'd0) begin
+            if (!last_digit) begin
+                partial <= accumulated[61:8];
+            end else if (state == STATE_MIDDLE) begin
+                partial <= {5'd0, accumulated[61:13]};
+            end else begin
+                partial <= {13'd0, accumulated[61:21]};
+            end
+        end
+        if (state == STATE_SUBTRACT) begin
+            value   <= value - partial;
+            digits  <= {8'd0, fine_q};
             partial <= 54'd0;
-        end
-        if (state == STATE_FINE && last_digit) begin
-            value <= value - {13'd0, accumulated[61:21]};
         end
 
         if (state == STATE_STORE && !word_valid) begin

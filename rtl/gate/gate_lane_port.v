@@ -11,7 +11,7 @@ module gate_lane_port (
     input  wire [7:0]   load_scale,
     input  wire         load_last,
     output reg          full,
-    output wire         last_taken,
+    output reg          last_taken,
     output wire         op_valid,
     input  wire         op_ready,
     output reg  [2:0]   op_kind,
@@ -49,7 +49,16 @@ module gate_lane_port (
         end
     end
 
+    // The ready input arrives late in the cycle, so the delivery of a sub-chunk's last word is
+    // registered before the sequencer counts it.
+    always @(posedge clk) begin
+        if (reset) begin
+            last_taken <= 1'b0;
+        end else begin
+            last_taken <= taken && last;
+        end
+    end
+
     assign op_valid = full && run;
-    assign last_taken = taken && last;
 
 endmodule

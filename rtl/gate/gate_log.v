@@ -19,21 +19,47 @@ module gate_log (
     output wire [127:0] write_data
 );
 
+    // INPUT REGISTERS
+    // The logits arrive through the feed word's pair select, so they are registered before the
+    // magnitude lookup.
+    reg        valid_r;
+    reg [15:0] logits_r;
+    reg [7:0]  scale_r;
+    reg        first_r;
+    reg [8:0]  place_r;
+    reg [1:0]  quarter_r;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            valid_r <= 1'b0;
+        end else begin
+            valid_r <= valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        logits_r  <= logits;
+        scale_r   <= scale;
+        first_r   <= (token == 4'd0);
+        place_r   <= {head, token, slice, pair_index[2]};
+        quarter_r <= pair_index[1:0];
+    end
+
     // LOG-GATE MAGNITUDES
     wire [22:0] mu_low;
     wire [22:0] mu_high;
 
     gate_mu u_mu_low (
         .clk    (clk),
-        .logit  (logits[7:0]),
-        .scale  (scale),
+        .logit  (logits_r[7:0]),
+        .scale  (scale_r),
         .mu     (mu_low)
     );
 
     gate_mu u_mu_high (
         .clk    (clk),
-        .logit  (logits[15:8]),
-        .scale  (scale),
+        .logit  (logits_r[15:8]),
+        .scale  (scale_r),
         .mu     (mu_high)
     );
 
@@ -55,16 +81,16 @@ module gate_log (
             valid_m <= 1'b0;
             valid_b <= 1'b0;
         end else begin
-            valid_a <= valid;
+            valid_a <= valid_r;
             valid_m <= valid_a;
             valid_b <= valid_m;
         end
     end
 
     always @(posedge clk) begin
-        first_a   <= (token == 4'd0);
-        place_a   <= {head, token, slice, pair_index[2]};
-        quarter_a <= pair_index[1:0];
+        first_a   <= first_r;
+        place_a   <= place_r;
+        quarter_a <= quarter_r;
         first_m   <= first_a;
         place_m   <= place_a;
         quarter_m <= quarter_a;
@@ -139,6 +165,6 @@ module gate_log (
     end
 
     assign write_data = staging;
-    assign busy = valid_a | valid_m | valid_b | write_valid;
+    assign busy = valid_r | valid_a | valid_m | valid_b | write_valid;
 
 endmodule

@@ -6,8 +6,8 @@ module gate_mu (
     output reg  [22:0] mu
 );
 
-    localparam [22:0] MU_ONE   = 23'd65536;
-    localparam [22:0] MU_CLAMP = 23'd6051102;
+    localparam [4:0] OFFSET_SMALL = 5'd24;
+    localparam [4:0] OFFSET_LARGE = 5'd25;
 
     // NORMALIZE
     wire       sign = logit[7];
@@ -36,19 +36,21 @@ module gate_mu (
     wire        [2:0] normal_mantissa = (field == 4'd0) ? subnormal_mantissa : mantissa;
 
     // Logits below 2^-18 in magnitude give exactly 2^16, those of 64 and above give 0 or the clamp.
-    reg        constant_a;
-    reg [22:0] constant_value_a;
+    // The table holds both cases at offsets that no exponent reaches, so its output needs no mux.
     reg        sign_a;
     reg [4:0]  offset_a;
     reg [2:0]  mantissa_a;
 
     always @(posedge clk) begin
-        constant_a       <= is_zero || exponent < -10'sd18 || exponent > 10'sd5;
-        constant_value_a <= (is_zero || exponent < -10'sd18) ? MU_ONE :
-                            sign                             ? MU_CLAMP : 23'd0;
-        sign_a           <= sign;
-        offset_a         <= exponent[4:0] + 5'd18;
-        mantissa_a       <= normal_mantissa;
+        sign_a     <= sign;
+        mantissa_a <= normal_mantissa;
+        if (is_zero || exponent < -10'sd18) begin
+            offset_a <= OFFSET_SMALL;
+        end else if (exponent > 10'sd5) begin
+            offset_a <= OFFSET_LARGE;
+        end else begin
+            offset_a <= exponent[4:0] + 5'd18;
+        end
     end
 
     // LOOKUP
@@ -62,7 +64,7 @@ module gate_mu (
     );
 
     always @(posedge clk) begin
-        mu <= constant_a ? constant_value_a : table_value;
+        mu <= table_value;
     end
 
 endmodule

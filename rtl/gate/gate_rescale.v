@@ -25,8 +25,9 @@ module gate_rescale (
 
     wire signed [9:0] element_exponent = $signed({6'd0, (exponent_in == 4'd0) ? 4'd1 : exponent_in})
                                        + $signed({2'd0, scale}) - 10'sd137;
-    wire signed [9:0] factor_exponent = up ? $signed({3'd0, whole_in}) + $signed({9'd0, fraction_in != 9'd0})
-                                           : -$signed({3'd0, whole_in});
+    // Both directions are summed, and the mode selects at the end, since it reaches every bit.
+    wire signed [9:0] base_up = element_exponent + $signed({3'd0, whole_in}) + $signed({9'd0, fraction_in != 9'd0});
+    wire signed [9:0] base_down = element_exponent - $signed({3'd0, whole_in});
 
     reg        sign_a;
     reg        zero_a;
@@ -41,7 +42,7 @@ module gate_rescale (
         zero_a        <= (significand_in == 4'd0);
         significand_a <= significand_in;
         index_a       <= up ? (9'd0 - fraction_in) : fraction_in;
-        base_a        <= element_exponent + factor_exponent;
+        base_a        <= up ? base_up : base_down;
         mode_a        <= mode;
         block_a       <= block_scale;
     end
@@ -54,68 +55,103 @@ module gate_rescale (
         .fraction (fraction_value)
     );
 
+    // EXPONENT CASES
+    // The block exponent and the subnormal shift do not depend on the product, so they are formed
+    // here for each of the five positions that its leading one can take.
+    wire signed [9:0] block_base = $signed(base_a) - $signed({2'd0, block_a}) + 10'sd127;
+    wire signed [9:0] subnormal_shift = $signed({2'd0, block_a}) - $signed(base_a) - 10'sd117;
+    wire        [3:0] subnormal_rounding = (subnormal_shift > 10'sd25) ? 4'd14 : subnormal_shift[3:0] - 4'd11;
+
     reg        sign_b;
     reg        zero_b;
     reg [3:0]  significand_b;
     reg [19:0] fraction_b;
-    reg [9:0]  base_b;
+    reg [9:0]  exponent_base_b;
+    reg [4:0]  subnormal_b;              // block exponent below -6 for a leading one at -1 .. 3
+    reg [3:0]  subnormal_rounding_b;
     reg [1:0]  mode_b;
-    reg [7:0]  block_b;
 
     always @(posedge clk) begin
-        sign_b        <= sign_a;
-        zero_b        <= zero_a;
-        significand_b <= significand_a;
-        fraction_b    <= fraction_value;
-        base_b        <= base_a;
-        mode_b        <= mode_a;
-        block_b       <= block_a;
+        sign_b               <= sign_a;
+        zero_b               <= zero_a;
+        significand_b        <= significand_a;
+        fraction_b           <= fraction_value;
+        exponent_base_b      <= (mode_a == MODE_QUANTIZE) ? block_base : base_a;
+        subnormal_b          <= {block_base < -10'sd9, block_base < -10'sd8, block_base < -10'sd7,
+                                 block_base < -10'sd6, block_base < -10'sd5};
+        subnormal_rounding_b <= subnormal_rounding;
+        mode_b               <= mode_a;
     end
 
     // PRODUCT
-    wire [22:0] product = ({23{significand_b[0]}} & {3'd0, fraction_b})
-                        + ({23{significand_b[1]}} & {2'd0, fraction_b, 1'b0})
-                        + ({23{significand_b[2]}} & {1'd0, fraction_b, 2'b0})
-                        + ({23{significand_b[3]}} & {fraction_b, 3'b0});
+    // The four rows are reduced to two by carry-save adders ahead of the single carry chain.
+    wire [22:0] row_0 = {23{significand_b[0]}} & {3'd0, fraction_b};
+    wire [22:0] row_1 = {23{significand_b[1]}} & {2'd0, fraction_b, 1'b0};
+    wire [22:0] row_2 = {23{significand_b[2]}} & {1'd0, fraction_b, 2'b0};
+    wire [22:0] row_3 = {23{significand_b[3]}} & {fraction_b, 3'b0};
+    wire [22:0] save_sum = row_0 ^ row_1 ^ row_2;
+    wire [22:0] save_carry = {(row_0[21:0] & row_1[21:0]) | (row_0[21:0] & row_2[21:0]) | (row_1[21:0] & row_2[21:0]), 1'b0};
+    wire [22:0] final_sum = save_sum ^ save_carry ^ row_3;
+    wire [22:0] final_carry = {(save_sum[21:0] & save_carry[21:0]) | (save_sum[21:0] & row_3[21:0]) | (save_carry[21:0] & row_3[21:0]), 1'b0};
+    wire [22:0] product = final_sum + final_carry;
 
     reg        sign_c;
     reg        zero_c;
     reg [22:0] product_c;
-    reg [9:0]  base_c;
+    reg [9:0]  exponent_base_c;
+    reg [4:0]  subnormal_c;
+    reg [3:0]  subnormal_rounding_c;
     reg [1:0]  mode_c;
-    reg [7:0]  block_c;
 
     always @(posedge clk) begin
-        sign_c    <= sign_b;
-        zero_c    <= zero_b;
-        product_c <= product;
-        base_c    <= base_b;
-        mode_c    <= mode_b;
-        block_c   <= block_b;
+        sign_c               <= sign_b;
+        zero_c               <= zero_b;
+        product_c            <= product;
+        exponent_base_c      <= exponent_base_b;
+        subnormal_c          <= subnormal_b;
+        subnormal_rounding_c <= subnormal_rounding_b;
+        mode_c               <= mode_b;
     end
 
     // NORMALIZE
     // The product lies in [2^18, 15 * 2^19], so its leading one gives floor(log2) of the scaled element.
-    wire signed [9:0] leading = product_c[22] ? 10'sd3 :
-                                product_c[21] ? 10'sd2 :
-                                product_c[20] ? 10'sd1 :
-                                product_c[19] ? 10'sd0 : -10'sd1;
-    wire signed [9:0] value_exponent = $signed(base_c) + leading;
-    wire signed [9:0] block_exponent = value_exponent - $signed({2'd0, block_c}) + 10'sd127;
-    wire signed [9:0] subnormal_shift = $signed({2'd0, block_c}) - $signed(base_c) - 10'sd117;
-    wire              subnormal = (block_exponent < -10'sd6);
+    reg signed [9:0] leading;
+    reg              subnormal;
+    reg        [3:0] normal_rounding;    // rounding shift less 11 for a BF16 result
 
-    reg signed [9:0] rounding_shift;
+    always @* begin
+        if (product_c[22]) begin
+            leading         = 10'sd3;
+            subnormal       = subnormal_c[4];
+            normal_rounding = 4'd4;
+        end else if (product_c[21]) begin
+            leading         = 10'sd2;
+            subnormal       = subnormal_c[3];
+            normal_rounding = 4'd3;
+        end else if (product_c[20]) begin
+            leading         = 10'sd1;
+            subnormal       = subnormal_c[2];
+            normal_rounding = 4'd2;
+        end else if (product_c[19]) begin
+            leading         = 10'sd0;
+            subnormal       = subnormal_c[1];
+            normal_rounding = 4'd1;
+        end else begin
+            leading         = -10'sd1;
+            subnormal       = subnormal_c[0];
+            normal_rounding = 4'd0;
+        end
+    end
+
+    reg [3:0] rounding_shift;            // rounding shift less 11
 
     always @* begin
         if (mode_c != MODE_QUANTIZE) begin
-            rounding_shift = 10'sd12 + leading;
+            rounding_shift = normal_rounding;
         end else if (!subnormal) begin
-            rounding_shift = 10'sd16 + leading;
-        end else if (subnormal_shift > 10'sd25) begin
-            rounding_shift = 10'sd25;
+            rounding_shift = normal_rounding + 4'd4;
         end else begin
-            rounding_shift = subnormal_shift;
+            rounding_shift = subnormal_rounding_c;
         end
     end
 
@@ -131,8 +167,8 @@ module gate_rescale (
         sign_d      <= sign_c;
         zero_d      <= zero_c;
         product_d   <= product_c;
-        shift_d     <= rounding_shift[3:0] - 4'd11;
-        exponent_d  <= (mode_c == MODE_QUANTIZE) ? block_exponent : value_exponent;
+        shift_d     <= rounding_shift;
+        exponent_d  <= $signed(exponent_base_c) + leading;
         subnormal_d <= subnormal;
         mode_d      <= mode_c;
     end

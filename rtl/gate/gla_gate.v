@@ -232,27 +232,38 @@ module gla_gate (
     );
 
     // RAW-KEY SCALES
-    // One shift register per buffer and head, so beat b of the head's keys ends in byte b.
-    wire [2047:0] key_scales;
+    // One register per buffer, head and beat parity holds the scales of 16 tokens, token t in byte
+    // t once written. A write shifts the beat's scale in at the top, and a read that ends a token
+    // rotates the register by one byte the same way, so every read takes a fixed position. Exponent
+    // items read tokens 15, 0 .. 14 from byte 15, quantize items tokens 0 .. 15 from byte 0, and
+    // K'' items read byte 0 and rotate after the last quarter of the token's second slice. Each
+    // pattern ends with the register back in its written order.
+    wire [7:0]  scale_first [0:15];
+    wire [7:0]  scale_last [0:15];
+    wire [3:0]  scale_bank_1;
+    wire        scale_turn_1;
 
     genvar bank;
     generate
-        for (bank = 0; bank < 8; bank = bank + 1) begin : g_key_scales
+        for (bank = 0; bank < 16; bank = bank + 1) begin : g_key_scales
+            wire        scale_write = key_write && !word[0] && {parity, head, word[1]} == bank;
+            wire        scale_rotate = scale_turn_1 && scale_bank_1 == bank;
             wire        scale_clk;
-            reg [255:0] scales;
+            reg [127:0] scales;
 
             clock_gate u_scale_gate (
                 .clk         (clk),
-                .enable      (key_write && !word[0] && {parity, head} == bank),
+                .enable      (scale_write || scale_rotate),
                 .test_enable (scan_en),
                 .gated_clk   (scale_clk)
             );
 
             always @(posedge scale_clk) begin
-                scales <= {head_scale, scales[255:8]};
+                scales <= {scale_write ? head_scale : scales[7:0], scales[127:8]};
             end
 
-            assign key_scales[256 * bank +: 256] = scales;
+            assign scale_first[bank] = scales[7:0];
+            assign scale_last[bank] = scales[127:120];
         end
     endgenerate
 
@@ -353,6 +364,10 @@ module gla_gate (
     assign feed_reads_pending = (valid_0 && kind_0 != ITEM_DIAGONAL && kind_0 != ITEM_EMIT)
                              || (valid_1 && kind_1 != ITEM_DIAGONAL && kind_1 != ITEM_EMIT);
 
+    assign scale_bank_1 = {item_1[10], item_1[12:11], item_1[5]};
+    assign scale_turn_1 = advance && valid_1 && (kind_1 == ITEM_EXPONENT || kind_1 == ITEM_QUANTIZE
+                                              || (kind_1 == ITEM_DIAGONAL && item_1[4] && item_1[3:2] == 2'd3));
+
     // CAPTURE STAGE
     reg         valid_2;
     reg [15:0]  item_2;
@@ -371,7 +386,7 @@ module gla_gate (
         item_2        <= item_1;
         query_2       <= query_1;
         query_scale_2 <= query_scale_1;
-        key_scale_2   <= key_scales[8 * {item_1[10], item_1[12:11], item_1[9:6], item_1[5]} +: 8];
+        key_scale_2   <= (kind_1 == ITEM_EXPONENT) ? scale_last[scale_bank_1] : scale_first[scale_bank_1];
     end
 
     genvar capture;
@@ -417,19 +432,15 @@ module gla_gate (
     wire [2:0]   kind_2 = item_2[15:13];
     wire         buffer_2 = item_2[10];
     wire [1:0]   quarter_2 = item_2[3:2];
-    wire         first_2 = item_2[0];
     wire [127:0] key_word_2 = key_capture[128 * buffer_2 +: 128];
     wire [127:0] log_word_2 = log_capture[128 * {buffer_2, quarter_2[1]} +: 128];
     wire [1:0]   mode_2 = (kind_2 == ITEM_Q)        ? 2'd0 :
                           (kind_2 == ITEM_DIAGONAL) ? 2'd1 :
                           (kind_2 == ITEM_QUANTIZE) ? 2'd2 : 2'd3;
 
-    reg [15:0] final_sum [0:3];       // e16 of the group's four dimensions
-    reg [7:0]  block_scale [0:3];
     reg [7:0]  element_3 [0:3];
-    reg [7:0]  scale_3 [0:3];
-    reg [15:0] shift_3 [0:3];
-    reg [7:0]  block_3 [0:3];
+    reg [15:0] sum_3 [0:3];
+    reg [7:0]  scale_3;
     reg [1:0]  mode_3;
     reg        valid_3;
     reg [15:0] item_3;
@@ -437,23 +448,9 @@ module gla_gate (
     genvar unit;
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_select
-            wire [15:0] sum = log_word_2[16 * (4 * quarter_2[0] + unit) +: 16];
-            wire [15:0] remaining = final_sum[unit] - sum;
-
             always @(posedge pipe_clk) begin
                 element_3[unit] <= (kind_2 == ITEM_Q) ? query_2[8 * unit +: 8] : key_word_2[8 * (4 * quarter_2 + unit) +: 8];
-                scale_3[unit]   <= (kind_2 == ITEM_Q) ? query_scale_2 : key_scale_2;
-                block_3[unit]   <= block_scale[unit];
-                if (kind_2 == ITEM_Q || kind_2 == ITEM_DIAGONAL) begin
-                    shift_3[unit] <= sum;
-                end else if (kind_2 == ITEM_EXPONENT && first_2) begin
-                    shift_3[unit] <= 16'd0;
-                end else begin
-                    shift_3[unit] <= remaining;
-                end
-                if (valid_2 && kind_2 == ITEM_EXPONENT && first_2) begin
-                    final_sum[unit] <= sum;
-                end
+                sum_3[unit]     <= log_word_2[16 * (4 * quarter_2[0] + unit) +: 16];
             end
         end
     endgenerate
@@ -464,8 +461,55 @@ module gla_gate (
         end else begin
             valid_3 <= valid_2;
         end
-        item_3 <= item_2;
-        mode_3 <= mode_2;
+        item_3  <= item_2;
+        mode_3  <= mode_2;
+        scale_3 <= (kind_2 == ITEM_Q) ? query_scale_2 : key_scale_2;
+    end
+
+    // SHIFT STAGE
+    wire [2:0] kind_3 = item_3[15:13];
+    wire       first_3 = item_3[0];
+
+    reg [15:0] final_sum [0:3];       // e16 of the group's four dimensions
+    reg [7:0]  block_scale [0:3];
+    reg [7:0]  element_4 [0:3];
+    reg [15:0] shift_4 [0:3];
+    reg [7:0]  block_4 [0:3];
+    reg [7:0]  scale_4;
+    reg [1:0]  mode_4;
+    reg        valid_4;
+    reg [15:0] item_4;
+
+    generate
+        for (unit = 0; unit < 4; unit = unit + 1) begin : g_shift
+            wire [15:0] remaining = final_sum[unit] - sum_3[unit];
+
+            always @(posedge pipe_clk) begin
+                element_4[unit] <= element_3[unit];
+                block_4[unit]   <= block_scale[unit];
+                if (kind_3 == ITEM_Q || kind_3 == ITEM_DIAGONAL) begin
+                    shift_4[unit] <= sum_3[unit];
+                end else if (kind_3 == ITEM_EXPONENT && first_3) begin
+                    shift_4[unit] <= 16'd0;
+                end else begin
+                    shift_4[unit] <= remaining;
+                end
+                if (valid_3 && kind_3 == ITEM_EXPONENT && first_3) begin
+                    final_sum[unit] <= sum_3[unit];
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge pipe_clk) begin
+        if (reset) begin
+            valid_4 <= 1'b0;
+        end else begin
+            valid_4 <= valid_3;
+        end
+        item_4  <= item_3;
+        mode_4  <= mode_3;
+        scale_4 <= scale_3;
     end
 
     // RESCALING UNITS
@@ -477,11 +521,11 @@ module gla_gate (
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_units
             gate_rescale u_rescale (
                 .clk         (pipe_clk),
-                .element     (element_3[unit]),
-                .scale       (scale_3[unit]),
-                .shift       (shift_3[unit]),
-                .mode        (mode_3),
-                .block_scale (block_3[unit]),
+                .element     (element_4[unit]),
+                .scale       (scale_4),
+                .shift       (shift_4[unit]),
+                .mode        (mode_4),
+                .block_scale (block_4[unit]),
                 .result      (result[unit]),
                 .exponent    (exponent[unit]),
                 .nonzero     (nonzero[unit])
@@ -508,17 +552,33 @@ module gla_gate (
             valid_d <= 1'b0;
             valid_e <= 1'b0;
         end else begin
-            valid_a <= valid_3;
+            valid_a <= valid_4;
             valid_b <= valid_a;
             valid_c <= valid_b;
             valid_d <= valid_c;
             valid_e <= valid_d;
         end
-        item_a <= item_3;
+        item_a <= item_4;
         item_b <= item_a;
         item_c <= item_b;
         item_d <= item_c;
         item_e <= item_d;
+    end
+
+    // EMITTING ITEMS
+    // Whether the output item emits, and to which lane, is decoded a stage early, because the stall
+    // formed from it reaches every pipeline enable and SRAM.
+    wire [2:0] kind_d = item_d[15:13];
+    reg        emits_e;
+    reg [3:0]  lane_select_e;
+
+    always @(posedge pipe_clk) begin
+        if (reset) begin
+            emits_e <= 1'b0;
+        end else begin
+            emits_e <= valid_d && ((((kind_d == ITEM_Q) || (kind_d == ITEM_DIAGONAL)) && item_d[2]) || kind_d == ITEM_EMIT);
+        end
+        lane_select_e <= 4'd1 << item_d[12:11];
     end
 
     // OUTPUT STAGE
@@ -531,10 +591,10 @@ module gla_gate (
     wire       flag_e = item_e[0];
     wire       retire = valid_e && advance;
     wire       pairs_e = kind_e == ITEM_Q || kind_e == ITEM_DIAGONAL;
-    wire       emits_e = valid_e && ((pairs_e && quarter_e[0]) || kind_e == ITEM_EMIT);
     wire [3:0] lane_full;
+    wire       lane_blocked = |(lane_full & lane_select_e);
 
-    assign stall = emits_e && lane_full[lane_e];
+    assign stall = emits_e && lane_blocked;
     assign exponent_retire = retire && kind_e == ITEM_EXPONENT;
 
     wire [63:0] four_results = {result[3], result[2], result[1], result[0]};
@@ -599,7 +659,7 @@ module gla_gate (
     // LANE BUS
     // One word a cycle is loaded into the lane registers: the pipeline first, then the decay
     // unit, then a passing value word.
-    wire         pipe_load = emits_e && !lane_full[lane_e];
+    wire         pipe_load = emits_e && !lane_blocked;
     wire         decay_load = !pipe_load && decay_valid && !lane_full[decay_lane];
     wire         value_load = !pipe_load && !decay_load && value_request && !lane_full[head];
     reg  [1:0]   bus_lane;
