@@ -131,7 +131,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 verdict [expr { $hard >= [llength $macros] }] "$hard hard keep-outs for [llength $macros] macros"
-verdict [expr { $cells_in_keepouts == 0 }] "$cells_in_keepouts cells inside keep-outs"
+# Global placement leaves cells overlapping blockages until legalization, so only a legal placement is judged here.
+if { [string match *place_gp* [file tail $odb_file]] } {
+  puts "NOT JUDGED  cells inside keep-outs at global placement ($cells_in_keepouts overlap before legalization)"
+} else {
+  verdict [expr { $cells_in_keepouts == 0 }] "$cells_in_keepouts cells inside keep-outs"
+}
 
 # PIN SIDES
 switch $level {
