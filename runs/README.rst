@@ -21,6 +21,7 @@ place gla_gate          detailed place   -261.9   -10,970  not run not run  not 
 check gla_gate          check            n/a      n/a      n/a     n/a      n/a     n/a          `floorplan_check`_
 bench, gla_top RTL      bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 mutants, gla_top RTL    mutants          n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
+estimate gla_gate       global place     +65      0        n/a     n/a      n/a     40,631 cells `gate_pipelining`_
 gla_top                 not run
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
@@ -30,6 +31,7 @@ gla_top                 not run
 .. _gla_gate_place: gla_gate_place.rst
 .. _floorplan_check: floorplan_check.rst
 .. _bench_and_mutants: bench_and_mutants.rst
+.. _gate_pipelining: gate_pipelining.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design.

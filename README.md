@@ -8,14 +8,17 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_gate after detailed placement](runs/gla_gate_place.png)
+![gla_lane after global placement](runs/gla_lane_place_gp.png)
 
-*`gla_gate` after detailed placement: the six SRAMs in one band along the
-south edge, the logic above them, spare groups in red (run
-`gla_gate_place`). The lane and the top have not been placed yet.*
+*`gla_lane` after global placement (225 x 150 um): the seven SRAMs along the
+south edge with a pin channel each, the logic above them and in the east
+column by the operand pins, spare groups in red. From the CI flow run of
+commit 359f7fa (`make ci-place`). The gate's detailed placement is in
+`runs/gla_gate_place.png`; the top has not been placed yet.*
 
 **Status: not signed off.** The RTL, testbench, reference model and
-constraints are complete at full size, and the gate is placed. The lane's
+constraints are complete at full size, the lane is placed through global
+placement and the gate through detailed placement. The lane's legal
 placement, the top, clock trees, routing, GDS and sign-off are open. RTL
 freeze has not been declared.
 
@@ -25,16 +28,16 @@ Figures are from commit `COMMIT`, each from the run or record named.
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| chunk time, four heads, load included | at most 60,000 cycles | 48,649 | bench run `workload` (`FIGURE chunk_cycles`) |
+| chunk time, four heads, load included | at most 60,000 cycles | 48,852 | bench run `workload` (`FIGURE chunk_cycles`) |
 | function against the model | bit for bit | all ten bench runs pass | `signoff run signoff/gla_top.toml --only bench` |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
 | lane cells | about 23,000 | 54,131 | runs, Synthesis |
-| gate cells | about 19,000 | 44,559 | runs, Synthesis |
+| gate cells | about 19,000 | 40,631 | runs, gate_pipelining |
 | top logic cells | about 10,000 | 3,737 (trial synthesis, partitions as black boxes) | runs, Synthesis |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate WNS -261.9 ps at placement; lane and top not timed | runs, gla_gate_place |
-| utilization | lane 52%, gate 54%, top 2:1 with channels of at most 12 um | gate 54.0% floorplan, 55.7% placed; lane and top not placed | runs, floorplan_check |
-| SLVT share | at most 32% a level | gate 7.5% | runs, gla_gate_place |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +65 ps at a global-placement estimate (-261.9 ps at its placement before pipelining); lane and top not timed | runs, gate_pipelining |
+| utilization | lane 52%, gate 54%, top 2:1 with channels of at most 12 um | lane 52.0%, aspect 1.4963; gate 54.0%; top not placed | floorplan check |
+| SLVT share | at most 32% a level | lane 7.5%, gate 7.5% | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
 | mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control passed | signoff/pending |
 | hold at FF, scan shift, routing, DRC, LVS | clean | not run | |
@@ -82,8 +85,10 @@ mpmath.
 ## Open items
 
 - The lane misses 1.111 ns at the slow corner in its state pass, dot-product
-  array and accumulator paths, and the gate in its decay loop. Both are
-  being pipelined without changing any result bit.
+  array and accumulator paths (an early estimate put the state pass 0.55 to
+  0.85 ns short). The 10-cycle state-row bound leaves the pass about five
+  cycles with one multiplier, so a second FP32 multiplier on alternate
+  values is planned. The gate has been pipelined to +65 ps at its estimate.
 - The lane's placement, the top level, scan stitching in the flow, clock
   trees, routing, GDS, the power and IR analysis, and every sign-off check
   after `bench` are not run.
