@@ -312,6 +312,16 @@ op_kind operand tile and scale
 ======= ======= ====================================================
 
 The lane accepts a word only when the tile's port is free of its own reads.
+Its two-entry operand queue is in order, so a word for a busy tile holds
+back the words behind it. The gate therefore sends, for each head, Q~, V and
+K~ with the d words between them, and each lane's K'' words last, two at a
+time across the lanes. ``op_scale`` is 0 on Q~, K'' and d words, and the
+lane drops words of kinds 5 to 7.
+
+The gate forms two log gates and four rescaled elements a cycle and one
+decay value every 17 cycles. Its first ``sub_ready`` after reset comes about
+9,000 cycles after the first feed word, and a later sub-chunk needs about
+7,000 cycles, well inside a 10,400-cycle step.
 
 Sequencing
 ~~~~~~~~~~
@@ -332,6 +342,11 @@ diagonal and output phases end and ``step_done`` when its last state row is
 written back. The sequencer forwards ``kfree`` once all four lanes have
 pulsed ``step_kfree`` for the step, and ``half_free`` once all four have
 pulsed ``step_done``.
+
+``step_first``, ``step_last`` and ``step_half`` are held between pulses,
+and a lane takes ``step_start`` only while idle. ``step_kfree`` pulses when
+the last output cycle is issued, and ``step_done`` in the cycle after the
+last row (dimension 63, columns 60 to 63) is written back.
 
 Each lane sends its output beats on ``res_valid``/``res_ready``, with
 ``res_last`` on the last beat of a step that had ``step_last``. The output
