@@ -25,8 +25,8 @@ def quantize(values, scale):
     return numerics.from_float(numerics.E4M3, np.ldexp(values, 127 - np.asarray(scale)))
 
 
-def random_chunk(rng, start):
-    """Typical traffic: logits mostly in [-4, 8], codes 120 to 134 on q, k and v."""
+def random_chunk(rng, start, codes=(120, 134)):
+    """Typical traffic: logits mostly in [-4, 8], scale codes in the given range on q, k and v."""
     shape = (STEPS, HEADS, TOKENS, DIMENSION)
     token_scale_shape = (STEPS, HEADS, TOKENS, 2)
 
@@ -39,7 +39,7 @@ def random_chunk(rng, start):
 
     # q, k and v
     def operand(scale_shape):
-        scale = rng.integers(120, 135, scale_shape)
+        scale = rng.integers(codes[0], codes[1] + 1, scale_shape)
         elements = numerics.from_float(numerics.E4M3, rng.normal(0, 48, shape))
         return elements, scale
 
@@ -52,8 +52,9 @@ def random_chunk(rng, start):
 # CASES
 
 def case_workload():
+    # A wide range of codes gives outputs on both sides of 1, so every BF16 exponent bit toggles
     rng = np.random.default_rng(101)
-    return [random_chunk(rng, start=index == 0) for index in range(5)]
+    return [random_chunk(rng, start=index == 0, codes=(104, 134)) for index in range(5)]
 
 
 def case_sequences():
