@@ -65,5 +65,25 @@ mutants over all modules         not drawn      25 of 30
 mutants in control logic         not drawn      passed
 ================================ ============== ==============
 
+Workload outputs below 1
+------------------------
+
+After the gate was pipelined (commit a9eb1af onwards) the draw moved and
+gave 24 of 30. One survivor held bit 13 of one lane's result gather register
+at 0. A hand-made copy of that mutant passed the workload: with scale codes
+120 to 134 every workload output exceeded 1 in magnitude, so that bit (bit 6
+of the BF16 exponent) never rose. The workload's codes now span 104 to 134,
+which sets it in 3.2% of the output values, and the copy fails at beat 0.
+The accuracy check still passes. The next mutant run gave 25 of 30 (660 s on
+twelve cores), with the control draw passing.
+
+================================ ============== ==============
+figure                           before         after
+================================ ============== ==============
+workload outputs with bit 13 set 0              2,623 of 81,920
+mutants over all modules         24 of 30       25 of 30
+chunk_cycles                     48,852         48,852
+================================ ============== ==============
+
 Not run: coverage, gate-level simulation, equivalence and every layout
 check, since no level has a final netlist.

@@ -24,7 +24,7 @@ freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `COMMIT`, each from the run or record named.
+Figures are from commit `1687814` (bench, mutants, gate estimate) and the CI run of commit `6e7d22b` (lane placement and floorplan check), each from the run or record named.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Figures are from commit `COMMIT`, each from the run or record named.
 | utilization | lane 52%, gate 54%, top 2:1 with channels of at most 12 um | lane 52.0%, aspect 1.4963; gate 54.0%; top not placed | floorplan check |
 | SLVT share | at most 32% a level | lane 7.5%, gate 7.5% | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control passed | signoff/pending |
+| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control draw passed | runs, bench_and_mutants |
 | hold at FF, scan shift, routing, DRC, LVS | clean | not run | |
 
 The planned cell counts were off by a factor of about 2.4 at the plan's
@@ -92,6 +92,9 @@ mpmath.
 - The lane's placement, the top level, scan stitching in the flow, clock
   trees, routing, GDS, the power and IR analysis, and every sign-off check
   after `bench` are not run.
-- Mutants: 25 of 30 caught; the survivors need directed tests.
+- Mutants: 25 of 30 caught; the five survivors, listed in signoff/pending,
+  need directed tests.
+- The bench's ten runs take 40 to 53 s together, over the 40 s that
+  signoff asks for.
 - The design review's row 23 asks for a lane assertion on operand writes,
   which is not written yet.
