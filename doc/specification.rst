@@ -255,6 +255,13 @@ the 10-cycle requirement: updating all 64 values of a key dimension within 10
 cycles would need at least seven FP32 multiply-adds, about the lane's whole
 cell budget. A lane assertion checks the bound on every row.
 
+The pass has two FP32 multipliers of four stages and two FP32 adders of three
+stages, and takes a row's elements two at a time (0 and 1, then 2 and 3). A
+row is read four cycles before the update of its first column arrives, and is
+written back exactly 10 cycles after its read, so the bound is met with no
+cycle to spare. The B0 flush of subnormal results sits in the last stage of
+both adders, so it costs about twice the gates estimated for one.
+
 Memories
 --------
 

@@ -77,49 +77,55 @@ module gla_lane #(
     wire        issue_first;
     wire        issue_last;
     wire        issue_final;
+    wire        query_read_now;
+    wire        key_read_now;
+    wire        value_read_now;
     wire        pass_done;
     wire        beat_taken;
     wire        kfree_pulse;
     wire        done_pulse;
 
     lane_sequencer u_sequencer (
-        .clk             (clk),
-        .reset           (reset),
-        .step_start      (step_start),
-        .step_first      (step_first),
-        .step_last       (step_last),
-        .step_half       (step_half),
-        .pass_done       (pass_done),
-        .beat_taken      (beat_taken),
-        .step_kfree      (kfree_pulse),
-        .step_done       (done_pulse),
-        .starting        (starting),
-        .half            (half),
-        .gather_read     (gather_read),
-        .gather_address  (gather_address),
-        .gather_slot     (gather_slot),
-        .gather_row      (gather_row),
-        .issue_valid     (issue_valid),
-        .issue_kind      (issue_kind),
-        .issue_token     (issue_token),
-        .issue_block     (issue_block),
-        .issue_column    (issue_column),
-        .issue_dimension (issue_dimension),
-        .issue_first     (issue_first),
-        .issue_last      (issue_last),
-        .issue_final     (issue_final)
+        .clk              (clk),
+        .reset            (reset),
+        .step_start       (step_start),
+        .step_first       (step_first),
+        .step_last        (step_last),
+        .step_half        (step_half),
+        .pass_done        (pass_done),
+        .beat_taken       (beat_taken),
+        .step_kfree       (kfree_pulse),
+        .step_done        (done_pulse),
+        .starting         (starting),
+        .half             (half),
+        .gather_read      (gather_read),
+        .gather_address   (gather_address),
+        .gather_slot      (gather_slot),
+        .gather_row       (gather_row),
+        .issue_valid      (issue_valid),
+        .issue_kind       (issue_kind),
+        .issue_token      (issue_token),
+        .issue_block      (issue_block),
+        .issue_column     (issue_column),
+        .issue_dimension  (issue_dimension),
+        .issue_first      (issue_first),
+        .issue_last       (issue_last),
+        .issue_final      (issue_final),
+        .issue_query_read (query_read_now),
+        .issue_key_read   (key_read_now),
+        .issue_value_read (value_read_now)
     );
 
     // CYCLE TAGS
     // Stage n of the tag pipeline describes the array cycle issued n clocks earlier
-    localparam LAST_STAGE = 15;
+    localparam LAST_STAGE = 16;
 
     reg  [LAST_STAGE:1] tag_valid;
     reg  [2:0]          tag_kind      [1:LAST_STAGE];
     reg  [5:0]          tag_column    [1:LAST_STAGE];
     reg  [5:0]          tag_dimension [1:LAST_STAGE];
     reg  [7:1]          tag_first;
-    reg  [8:1]          tag_rotate;
+    reg  [9:1]          tag_rotate;
     reg  [13:1]         tag_last;
     reg  [13:1]         tag_final;
     reg  [2:0]          tag_block [1:2];
@@ -139,7 +145,7 @@ module gla_lane #(
         tag_column[1]    <= issue_column;
         tag_dimension[1] <= issue_dimension;
         tag_first        <= {tag_first[6:1], issue_first};
-        tag_rotate       <= {tag_rotate[7:1], (issue_kind == KIND_OUTPUT) || (issue_kind == KIND_VALUE)};
+        tag_rotate       <= {tag_rotate[8:1], (issue_kind == KIND_OUTPUT) || (issue_kind == KIND_VALUE)};
         tag_last         <= {tag_last[12:1], issue_last};
         tag_final        <= {tag_final[12:1], issue_final};
         tag_block[1]     <= issue_block;
@@ -153,11 +159,7 @@ module gla_lane #(
         end
     end
 
-    // TILE READS AT ISSUE
-    wire query_read_now = issue_valid && (issue_kind == KIND_SCORE) && (issue_column == 6'd0);
-    wire key_read_now   = issue_valid && ((issue_kind == KIND_SCORE) || ((issue_kind == KIND_UPDATE) && (issue_column == 6'd0)));
-    wire value_read_now = issue_valid && ((issue_kind == KIND_VALUE) || (issue_kind == KIND_UPDATE) || (issue_kind == KIND_DECAY));
-
+    // TILE READ ADDRESSES
     wire [7:0] query_read_address = {half, issue_token, issue_block};
     wire [7:0] key_read_address   = (issue_kind == KIND_SCORE) ? {1'b1, issue_column[3:0], issue_block} : {1'b0, half, issue_dimension};
     wire [7:0] value_read_address = (issue_kind == KIND_DECAY) ? {3'b100, half, issue_dimension[5:2]} : {1'b0, half, issue_column};
@@ -506,13 +508,13 @@ module gla_lane #(
         .rotate          (tag_rotate[8]),
         .partial_sum     (partial_sum),
         .maximum         (partial_maximum),
-        .next_rotate     (tag_rotate[7]),
         .next_first      (tag_first[7]),
         .next_maximum    (next_maximum),
         .next_nonzero    (next_nonzero),
-        .acc             (acc),
-        .exponent        (acc_exponent),
-        .valid           (acc_valid)
+        .result_rotated  (tag_rotate[9]),
+        .result          (acc),
+        .result_exponent (acc_exponent),
+        .result_valid    (acc_valid)
     );
 
     lane_round u_round (
@@ -525,9 +527,10 @@ module gla_lane #(
     );
 
     // STATE PASS
+    // Rows are read four cycles before the update of their first column, and written back ten cycles after the read
     wire update_at_read  = tag_valid[9] && (tag_kind[9] == KIND_UPDATE);
     wire update_at_decay = tag_valid[10] && (tag_kind[10] == KIND_UPDATE) && (tag_column[10] == 6'd0);
-    wire update_at_write = tag_valid[15] && (tag_kind[15] == KIND_UPDATE);
+    wire update_at_write = tag_valid[16] && (tag_kind[16] == KIND_UPDATE);
 
     lane_state_pass u_state_pass (
         .clk             (clk),
@@ -541,13 +544,14 @@ module gla_lane #(
         .decay_valid     (update_at_decay),
         .decay_index     (tag_dimension[10][1:0]),
         .decay_word      (decay_word),
-        .enter_bank      (tag_dimension[11][1:0]),
-        .enter_element   (tag_column[11][1:0]),
+        .enter_bank      (tag_dimension[10][1:0]),
+        .enter_pair      (tag_column[10][0]),
         .bank_read       (bank_read),
         .update          (rounded),
+        .next_element    (tag_column[12][1:0]),
         .write_valid     (update_at_write),
-        .write_dimension (tag_dimension[15]),
-        .write_column    (tag_column[15]),
+        .write_dimension (tag_dimension[16]),
+        .write_column    (tag_column[16]),
         .write_bank      (pass_write_bank),
         .write_address   (pass_write_address),
         .write_data      (pass_write_data),

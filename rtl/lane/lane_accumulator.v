@@ -10,40 +10,27 @@ module lane_accumulator (
     input  wire [10:0] maximum,
 
     // the cycle after
-    input  wire        next_rotate,
     input  wire        next_first,        // starts a new accumulation
     input  wire [10:0] next_maximum,
     input  wire        next_nonzero,
 
-    output reg  [47:0] acc,
-    output reg  [10:0] exponent,
-    output reg         valid              // acc holds at least one non-zero cycle
+    // the sum of the cycle before, for rounding
+    input  wire        result_rotated,    // that cycle rotated the columns
+    output wire [47:0] result,
+    output wire [10:0] result_exponent,
+    output wire        result_valid      // at least one non-zero cycle
 );
 
-    // COLUMN RING
+    // COLUMN STATE
+    // The adder always reads acc. In the output phase each sum goes round the ring and acc takes the column due next,
+    // so the ring select sits behind the adder instead of in front of it.
+    reg  [47:0] acc;
+    reg  [10:0] exponent;
+    reg         valid;
     reg  [47:0] ring_acc [1:3];
     reg  [10:0] ring_exponent [1:3];
     reg  [3:1]  ring_valid;
     wire        ring_clk;
-
-    clock_gate u_ring_gate (
-        .clk         (clk),
-        .enable      (enable && rotate),
-        .test_enable (scan_en),
-        .gated_clk   (ring_clk)
-    );
-
-    always @(posedge ring_clk) begin
-        ring_acc[1]      <= acc;
-        ring_exponent[1] <= exponent;
-        ring_valid[1]    <= valid;
-        ring_acc[2]      <= ring_acc[1];
-        ring_exponent[2] <= ring_exponent[1];
-        ring_valid[2]    <= ring_valid[1];
-        ring_acc[3]      <= ring_acc[2];
-        ring_exponent[3] <= ring_exponent[2];
-        ring_valid[3]    <= ring_valid[2];
-    end
 
     // ADD
     // Shift distances and operand selects are prepared a cycle ahead, which leaves two shifts and one add in the loop
@@ -53,33 +40,50 @@ module lane_accumulator (
     reg  [5:0]  held_shift;
     reg  [5:0]  incoming_shift;
 
-    wire [47:0] held_acc      = rotate ? ring_acc[3] : acc;
-    wire [10:0] held_exponent = rotate ? ring_exponent[3] : exponent;
-    wire [47:0] incoming      = {{3{partial_sum[44]}}, partial_sum};
+    wire [47:0] incoming = {{3{partial_sum[44]}}, partial_sum};
 
-    wire signed [47:0] held_shifted     = $signed(use_held ? held_acc : 48'd0) >>> held_shift;
+    wire signed [47:0] held_shifted     = $signed(use_held ? acc : 48'd0) >>> held_shift;
     wire signed [47:0] incoming_shifted = $signed(use_incoming ? incoming : 48'd0) >>> incoming_shift;
 
     wire [47:0] sum_acc      = held_shifted + incoming_shifted;
-    wire [10:0] sum_exponent = take_maximum ? maximum : held_exponent;
+    wire [10:0] sum_exponent = take_maximum ? maximum : exponent;
     wire        sum_valid    = use_held || use_incoming;
 
     always @(posedge clk) begin
         if (enable) begin
-            acc      <= sum_acc;
-            exponent <= sum_exponent;
-            valid    <= sum_valid;
+            acc      <= rotate ? ring_acc[3] : sum_acc;
+            exponent <= rotate ? ring_exponent[3] : sum_exponent;
+            valid    <= rotate ? ring_valid[3] : sum_valid;
         end
     end
 
-    // NEXT CYCLE
-    wire [10:0] after_exponent = enable ? sum_exponent : exponent;
-    wire        after_valid    = enable ? sum_valid : valid;
-    wire [10:0] ring_exponent_after = (enable && rotate) ? ring_exponent[2] : ring_exponent[3];
-    wire        ring_valid_after    = (enable && rotate) ? ring_valid[2] : ring_valid[3];
+    clock_gate u_ring_gate (
+        .clk         (clk),
+        .enable      (enable && rotate),
+        .test_enable (scan_en),
+        .gated_clk   (ring_clk)
+    );
 
-    wire [10:0] next_held_exponent = next_rotate ? ring_exponent_after : after_exponent;
-    wire        next_held_valid    = (next_rotate ? ring_valid_after : after_valid) && !next_first;
+    always @(posedge ring_clk) begin
+        ring_acc[1]      <= sum_acc;
+        ring_exponent[1] <= sum_exponent;
+        ring_valid[1]    <= sum_valid;
+        ring_acc[2]      <= ring_acc[1];
+        ring_exponent[2] <= ring_exponent[1];
+        ring_valid[2]    <= ring_valid[1];
+        ring_acc[3]      <= ring_acc[2];
+        ring_exponent[3] <= ring_exponent[2];
+        ring_valid[3]    <= ring_valid[2];
+    end
+
+    assign result          = result_rotated ? ring_acc[1] : acc;
+    assign result_exponent = result_rotated ? ring_exponent[1] : exponent;
+    assign result_valid    = result_rotated ? ring_valid[1] : valid;
+
+    // NEXT CYCLE
+    // A change between rotating and plain accumulation always starts new accumulations, so the held state is what acc takes now
+    wire [10:0] next_held_exponent = enable ? (rotate ? ring_exponent[3] : sum_exponent) : exponent;
+    wire        next_held_valid    = (enable ? (rotate ? ring_valid[3] : sum_valid) : valid) && !next_first;
 
     wire [11:0] ahead  = {next_held_exponent[10], next_held_exponent} - {next_maximum[10], next_maximum};
     wire [11:0] behind = {next_maximum[10], next_maximum} - {next_held_exponent[10], next_held_exponent};

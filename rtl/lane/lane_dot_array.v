@@ -119,9 +119,8 @@ module lane_dot_array #(
 
     wire [10:0] exponent_maximum = {~key_maximum[10], key_maximum[9:0]};
 
-    reg  [15:0]            product3 [0:DOT_WIDTH-1];
+    reg  [16:0]            term3 [0:DOT_WIDTH-1];           // sign and one's complement magnitude
     reg  [5:0]             distance3 [0:DOT_WIDTH-1];
-    reg  [DOT_WIDTH-1:0]   sign3;
     reg  [10:0]            maximum3;
     reg                    nonzero3;
     reg  [5:0]             negative3;
@@ -146,31 +145,34 @@ module lane_dot_array #(
             wire [10:0] distance = distances[winner*11 +: 11];
             wire        too_far  = (distance[10:6] != 5'd0) || (distance[5:0] >= 6'd40);
 
+            // A negative product enters as its one's complement here, ahead of the shift, which then fills with the sign
+            wire [16:0] signed_product = {sign2[lane], product2[lane] ^ {16{sign2[lane]}}};
+
             always @(posedge clk) begin
-                product3[lane]  <= too_far ? 16'd0 : product2[lane];
+                term3[lane]     <= too_far ? {17{sign2[lane]}} : signed_product;
                 distance3[lane] <= distance[5:0];
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        sign3     <= sign2;
         maximum3  <= exponent_maximum;
         nonzero3  <= key_maximum[11];
         negative3 <= negative_count;
     end
 
     // STAGE 4: ALIGNMENT AND CARRY-SAVE SUM
-    // A negative term enters as its one's complement, and the count of negative terms completes the negation
+    // The count of negative terms completes the negation of the one's complement terms
     wire [TERMS*45-1:0]   terms;
     wire [44:0]           terms_sum;
     wire [44:0]           terms_carry;
 
     generate
         for (lane = 0; lane < DOT_WIDTH; lane = lane + 1) begin : g_term
-            wire [39:0] aligned = {product3[lane], 24'd0} >> distance3[lane];
+            wire        term_sign = term3[lane][16];
+            wire [44:0] unshifted = {{5{term_sign}}, term3[lane][15:0], {24{term_sign}}};
 
-            assign terms[lane*45 +: 45] = {5'd0, aligned} ^ {45{sign3[lane]}};
+            assign terms[lane*45 +: 45] = $signed(unshifted) >>> distance3[lane];
         end
     endgenerate
 

@@ -21,58 +21,55 @@ module lane_operand_queue (
 
     localparam WIDTH = 3 + 8 + 128 + 8;
 
-    genvar entry;
-
-    wire [WIDTH-1:0] storage [0:1];
-    reg              write_pointer;
-    reg              read_pointer;
+    // The head is always the first entry, so the tile write logic sees flops without a read pointer mux
+    reg  [WIDTH-1:0] head_word;
+    reg  [WIDTH-1:0] tail_word;
     reg  [1:0]       count;
+    wire             head_clk;
+    wire             tail_clk;
 
     wire push = op_valid && op_ready;
     wire pop  = head_taken;
 
-    generate
-        for (entry = 0; entry < 2; entry = entry + 1) begin : g_entry
-            wire entry_clk;
+    // A push never meets a full queue, because op_ready is low then
+    wire head_load = (pop && (count == 2'd2)) || (push && ((count == 2'd0) || pop));
+    wire tail_load = push && (count == 2'd1) && !pop;
 
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (push && (write_pointer == entry)),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
+    clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+    );
 
-            reg  [WIDTH-1:0] word;
+    clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (tail_load),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
 
-            always @(posedge entry_clk) begin
-                word <= {op_kind, op_addr, op_data, op_scale};
-            end
+    always @(posedge head_clk) begin
+        head_word <= (count == 2'd2) ? tail_word : {op_kind, op_addr, op_data, op_scale};
+    end
 
-            assign storage[entry] = word;
-        end
-    endgenerate
+    always @(posedge tail_clk) begin
+        tail_word <= {op_kind, op_addr, op_data, op_scale};
+    end
 
     wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
 
     always @(posedge clk) begin
         if (reset) begin
-            write_pointer <= 1'b0;
-            read_pointer  <= 1'b0;
-            count         <= 2'd0;
-            op_ready      <= 1'b0;
+            count    <= 2'd0;
+            op_ready <= 1'b0;
         end else begin
-            if (push) begin
-                write_pointer <= !write_pointer;
-            end
-            if (pop) begin
-                read_pointer <= !read_pointer;
-            end
             count    <= count_next;
             op_ready <= (count_next != 2'd2);
         end
     end
 
     assign head_valid = (count != 2'd0);
-    assign {head_kind, head_address, head_data, head_scale} = storage[read_pointer];
+    assign {head_kind, head_address, head_data, head_scale} = head_word;
 
 endmodule

@@ -30,7 +30,10 @@ module lane_sequencer (
     output wire [5:0] issue_dimension,  // k of a state update
     output wire       issue_first,
     output wire       issue_last,
-    output wire       issue_final       // last output beat of a step with step_last
+    output wire       issue_final,      // last output beat of a step with step_last
+    output reg        issue_query_read, // the issued cycle reads the Q tile
+    output reg        issue_key_read,
+    output reg        issue_value_read
 );
 
     localparam KIND_SCORE  = 3'd0;
@@ -88,16 +91,17 @@ module lane_sequencer (
             step_done  <= 1'b0;
 
             case (phase)
+                // Counters clear while idle, so that step_start, which arrives late from the top, reaches few flops
                 PHASE_IDLE: begin
+                    token <= 4'd0;
+                    key   <= 4'd0;
+                    cycle <= 3'd0;
                     if (step_start) begin
                         phase    <= PHASE_DIAGONAL;
                         fresh    <= 1'b0;
                         starting <= step_first || fresh;
                         half     <= step_half;
                         last     <= step_last;
-                        token    <= 4'd0;
-                        key      <= 4'd0;
-                        cycle    <= 3'd0;
                     end
                 end
 
@@ -261,5 +265,30 @@ module lane_sequencer (
 
     assign issue_valid = delayed_valid[DELAY];
     assign {issue_kind, issue_token, issue_block, issue_column, issue_dimension, issue_first, issue_last, issue_final} = delayed[DELAY];
+
+    // TILE READS
+    // Decoded a stage early, so that operand writes are arbitrated against flops
+    wire [2:0] ahead_kind;
+    wire [3:0] ahead_token;
+    wire [2:0] ahead_block;
+    wire [5:0] ahead_column;
+    wire [5:0] ahead_dimension;
+    wire       ahead_first;
+    wire       ahead_last;
+    wire       ahead_final;
+
+    assign {ahead_kind, ahead_token, ahead_block, ahead_column, ahead_dimension, ahead_first, ahead_last, ahead_final} = delayed[DELAY-1];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            issue_query_read <= 1'b0;
+            issue_key_read   <= 1'b0;
+            issue_value_read <= 1'b0;
+        end else begin
+            issue_query_read <= delayed_valid[DELAY-1] && (ahead_kind == KIND_SCORE) && (ahead_column == 6'd0);
+            issue_key_read   <= delayed_valid[DELAY-1] && ((ahead_kind == KIND_SCORE) || ((ahead_kind == KIND_UPDATE) && (ahead_column == 6'd0)));
+            issue_value_read <= delayed_valid[DELAY-1] && ((ahead_kind == KIND_VALUE) || (ahead_kind == KIND_UPDATE) || (ahead_kind == KIND_DECAY));
+        end
+    end
 
 endmodule
