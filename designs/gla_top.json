@@ -49,7 +49,8 @@
       "+test=review +seed=7",
       "+test=sequences +seed=8",
       "+test=slow_decay +seed=9",
-      "+test=order_error +seed=10"
+      "+test=order_error +seed=10",
+      "+test=rounding +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

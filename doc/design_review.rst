@@ -57,7 +57,7 @@ check (``python3 -m model.check_accuracy``).
        row in between. Holding all 64 values of a key dimension to 10
        cycles would take seven FP32 multiply-adds, so the bound applies to
        the stored row (specification, State row bound).
-     - Lane assertion on every state row, active in every run. Passed in all ten runs.
+     - Lane assertion on every state row, active in every run. Passed in all eleven runs.
    * - 4
      - K'' of the next sub-chunk has no room while the state update reads
        K~ every cycle, so it loads only after the update and adds about
@@ -69,8 +69,9 @@ check (``python3 -m model.check_accuracy``).
        Schedule and Sequencing). The chunk time is the larger of the
        isolated chunk's latency and the steady interval between chunks,
        both including the load.
-     - Run ``workload`` over at least four chunks, with
-       ``FIGURE chunk_cycles`` held to 60,000. Passed, 48,649 cycles.
+     - Run ``workload`` over three chunks (the interval between chunks is
+       steady from the second on), with ``FIGURE chunk_cycles`` held to
+       60,000. Passed, 48,854 cycles.
    * - 5
      - A 12-wide array needs two beats for each 16-element reduction, so a
        step takes 17,500 to 19,500 cycles against the 13,739 that inverse
@@ -291,4 +292,6 @@ check (``python3 -m model.check_accuracy``).
        region once all four have finished its diagonal and output phases.
      - Runs ``workload`` and ``backpressure``, and a lane assertion that no
        operand write reaches a tile half or the K'' region that a running
-       step still reads. The runs passed. The lane assertion on operand writes is not written yet, so this part is open.
+       step still reads (``lane_operand_check``, beside the state row
+       check). The runs passed with it. In scratch copies it fired on a
+       third tile-half credit and on a second K'' credit.

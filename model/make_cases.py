@@ -1,7 +1,9 @@
 import argparse
+import fractions
 import pathlib
 import sys
 
+import mpmath
 import numpy as np
 
 from . import engine, numerics
@@ -59,10 +61,10 @@ def case_workload():
 
 def case_sequences():
     rng = np.random.default_rng(102)
-    chunks = [random_chunk(rng, start=index in (0, 2)) for index in range(4)]
+    chunks = [random_chunk(rng, start=True) for _ in range(2)]
 
     # 24 padding tokens end the first sequence: tokens 8 to 15 of step 2 and all of step 3
-    padded = chunks[1]
+    padded = chunks[0]
     for step, first_token in ((2, 8), (3, 0)):
         tokens = slice(first_token, TOKENS)
         padded.key[step, :, tokens] = 0
@@ -172,6 +174,107 @@ def case_special_codes():
     return [chunk]
 
 
+def nearest_ties(count):
+    """The (significand, step) pairs whose n x 2^(-step/512), scaled into [4, 8), lies closest to a midpoint between integers."""
+    ties = []
+    with mpmath.workprec(100):
+        for significand in range(1, 16):
+            for step in range(1, 512):
+                scaled = significand * mpmath.power(2, mpmath.mpf(-step) / 512)
+                while scaled >= 8:
+                    scaled /= 2
+                while scaled < 4:
+                    scaled *= 2
+                distance = abs(scaled - mpmath.floor(scaled) - mpmath.mpf(0.5)) / scaled
+                ties.append((distance, significand, step))
+    ties.sort()
+    return ties[:count]
+
+
+def exact_over(byte, scale, shift, quantum_exponent):
+    """Exact element x 2^(shift/512) in units of 2^quantum_exponent, without its sticky part."""
+    sign, significand, exponent = numerics.decode_e4m3(byte, scale)
+    magnitude, exponent, _ = numerics.scaled_element(significand, exponent, shift)
+    return fractions.Fraction(int(magnitude)) * fractions.Fraction(2) ** int(exponent - quantum_exponent)
+
+
+def case_rounding():
+    rng = np.random.default_rng(109)
+    chunk = random_chunk(rng, start=True)
+    gate_bytes = np.arange(256)
+    log_gates = numerics.mu(gate_bytes, np.full(256, 127))
+    for step in (0, 1, 2):
+        chunk.gate[step] = LOGIT_16
+        chunk.gate_scale[step] = 127
+
+    # Heads 0 and 1: subnormal K~ elements next to the closest midpoints of the rescale. The gates of
+    # tokens 14 and 15 set e16 of each dimension, and token 15 holds the block maximum.
+    steps = sorted({step for _, _, step in nearest_ties(8)})
+    pairs = {}
+    for first in range(256):
+        for second in range(256):
+            pairs.setdefault((int(log_gates[first]) + int(log_gates[second]) + 1024) // 2048, (first, second))
+    block_code = 120
+    for head in (0, 1):
+        chunk.key[0, head] = 0
+        chunk.key_scale[0, head, :14] = (block_code + 3 - np.arange(14) % 4)[:, None]
+        chunk.key_scale[0, head, 14:] = block_code
+        chunk.key[0, head, 15] = 0x78
+        for dimension in range(DIMENSION):
+            wanted = steps[(dimension // 4) % len(steps)]
+            final = next(wanted + 512 * whole for whole in range(6) if wanted + 512 * whole in pairs)
+            chunk.gate[0, head, 14:, dimension] = pairs[final]
+            for token in range(14):
+                scale = int(chunk.key_scale[0, head, token, dimension // 32])
+                best = None
+                for byte in range(1, 0x7F):
+                    units = exact_over(byte, scale, -final, block_code - 136)
+                    if fractions.Fraction(1, 2) <= units < 8:
+                        distance = abs(units - int(units) - fractions.Fraction(1, 2)) / units
+                        if best is None or distance < best[0]:
+                            best = (distance, byte)
+                chunk.key[0, head, token, dimension] = best[1] | (int(rng.integers(0, 2)) << 7)
+
+        # one token reaches each value dimension, and each token of step 1 reads one state row alone
+        chunk.value[0, head] = 0
+        chunk.value_scale[0, head] = 127
+        for dimension in range(DIMENSION):
+            chunk.value[0, head, dimension % 14, dimension] = 0x38
+        chunk.query[1, head] = 0
+        chunk.query_scale[1, head] = 127
+        for token in range(TOKENS):
+            chunk.query[1, head, token, 4 * token + 2 * head + 1] = 0x38
+        chunk.key[1, head] = 0
+        chunk.value[1, head] = 0
+
+    # Heads 2 and 3: step 0 leaves every state value at (2^24 - 1) x 2^-15, and step 1 adds 2^-16 with
+    # no decay, so the rounding carries through the whole significand into the exponent.
+    for head in (2, 3):
+        chunk.key[0, head] = 0
+        chunk.value[0, head] = 0
+        chunk.key_scale[0, head] = 127
+        chunk.value_scale[0, head] = 127
+        for token, (key_exponent, value_exponent) in enumerate(((1, 1), (5, 1), (9, 1), (13, 1), (9, 9), (13, 9))):
+            chunk.key[0, head, token] = (key_exponent << 3) | 7
+            chunk.value[0, head, token] = value_exponent << 3
+        chunk.key[0, head, 15] = 0x70
+        chunk.key[1, head] = 0
+        chunk.value[1, head] = 0
+        chunk.key_scale[1, head] = 127
+        chunk.value_scale[1, head] = 127
+        chunk.key[1, head, 0] = 0x01
+        chunk.value[1, head, 0] = 0x04
+
+        # step 2 reads one state row a token
+        chunk.query[2, head] = 0
+        chunk.query_scale[2, head] = 127
+        for token in range(TOKENS):
+            chunk.query[2, head, token, 4 * token + 2 * head - 4] = 0x38
+        chunk.key[2, head] = 0
+        chunk.value[2, head] = 0
+    return [chunk]
+
+
 def case_restart():
     rng = np.random.default_rng(108)
     return [random_chunk(rng, start=True)]
@@ -186,6 +289,7 @@ CASES = {
     "mixed_scales": case_mixed_scales,
     "special_codes": case_special_codes,
     "restart": case_restart,
+    "rounding": case_rounding,
 }
 
 

@@ -57,13 +57,13 @@ register and a wrong constant in the decay select) change outputs that the
 workload compares, and still survived; we have not found why, and they stay
 listed until a test catches them.
 
-================================ ============== ==============
-figure                           before         after
-================================ ============== ==============
+================================ =============== ==============
+figure                           before          after
+================================ =============== ==============
 workload on the Yosys reading    fails, beat 512 passes
-mutants over all modules         not drawn      25 of 30
-mutants in control logic         not drawn      passed
-================================ ============== ==============
+mutants over all modules         not drawn       25 of 30
+mutants in control logic         not drawn       passed
+================================ =============== ==============
 
 Workload outputs below 1
 ------------------------
@@ -84,6 +84,94 @@ workload outputs with bit 13 set 0              2,623 of 81,920
 mutants over all modules         24 of 30       25 of 30
 chunk_cycles                     48,852         48,852
 ================================ ============== ==============
+
+Directed cases after the lane pipelining
+----------------------------------------
+
+On commit 8c4f535 the draw moved again and still gave 25 of 30, with the
+runs over their time budget::
+
+    PASS  bench        14 of 14 items passed, 68 s
+            note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
+    OPEN  mutants      1 of 2 items passed, 1147 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+We read each survivor's change in mutants.csv and replayed it on signoff's
+mutated model with the bench's own runs:
+
+- A carry-save term of the gate's rescale product (unit 1, keys of
+  dimensions 1, 5, 9 and so on) moves the 23-bit product by 4 units. Over
+  every significand and fraction step, this crosses a rounding midpoint only
+  for significand 2 at step 425, where x/q is 4.49999, a subnormal K~
+  element. Random data almost never lands there, and a one-unit change of
+  one element rarely shows through the sums that follow.
+- An inverted bit of the state pass's rounding increment (``ones[86]`` of
+  the prefix tree, lane 2, odd elements) shows only when a long run of low
+  significand bits is all ones as the rounding carries in. Only the fifth
+  workload chunk reached it, so the workload could not be shortened without
+  losing it.
+- Bit 7 of the decay select's shift amount moves the select past the 128-bit
+  word, which Yosys reads as undefined. Verilator cuts the index to the
+  seven bits that the word needs, so the simulated mutant equals the design
+  and no run can catch it. This is the survivor whose cause was open.
+- The multiplier's constant for a zero exponent field of the decay is never
+  used, since d is at least 2^-92.3 by the specification.
+- The log-gate write_valid reset value writes the log-gate buffer during a
+  reset. By our reading of the gate, every word is written again by the
+  next sub-chunk before it is read, so we expect no output to change.
+- Lane 0's reset synchronizer bypass releases lane 0 from reset two cycles
+  early. The
+  lane is idle until the sequencer starts it, and a reset shorter than the
+  48 ns minimum is outside the specification, so no port sees it.
+
+The new case ``rounding`` and its run take the first two. In heads 0 and 1,
+step 0 holds subnormal K~ elements at the closest rounding midpoints of the
+rescale, one token reaches each value dimension, and each token of step 1
+reads a single state row through a one-hot query, so every output shows one
+K~ element. In heads 2 and 3, step 0 leaves every state value at
+(2^24 - 1) x 2^-15 and step 1 adds 2^-16 with no decay, so the rounding
+carries through the whole significand into the exponent. The run checks
+steps 0 and 1 and token 0 of step 2. On the mutated model the gate's carry
+fails at beat 288 and the increment at beat 514.
+
+To pay for it we shortened two runs. The workload's chunk intervals are
+equal from the second chunk on (46,496 cycles each), so the run now feeds
+three of the five chunks. The sequences case now holds two sequences of one
+chunk each, the first ending in padding, instead of four chunks, and the run
+checks the first chunk and 64 beats of the second before its reset. The
+run that signoff then gave::
+
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        15 of 15 items passed, 65 s
+    FAIL  mutants      2 of 3 items passed, 868 s
+            fail pending/*: nothing fails under the pending row gla_top:mutants: remove the row
+    figures: bench_chunk_cycles=48854
+
+with ``all`` at 26 of 30 (86.7%), ``control`` at 18 of 20 (90%) and
+``rtl_simulation_s`` at 37.3. The row was removed.
+
+================================ ============== ==============
+figure                           before         after
+================================ ============== ==============
+bench runs                       10             11
+runs together                    53 s           37.3 s
+mutants over all modules         25 of 30       26 of 30
+mutants in control logic         18 of 20       18 of 20
+chunk_cycles                     48,854         48,854
+================================ ============== ==============
+
+The four survivors left are the four that no run can reach. The control
+draw's two survivors (the gate's valid_e reset value and the condition of
+lane 3's res_last register) have not been looked at.
+
+The lane assertion that no operand write reaches a tile half or the K''
+region that a running step still reads (design review row 23) first went
+into the testbench as a bind, which the design check refused
+(``bench/inside``: the bench may not reach inside the design). It now sits
+in the lane RTL as ``lane_operand_check``, beside the state row check, and
+like that check it leaves no cell in the netlist. In scratch copies it
+fired on a third tile-half credit ("Q~ word at 00 taken for tile half 0
+while its step runs", 16,863 ns) and on a second K'' credit (16,291 ns).
 
 Not run: coverage, gate-level simulation, equivalence and every layout
 check, since no level has a final netlist.

@@ -17,6 +17,7 @@ module gla_top_tb;
     localparam int CHUNK_IN_BEATS = 2048;
     localparam int CHUNK_OUT_BEATS = 1024;
     localparam int STEP_OUT_BEATS = 256;
+    localparam int WORKLOAD_CHUNKS = 3;         // the intervals repeat from the second chunk on
     localparam int CASE_IN_MAX = 16384;
     localparam int CASE_OUT_MAX = 8192;
     localparam real RESET_MIN_NS = 48.0;
@@ -861,18 +862,20 @@ module gla_top_tb;
         longint latency;
         longint interval;
         longint figure;
+        int chunks;
         load_case("workload");
-        cycle_limit = 60000 * case_chunks + 20000;
-        append_input(0, case_in_count);
-        append_expected(0, case_out_count);
+        chunks = case_chunks < WORKLOAD_CHUNKS ? case_chunks : WORKLOAD_CHUNKS;
+        cycle_limit = 60000 * chunks + 20000;
+        append_input(0, chunks * CHUNK_IN_BEATS);
+        append_expected(0, chunks * CHUNK_OUT_BEATS);
         wait_drained();
-        if (last_out_cycles.size() != case_chunks) begin
-            fail($sformatf("%0d chunks ended with out_last, expected %0d", last_out_cycles.size(), case_chunks));
+        if (last_out_cycles.size() != chunks) begin
+            fail($sformatf("%0d chunks ended with out_last, expected %0d", last_out_cycles.size(), chunks));
         end else begin
             latency = last_out_cycles[0] - first_accept_cycle;
             figure = latency;
             $display("workload: chunk 0 took %0d cycles from its first input beat to its last output beat", latency);
-            for (int i = 1; i < case_chunks; i++) begin
+            for (int i = 1; i < chunks; i++) begin
                 interval = last_out_cycles[i] - last_out_cycles[i - 1];
                 $display("workload: chunk %0d ended %0d cycles after chunk %0d", i, interval, i - 1);
                 if (interval > figure) begin
@@ -1283,19 +1286,19 @@ module gla_top_tb;
     task automatic test_sequences();
         logic [31:0] value;
         load_case("sequences");
-        cycle_limit = 150000;
+        cycle_limit = 90000;
         sink_ready_percent = 95;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
 
         // The reset falls once the second sequence, started with no reset, has shown that no state leaked into it
-        wait_outputs(2 * CHUNK_OUT_BEATS + 64);
+        wait_outputs(CHUNK_OUT_BEATS + 64);
         wait_random_phase();
         drop_core_reset();
         #(RESET_MIN_NS + 50.0 * random_fraction());
 
         // Dropped beats while SYNCING
-        append_next_input(2 * CHUNK_IN_BEATS + 1, 64);
+        append_next_input(CHUNK_IN_BEATS + 1, 64);
         load_case("restart");
         append_next_input(0, case_in_count);
         release_core_reset();
@@ -1329,6 +1332,17 @@ module gla_top_tb;
         append_expected(0, case_out_count);
         check_outputs_then_stop(STEP_OUT_BEATS + 64);
         check_status("after the start of the slow decay case");
+    endtask
+
+    // ROUNDING
+    // Step 1 shows the subnormal K~ elements of heads 0 and 1 one at a time, and token 0 of step 2 the carried state of heads 2 and 3
+    task automatic test_rounding();
+        load_case("rounding");
+        cycle_limit = 50000;
+        append_input(0, case_in_count);
+        append_expected(0, case_out_count);
+        check_outputs_then_stop(2 * STEP_OUT_BEATS + 16);
+        check_status("after the rounding case");
     endtask
 
     // ORDER ERRORS
@@ -1383,6 +1397,7 @@ module gla_top_tb;
             "sequences": test_sequences();
             "slow_decay": test_slow_decay();
             "order_error": test_order_error();
+            "rounding": test_rounding();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_clk(10);

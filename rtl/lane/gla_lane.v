@@ -409,6 +409,19 @@ module gla_lane #(
         .pass_read    (pass_read_bank)
     );
 
+    lane_operand_check u_operand_check (
+        .clk        (clk),
+        .reset      (reset),
+        .op_valid   (op_valid),
+        .op_ready   (op_ready),
+        .op_kind    (op_kind),
+        .op_addr    (op_addr),
+        .step_start (step_start),
+        .step_half  (step_half),
+        .step_kfree (step_kfree),
+        .step_done  (step_done)
+    );
+
     // State gather lands in the buffer two cycles after its read
     reg        gather_load   [1:2];
     reg        gather_slot_d [1:2];
