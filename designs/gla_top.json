@@ -50,7 +50,8 @@
       "+test=sequences +seed=8",
       "+test=slow_decay +seed=9",
       "+test=order_error +seed=10",
-      "+test=rounding +seed=11"
+      "+test=rounding +seed=11",
+      "+test=extremes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

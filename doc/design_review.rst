@@ -57,7 +57,7 @@ check (``python3 -m model.check_accuracy``).
        row in between. Holding all 64 values of a key dimension to 10
        cycles would take seven FP32 multiply-adds, so the bound applies to
        the stored row (specification, State row bound).
-     - Lane assertion on every state row, active in every run. Passed in all eleven runs.
+     - Lane assertion on every state row, active in every run. Passed in all twelve runs.
    * - 4
      - K'' of the next sub-chunk has no room while the state update reads
        K~ every cycle, so it loads only after the update and adds about

@@ -275,6 +275,67 @@ def case_rounding():
     return [chunk]
 
 
+def case_extremes():
+    rng = np.random.default_rng(110)
+    chunk = random_chunk(rng, start=True)
+    for step in (0, 1, 2):
+        chunk.gate[step, 0:3] = LOGIT_16
+        chunk.gate_scale[step, 0:3] = 127
+
+    # Head 0, step 0, dimensions 0 to 15: U = 2^-126 - 2^-135, a subnormal state that BF16 rounds up to 2^-126
+    for operand in (chunk.query, chunk.key, chunk.value):
+        operand[0:2, 0] = 0
+    chunk.key_scale[0, 0] = 127
+    chunk.value_scale[0, 0] = 64
+    chunk.key_scale[0, 0, 0:2, 0] = 64
+    chunk.key[0, 0, 0, 0:16] = 0x38
+    chunk.key[0, 0, 1, 0:16] = 0x81
+    chunk.value[0, 0, 0:2] = 0x38
+
+    # Dimensions 16 to 31: seven products whose sum has 28 ones, so the FP32 rounding of U carries into the
+    # exponent. Token 10 only sets the block maximum, so that the quantized keys stay exact.
+    for token, (key_exponent, value_exponent) in enumerate(((1, 1), (5, 1), (9, 1), (13, 1), (9, 9), (13, 9), (13, 13)),
+                                                           start=2):
+        chunk.key[0, 0, token, 16:32] = (key_exponent << 3) | 7
+        chunk.value[0, 0, token] = value_exponent << 3
+    chunk.key[0, 0, 10, 16:32] = 0x70
+
+    # Step 1 reads one state row a token, dimensions 0 to 7 and then 16 to 23
+    chunk.query_scale[1, 0] = 127
+    for token in range(TOKENS):
+        dimension = token if token < 8 else token + 8
+        chunk.query[1, 0, token, dimension] = 0x38
+        if token < 8:
+            chunk.query_scale[1, 0, token, 0] = 227
+
+    # Head 1: step 0 saturates every state value at the largest FP32, and step 1 adds another saturated U
+    # to dimensions 32 to 63 with no decay. Steps 1 and 2 read the rows with small one-hot queries.
+    for step in (0, 1):
+        chunk.key_scale[step, 1] = 250
+        chunk.value_scale[step, 1] = 250
+        chunk.value[step, 1] = rng.integers(0x70, 0x7F, size=chunk.value[step, 1].shape)
+        chunk.key[step, 1] = rng.integers(0x70, 0x7F, size=chunk.key[step, 1].shape)
+    chunk.key[1, 1, :, 0:32] = 0
+    chunk.query[0:3, 1] = 0
+    chunk.query_scale[1:3, 1] = 117
+    for token in range(TOKENS):
+        chunk.query[1, 1, token, token] = 0x38
+        chunk.query[2, 1, token, 32 + 2 * token] = 0x38
+
+    # Head 2: U = 2^-118 x 2^-136 in dimensions 32 to 47, with a block exponent of -251, so the FP32
+    # rounding drops 163 bits and must give +0. Step 1 reads those rows with queries of 2^100.
+    for operand in (chunk.query, chunk.key, chunk.value):
+        operand[0:2, 2] = 0
+    chunk.value_scale[0, 2] = 0
+    chunk.value[0, 2, 9] = 0x01
+    chunk.key_scale[0, 2, 9, 1] = 9
+    chunk.key[0, 2, 9, 32:48] = 0x38
+    chunk.query_scale[1, 2] = 227
+    for token in range(TOKENS):
+        chunk.query[1, 2, token, 32 + token] = 0x38
+    return [chunk]
+
+
 def case_restart():
     rng = np.random.default_rng(108)
     return [random_chunk(rng, start=True)]
@@ -290,6 +351,7 @@ CASES = {
     "special_codes": case_special_codes,
     "restart": case_restart,
     "rounding": case_rounding,
+    "extremes": case_extremes,
 }
 
 

@@ -175,3 +175,111 @@ while its step runs", 16,863 ns) and on a second K'' credit (16,291 ns).
 
 Not run: coverage, gate-level simulation, equivalence and every layout
 check, since no level has a final netlist.
+
+Coverage
+--------
+
+The first coverage run, on commit c4f60dc with its eleven runs, passed
+with room to spare::
+
+    signoff run signoff/gla_top.toml --only design,bench,coverage -j 4
+    PASS  coverage     3 of 3 items passed, 80 s
+            lines: 99.564 % (at least 90), 2511 of 2522 covered
+            branches: 99.394 % (at least 90), 1804 of 1815 covered
+
+We went through the eleven points in ``uncovered.txt`` and sorted them by
+whether an input that the specification allows can reach them.
+
+Six points are reachable, and the new case ``extremes`` with its run
+``test=extremes`` now reaches all of them:
+
+- The BF16 conversion of the state rounds a subnormal FP32 value up to
+  2^-126. Head 0 forms U = 2^-126 - 2^-135 from two products, and step 1
+  reads it with a query of 2^100.
+- The same conversion saturates a state of the largest FP32, and the state
+  adder overflows. Head 1 saturates U at scale code 250 in step 0, adds a
+  second saturated U with no decay in step 1, and reads the rows in steps 1
+  and 2 with one-hot queries of 2^-10.
+- The FP32 rounding of U carries into the exponent. Seven products with 28
+  ones in their sum take the pattern of the ``rounding`` case one product
+  further.
+- The FP32 rounding of U clamps its shift. Head 2 has a single product of
+  2^-118 and 2^-136, whose block exponent of -251 asks for a shift of 163
+  bits, and the result must be +0.
+- The reset synchronizer bypass under ``test_mode``. The run drives
+  ``test_mode`` high in mid-traffic, applies minimum resets of both domains,
+  and then runs the case in test mode with register accesses.
+
+Four points cannot be reached, and each has a ``[[coverage.exclude]]``
+entry with its reason: the default arms of the two sequencers' phase cases,
+the default of the log-gate table (its offset never exceeds 25), and the
+overflow arm of the decay multiplier (the decay is at most 1).
+
+One point is still not reached. ``gate_sequencer`` line 157 is a head that
+waits in its start phase, which happens only when the decay of the head just
+fed is still taking log-gate pairs, two sub-chunks are pending, or feed
+reads are in flight. We printed the margin in a scratch copy of the RTL. The
+decay finishes at least 18 cycles before the head ends at full input rate,
+and 35 to 175 cycles before in the workload's later sub-chunks. No seed of
+the ``backpressure`` run from 100 to 179 closed the gap, though that run
+stops after 128 output beats, before the lanes hold anything back. We could
+not show that the wait is impossible, because a lane that holds back its
+decay words while the gate keeps writing raw keys might close the gap, so
+the point is not excluded.
+
+To see what the new run checks, we ran it on hand-made copies of the RTL
+with one change each:
+
+============================================= ======================================
+change                                        result
+============================================= ======================================
+subnormal state always converted to +0        fails at beat 256 (step 1, head 0)
+FP32 rounding shift not clamped               fails at beat 258 (step 1, head 2)
+state adder never saturates                   passes
+rounding carry leaves the mantissa unchanged  passes
+============================================= ======================================
+
+Two of the reached points are therefore not checked. Without saturation
+the sum has an exponent field of 255, and every reader of the state treats that
+field as an overflow as well (the BF16 conversion and, with a decay of 1,
+the multiplier), so the outputs do not change. A decay below 1 in a later
+step would show it, at the cost of one more step in the run. The mantissa
+select after a rounding carry is redundant, because the carried value
+already has a zero mantissa, so no test can tell it apart. Nothing
+observable checks the ``test_mode`` bypass either, since the specification
+gives no reset timing in test mode. The run shows only that the engine
+resets and computes correctly with ``test_mode`` high. The mutant check
+again left lane 0's bypass as a survivor.
+
+The final runs, with twelve runs in the bench::
+
+    PASS  bench        16 of 16 items passed, 102 s
+            note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     7 of 7 items passed, 111 s
+            lines: 100 % (at least 90), 2508 of 2508 covered
+            branches: 99.945 % (at least 90), 1808 of 1809 covered; not
+            rtl/gate/gate_sequencer.v:157 (else)
+    PASS  mutants      2 of 2 items passed, 900 s
+            all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+            control: 90 % (at least 70), 18 of 20 caught
+
+================================ ============== ==============
+figure                           before         after
+================================ ============== ==============
+bench runs                       11             12
+simulated time of all runs       519 us         560 us
+runs together                    33.5 s         34.4 s
+lines covered                    99.56 %        100 %
+branches covered                 99.39 %        99.94 %
+points excluded                  0              6 of 1,982
+mutants over all modules         26 of 30       26 of 30
+mutants in control logic         18 of 20       18 of 20
+chunk_cycles                     48,854         48,854
+================================ ============== ==============
+
+The time of the runs follows the machine's load. The same twelve runs took
+34.4 s and 34.5 s at a load average near 5, and 49.1 s near 10 while two
+placement jobs ran beside them, so they stay under 40 s only on a machine
+that is not busy. The
+new run adds 41 us of the 560 us simulated. The mutant survivors are the
+same six as before.

@@ -25,3 +25,23 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.647]
 output_ns = [0.0, 0.647]
+
+[[coverage.exclude]]
+module = "gate_mu_table"
+text = ["default: mu = 23'd0;"]
+reason = "gate_mu gives the table an offset of at most 25 (0 to 23 from the exponent, 24 and 25 for the small and large logits), so indices with offsets 26 to 31 never occur"
+
+[[coverage.exclude]]
+module = "gate_sequencer"
+text = ["default: begin"]
+reason = "phase is only ever loaded with the seven named phases, so code 7 never occurs"
+
+[[coverage.exclude]]
+module = "lane_sequencer"
+text = ["default: begin"]
+reason = "phase is only ever loaded with the five named phases, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "lane_fp32_multiply"
+text = ["overflow3 || (rounded[30:23] == 8'hFF)"]
+reason = "the multiplier only scales a stored state value, which the pass keeps finite, by its decay, which is at most 1 by the specification, and a starting step clears the product, so the product never exceeds the largest FP32"

@@ -47,6 +47,7 @@ module gla_top_tb;
     logic [31:0] reg_wdata = '0;
     wire reg_ack;
     wire [31:0] reg_rdata;
+    logic test_mode = 1'b0;
 
     gla_top dut (
         .clk       (clk),
@@ -70,7 +71,7 @@ module gla_top_tb;
         .reg_ack   (reg_ack),
         .reg_rdata (reg_rdata),
         .scan_en   (1'b0),
-        .test_mode (1'b0),
+        .test_mode (test_mode),
         .scan_in   ('0),
         .scan_out  ()
     );
@@ -1345,6 +1346,33 @@ module gla_top_tb;
         check_status("after the rounding case");
     endtask
 
+    // EXTREMES
+    // Step 1 shows the subnormal state of head 0 rounded up to 2^-126, its carried U and the zero U of
+    // head 2, and token 0 of step 2 the saturated sum of head 1. The case restarts in test mode after
+    // minimum resets of both domains. test_mode rises while both resets are high and settled, where the
+    // pin and the synchronizer output agree.
+    task automatic test_extremes();
+        load_case("extremes");
+        cycle_limit = 50000;
+        append_input(0, case_in_count);
+        append_expected(0, case_out_count);
+        wait_accepted(random_range(50, 400));
+        test_mode = 1'b1;
+        wait_random_phase();
+        step_off_clock_edges();
+        rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        raise_port_reset();
+        append_next_input(0, case_in_count);
+        release_core_reset();
+        append_expected(0, case_out_count);
+        reg_write(ADDR_SCRATCH, next_random());
+        check_register_state("access in the first cycle after the resets in test mode");
+        check_outputs_then_stop(2 * STEP_OUT_BEATS + 16);
+        check_status("after the extremes case in test mode");
+    endtask
+
     // ORDER ERRORS
     task automatic test_order_error();
         int kind_beat;
@@ -1398,6 +1426,7 @@ module gla_top_tb;
             "slow_decay": test_slow_decay();
             "order_error": test_order_error();
             "rounding": test_rounding();
+            "extremes": test_extremes();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_clk(10);
