@@ -31,9 +31,10 @@ module lane_operand_queue (
     wire push = op_valid && op_ready;
     wire pop  = head_taken;
 
-    // A push never meets a full queue, because op_ready is low then
-    wire head_load = (pop && (count == 2'd2)) || (push && ((count == 2'd0) || pop));
-    wire tail_load = push && (count == 2'd1) && !pop;
+    // An entry that is free loads the bus whenever op_ready is high, valid or not, so the clock gate
+    // enables come from flops and not from the op_valid port. A word loaded without op_valid is never counted.
+    wire head_load = (pop && (count == 2'd2)) || (op_ready && ((count == 2'd0) || pop));
+    wire tail_load = op_ready && (count == 2'd1) && !pop;
 
     clock_gate u_head_gate (
         .clk         (clk),
