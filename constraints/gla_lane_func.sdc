@@ -4,9 +4,13 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Functional mode holds the scan enable and the test mode low.
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test mode low.
 set_case_analysis 0 [get_ports test_mode]
+# The flow reads this file with SCAN_PATHS_TIMED set and leaves the scan enable free, so that repair also sees the shift paths.
+if { ![info exists ::env(SCAN_PATHS_TIMED)] } {
+  # Functional mode holds the scan enable low.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -32,6 +36,12 @@ set_output_delay {*}$outside -max 647 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN PORTS
+# The flow leaves the scan enable free and times it from the clock edge. It switches only between shift and
+# capture, where the shift mode gives it 6 ns, so a whole core cycle is still the tighter bound.
+if { [info exists ::env(SCAN_PATHS_TIMED)] } {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$outside -max 647 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 647 [get_ports {scan_out[*]}]

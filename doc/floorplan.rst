@@ -97,13 +97,21 @@ vertically. The top's die must be exactly 2:1 with channels of at most
 
 We start from 10 um between rows, round the height up to a whole row
 (0.27 um) and take the column channel from the width. If that exceeds
-12 um, the column channel is set to 12 um and the row channel follows. With
-the lane at about 226.2 x 151.2 um and the gate at 162.76 um this gives
-channels of 11.98 um between columns and 9.74 um between rows, and a die
-of 663.12 x 331.56 um. These figures are estimates until the top
-is placed. ``scripts/top_outline.py`` computes the die from the
+11.9 um, the column channel is set to 11.9 um and the row channel follows.
+The 0.1 um left below the limit is for the move that puts each partition's
+pins on the top's tracks (see below). Channels are counted from the die
+edge, so the edge channels include the two rows of core margin. With the
+lane at 230.46 x 154.01 um and the gate at 160.78 um this gives channels of
+11.84 um between columns and 8.84 um between rows, and a die of
+669.06 x 334.53 um. ``scripts/top_outline.py`` computes the die from the
 partitions' abstracts, and ``flow/macros_top.tcl`` derives the same channels
 from the die.
+
+The placement follows the operand buses. Each lane goes to the side of the
+gate whose pins drive its operand bus, and of the two lanes on a side the one
+fed from higher on the gate's face goes north. The orientation is the one of
+R0, MX, MY and R180 that brings the lane's operand pins nearest to the gate's.
+With the present abstracts this gives the table below.
 
 =========== ========= =========== =========================================
 instance    quadrant  orientation effect
@@ -123,6 +131,14 @@ middle channel, and the output stream leaves on the east edge. The register
 port is on the north edge over the centre column, and the clock, resets and
 scan ports are on the south edge at its centre.
 
+Each partition is then moved by less than 0.1 um so that as many of its pins
+as possible lie on the top's tracks. The lane has pins on M4 (pitch 48 nm,
+offset 12 nm) and M6 (pitch 64 nm, offset 16 nm). Mirrored in y (MX and
+R180), the two sets land 8 nm apart modulo 16 nm, so no position puts both on
+track. We align the 277 pins on M4, which leaves the 149 pins on M6 of
+``u_lane0`` and ``u_lane1`` off track. This is an open item for routing, and it
+goes away once the lane's pins use one horizontal layer.
+
 Keep-outs and rows
 ------------------
 
@@ -130,7 +146,10 @@ Keep-outs and rows
   Its pin channel is a hard keep-out too, kept for the 267 pin wires on M3
   and M5, so hold buffers for the SRAM inputs are placed at the channel's
   mouth.
-- Each partition at the top has a hard keep-out of one row all round.
+- Each partition at the top has a hard keep-out of one row all round. The
+  keep-outs are made after the stock macro placer has run, because it counts
+  a keep-out as well as the partition under it and then finds no room for
+  the cells.
 - The partitions drop rows shorter than 14 um, because tapcell puts no tap in
   them and the M5 straps need not cross them. The top keeps its narrow
   channel rows, and ``flow/taps.tcl`` taps any row that tapcell left bare.

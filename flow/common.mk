@@ -15,7 +15,9 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 20
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone. At 20 ps, three quarters of the
+# scan inputs needed a buffer and repair stopped at its buffer limit.
+export HOLD_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # FLOORPLAN
@@ -28,8 +30,15 @@ export TAPCELL_TCL = $(PROJECT)/flow/taps.tcl
 export POST_TAPCELL_TCL = $(PROJECT)/flow/spares.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/pdn_check.tcl
 
+# SCAN
+# Flops become scan flops right after the floorplan, and the chains are stitched by location after the first global placement.
+# The flow times the scan enable and test mode free, so that the shift paths get hold repair too.
+export POST_FLOORPLAN_TCL = $(PROJECT)/scripts/scan/insert_scan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/scripts/scan/stitch_scan.tcl
+export SCAN_PATHS_TIMED = 1
+
 # PLACEMENT
-export NUM_CORES = 4
+export NUM_CORES = 6
 export IO_PLACER_H = M4 M6
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/check_setup.tcl
@@ -37,6 +46,12 @@ export POST_RESIZE_TCL = $(PROJECT)/flow/vt_limit.tcl
 # Repair puts buffers next to the SRAM pins, inside the pin channels, which have no rows. The nearest row can be 84 um away, so cells may move up to 100 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/report_place.tcl
+
+# CLOCK TREE
+# The SDC is read again once the tree is built, and the flow has cleared SDC_FILE by then.
+export FLOW_SDC := $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cts_finish.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -67,8 +67,10 @@ foreach inst $ordered {
   odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr { [$box yMax] + $keepout }]
   set channel_end [expr { min([$box xMax] + $channel, [$core xMax]) }]
   set channel_box [odb::dbBlockage_create $block [$box xMax] [$box yMin] $channel_end [$box yMax]]
-  # The last channel opens onto the logic region and shares its rows, so it only limits cell density, or its end caps would fall inside.
+  # The last channel opens onto the logic region and shares its rows, whose end caps sit inside it. A soft keep-out
+  # keeps global placement out of it and lets those end caps and the odd legalized cell stand, since a partial one
+  # counts as hard in the placement check.
   if { $inst eq [lindex $ordered end] && [$core xMax] - $channel_end > 14 * $dbu } {
-    $channel_box setMaxDensity 30
+    $channel_box setSoft
   }
 }

@@ -14,9 +14,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.288 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
-# pdngen's default via arrays break the deck's via spacing above M6, hence the cut pitches.
+# pdngen's default via arrays break the deck's via spacing from V6 up, hence the cut pitches.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITION GRID

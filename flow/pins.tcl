@@ -25,6 +25,9 @@ proc constrain_ports { block side from to patterns } {
   if { [llength $names] == 0 } {
     utl::error FLW 930 "No port matches $patterns"
   }
+  # Rounded inwards, so that no pin lands outside the stated share of the edge
+  set from [expr { ceil($from * 100) / 100.0 }]
+  set to [expr { floor($to * 100) / 100.0 }]
   set_io_pin_constraint -pin_names $names -region $side:[format %.2f $from]-[format %.2f $to]
 }
 

@@ -29,3 +29,14 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[files]
+synth = "build/flow/results/asap7/gla_gate/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/gla_gate/base/6_final.odb"
+gds = "build/flow/results/asap7/gla_gate/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"

@@ -25,3 +25,7 @@ export PLACE_DENSITY = 0.60
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+
+# PINS
+# The top mirrors lanes about both axes, and the pins of one horizontal layer stay on the top's tracks either way.
+export IO_PLACER_H = M4

@@ -29,8 +29,14 @@ export DIE_AREA = $(shell python3 $(PROJECT)/scripts/top_outline.py $(ADDITIONAL
 export CORE_AREA = $(shell python3 $(PROJECT)/scripts/top_outline.py --core $(ADDITIONAL_LEFS))
 export TAP_ROW_MIN_WIDTH = 0
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros_top.tcl
+# The stock macro placer still runs after the script. It counts a keep-out as well as the partition beneath it,
+# finds no room for the cells and stops (MPL-0065), so the keep-outs are made after it.
+export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/gla_top/keep_outs.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn_top.tcl
 export PLACE_DENSITY = 0.60
+# Timing-driven placement rebuffers scan_en, with its 1,700 loads across the die, and stops there (RSZ-2008, wire step
+# options empty). The top is placed for wirelength, and the resizer buffers its long nets afterwards.
+export GPL_TIMING_DRIVEN = 0
 export IO_PLACER_V = M5 M7
 
 # ROUTING

@@ -68,42 +68,64 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# One serpentine walks each clock's flops in bands across the core, and consecutive
-# stretches of equal length become its chains. A band height of sqrt(3 area / flops)
+# A serpentine walks points in bands across the core. A band height of sqrt(3 area / points)
 # roughly balances the vertical and horizontal steps between neighbours.
-set order_of_clock [dict create]
-dict for {clock flops} $flops_of_clock {
+proc scan_serpentine { points } {
   set x_min 1e18
   set y_min 1e18
   set x_max -1e18
   set y_max -1e18
-  set points {}
-  foreach inst $flops {
-    set box [$inst getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach point $points {
+    lassign $point item x y
     set x_min [expr { min($x_min, $x) }]
     set y_min [expr { min($y_min, $y) }]
     set x_max [expr { max($x_max, $x) }]
     set y_max [expr { max($y_max, $y) }]
-    lappend points [list $inst $x $y]
   }
   set area [expr { max(1.0, double($x_max - $x_min) * ($y_max - $y_min)) }]
-  set band [expr { max(1, int(sqrt(3.0 * $area / [llength $flops]))) }]
+  set band [expr { max(1, int(sqrt(3.0 * $area / max(1, [llength $points])))) }]
   set keyed {}
   foreach point $points {
-    lassign $point inst x y
+    lassign $point item x y
     set row [expr { int(($y - $y_min) / $band) }]
     set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $inst $row $along]
+    lappend keyed [list $item $row $along]
   }
-  set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
   set order {}
-  foreach item $keyed {
-    lappend order [lindex $item 0]
+  foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+# Each clock's flops are taken one clock branch at a time (the net on their clock pins, behind
+# its clock gate), the branches in serpentine order of their centres, so that most links join
+# flops of one branch. Links across branches met skews of up to 300 ps and needed hold buffers.
+set order_of_clock [dict create]
+dict for {clock flops} $flops_of_clock {
+  set members [dict create]
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+  }
+  set centres {}
+  dict for {branch points} $members {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach point $points {
+      set x_sum [expr { $x_sum + [lindex $point 1] }]
+      set y_sum [expr { $y_sum + [lindex $point 2] }]
+    }
+    lappend centres [list $branch [expr { $x_sum / [llength $points] }] [expr { $y_sum / [llength $points] }]]
+  }
+  set order {}
+  foreach branch [scan_serpentine $centres] {
+    lappend order {*}[scan_serpentine [dict get $members $branch]]
   }
   dict set order_of_clock $clock $order
-  utl::info FLW 963 "$clock: [llength $order] scan flops, serpentine bands of [format %.2f [expr { $band / double($dbu) }]] um"
+  utl::info FLW 963 "$clock: [llength $order] scan flops on [dict size $members] clock branches"
 }
 
 # DEAD TIE DRIVERS
