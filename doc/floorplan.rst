@@ -131,13 +131,11 @@ middle channel, and the output stream leaves on the east edge. The register
 port is on the north edge over the centre column, and the clock, resets and
 scan ports are on the south edge at its centre.
 
-Each partition is then moved by less than 0.1 um so that as many of its pins
-as possible lie on the top's tracks. The lane has pins on M4 (pitch 48 nm,
-offset 12 nm) and M6 (pitch 64 nm, offset 16 nm). Mirrored in y (MX and
-R180), the two sets land 8 nm apart modulo 16 nm, so no position puts both on
-track. We align the 277 pins on M4, which leaves the 149 pins on M6 of
-``u_lane0`` and ``u_lane1`` off track. This is an open item for routing, and it
-goes away once the lane's pins use one horizontal layer.
+Each partition is then moved by less than 0.1 um so that its pins lie on the
+top's tracks. The lane's pins are all on M4 (pitch 48 nm, offset 12 nm), so
+a mirrored copy stays on track too. With pins on M4 and on M6 (pitch 64 nm,
+offset 16 nm) the two sets of a copy mirrored in y (MX and R180) landed
+8 nm apart modulo 16 nm, and no position put both on track.
 
 Keep-outs and rows
 ------------------

@@ -15,6 +15,8 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is read only to write the partitions' typical views.
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone. At 20 ps, three quarters of the
 # scan inputs needed a buffer and repair stopped at its buffer limit.
 export HOLD_SLACK_MARGIN = 5
