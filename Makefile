@@ -19,6 +19,7 @@ results = $(WORK_HOME)/results/asap7/$(1)/base
 
 .PHONY: all $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
 	$(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
+	$(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix final-,$(LEVELS)) \
 	$(addprefix views-,$(PARTITIONS)) $(addprefix ir-,$(PARTITIONS)) ci-place clean-flow
 
 all: $(addprefix place-,$(LEVELS))
@@ -33,14 +34,30 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%:
 $(addprefix place-,$(LEVELS)): place-%:
 	$(call orfs,$*,place)
 
+# CLOCK TREE, ROUTING AND GDS
+$(addprefix cts-,$(LEVELS)): cts-%:
+	$(call orfs,$*,cts)
+
+$(addprefix route-,$(LEVELS)): route-%:
+	$(call orfs,$*,route)
+
+$(addprefix final-,$(LEVELS)): final-%:
+	$(call orfs,$*,finish)
+
 # The top reads its partitions as macros, so their views must exist first.
 synth-gla_top floorplan-gla_top place-gla_top: views-gla_lane views-gla_gate
 
 # PARTITION VIEWS
 # One session a corner, because a second loaded corner gives every view the slow clock-to-output.
-$(addprefix views-,$(PARTITIONS)): views-%: place-%
-	for corner in WC BC; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner) || exit 1; \
+# VIEW_SOURCE=3_place gives estimated views of a placed partition, for an early start of the top.
+VIEW_SOURCE ?= 6_final
+view_stage_6_final := final
+view_stage_3_place := place
+
+$(addprefix views-,$(PARTITIONS)): views-%:
+	$(MAKE) $(view_stage_$(VIEW_SOURCE))-$*
+	for corner in WC TC BC; do \
+		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE)) || exit 1; \
 		test -s $(call results,$*)/$*_$$corner.lib || exit 1; \
 	done
 	test -s $(call results,$*)/$*.lef
@@ -105,10 +122,50 @@ xcheck: build/xcheck/xcheck.vvp
 xcheck-selftest: build/xcheck/xcheck.vvp
 	! vvp -n $< +skip_reset
 
+# SCAN SHIFT SIMULATION
+# Every chain of a level's final netlist, the top's through its partitions' own netlists.
+scan_blocks_gla_top := --block gla_lane=$(call results,gla_lane)/6_final.v:$(call results,gla_lane)/scan_chains.txt \
+	--block gla_gate=$(call results,gla_gate)/6_final.v:$(call results,gla_gate)/scan_chains.txt
+
+$(addprefix scan-,$(LEVELS)): scan-%:
+	python3 tb/scan/scan_shift.py --top $* --netlist $(call results,$*)/6_final.v \
+		--chains $(call results,$*)/scan_chains.txt $(scan_blocks_$*)
+
+scan-selftest:
+	! python3 tb/scan/scan_shift.py --top gla_gate --netlist $(call results,gla_gate)/6_final.v \
+		--chains $(call results,gla_gate)/scan_chains.txt --break-chain
+
+# SIGN-OFF
+# Every level to GDS, the partitions first, then the sign-off command on each and the project's own checks.
+# A level whose misses all stand in signoff/pending ends OPEN, with exit 0.
+final-gla_top cts-gla_top route-gla_top: views-gla_lane views-gla_gate
+
+signoff: final-gla_lane final-gla_gate final-gla_top
+	status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call results,$$level)/6_final.odb || status=1; done; \
+	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-selftest xcheck xcheck-selftest flat-timing || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+
+handoff: final-gla_lane final-gla_gate final-gla_top
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+		for kind in gds v spef sdc; do cp $(call results,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+	done
+	for level in $(PARTITIONS); do \
+		cp $(call results,$$level)/$$level.lef $(call results,$$level)/$${level}_*C.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+
+.PHONY: $(addprefix scan-,$(LEVELS)) scan-selftest signoff handoff
+
 # CONTINUOUS INTEGRATION
 ci:
 	signoff lock
-	signoff run signoff/gla_top.toml --only lock,design,bench,mutants --out build/signoff/ci-gla_top -j 8
+	signoff run signoff/gla_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-gla_top -j 8
 	signoff run signoff/gla_lane.toml --only lock,design --out build/signoff/ci-gla_lane
 	signoff run signoff/gla_gate.toml --only lock,design --out build/signoff/ci-gla_gate
 	$(MAKE) xcheck xcheck-selftest
@@ -117,3 +174,49 @@ ci:
 	@echo "ci: every step passed"
 
 .PHONY: early-gla_lane early-gla_gate early-gla_top xcheck xcheck-selftest ci
+
+# FLAT TIMING
+# Every level's final netlist and extracted parasitics come from its own sign-off run. Each partition's SPEF is read once
+# for every copy, under the copy's instance path, and each corner and mode is timed in a session of its own.
+FLAT_RUNS := build/signoff
+FLAT_OUT := build/flat
+FLAT_CASES := slow-func slow-shift fast-func fast-shift
+flat_corner_slow := SS
+flat_corner_fast := FF
+flat_case = STAGE=$(1) CORNER=$(word 1,$(subst -, ,$(2))) MODE=$(word 2,$(subst -, ,$(2)))
+
+$(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
+	$(call flat_case,final,$*) \
+	NETLISTS="$(foreach level,$(LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
+	SPEFS="$(foreach level,$(LEVELS),$(level)=$(FLAT_RUNS)/$(level)/parasitics/$(flat_corner_$(word 1,$(subst -, ,$*))).spef)" \
+	sta -no_init -exit scripts/flat_timing.tcl
+
+flat-timing:
+	status=0; for case in $(FLAT_CASES); do $(MAKE) --no-print-directory flat-timing-$$case || status=1; done; exit $$status
+
+# An estimate before routing, from the placed databases with wires estimated from placement and ideal clocks.
+FLAT_PLACED_gla_lane := $(call results,gla_lane)/3_place.odb
+FLAT_PLACED_gla_gate := $(call results,gla_gate)/3_place.odb
+FLAT_PLACED_gla_top := $(call results,gla_top)/3_place.odb
+# One Liberty file gives the session its units. The estimate needs no cell timing.
+FLAT_UNITS_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
+$(addprefix flat-export-,$(LEVELS)): flat-export-%:
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/$*_placed.v $(FLAT_OUT)/$*_placed.spef
+	printf '%s\n' "read_liberty $(FLAT_UNITS_LIB)" "read_db $(FLAT_PLACED_$*)" "source $(FLOW_HOME)/platforms/asap7/setRC.tcl" \
+		"estimate_parasitics -placement -spef_file $(FLAT_OUT)/$*_placed.spef" \
+		"write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(FLAT_OUT)/$*_placed.v" | openroad -no_init -no_splash > $(FLAT_OUT)/$*_export.log 2>&1
+	test -s $(FLAT_OUT)/$*_placed.v && test -s $(FLAT_OUT)/$*_placed.spef
+
+$(addprefix flat-placed-,$(FLAT_CASES)): flat-placed-%:
+	$(call flat_case,placed,$*) \
+	NETLISTS="$(foreach level,$(LEVELS),$(FLAT_OUT)/$(level)_placed.v)" \
+	SPEFS="$(foreach level,$(LEVELS),$(level)=$(FLAT_OUT)/$(level)_placed.spef)" \
+	sta -no_init -exit scripts/flat_timing.tcl
+
+flat-timing-placed: $(addprefix flat-export-,$(LEVELS))
+	status=0; for case in $(FLAT_CASES); do $(MAKE) --no-print-directory flat-placed-$$case || status=1; done; exit $$status
+
+.PHONY: flat-timing flat-timing-placed $(addprefix flat-timing-,$(FLAT_CASES)) $(addprefix flat-placed-,$(FLAT_CASES)) \
+	$(addprefix flat-export-,$(LEVELS))

@@ -37,10 +37,17 @@ if { $level ne "gla_top" } {
   verdict [expr { abs($utilization - $::env(UTILIZATION)) <= 1.0 }] \
     "utilization [format %.1f $utilization]% of the synthesized netlist, target $::env(UTILIZATION)%"
 }
+# Filler and decap cells (class CORE SPACER) count nowhere, so that a final database reads like a placed one.
 set placed_area 0.0
+set tap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set placed_area [expr { $placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+  set area [expr { [$master getWidth] * [$master getHeight] / $dbu / $dbu }]
+  switch [$master getType] {
+    CORE_SPACER { continue }
+    CORE_WELLTAP { set tap_area [expr { $tap_area + $area }] }
+  }
+  set placed_area [expr { $placed_area + $area }]
 }
 puts "info  placed utilization [format %.1f [expr { 100.0 * $placed_area * $dbu * $dbu / ([$core dx] * [$core dy]) }]]% with taps, spares and repair buffers"
 
@@ -115,7 +122,7 @@ if { $level eq "gla_top" } {
 set hard 0
 set cells_in_keepouts 0
 foreach blockage [$block getBlockages] {
-  if { [$blockage getMaxDensity] != 0 } {
+  if { [$blockage getMaxDensity] != 0 || [$blockage isSoft] } {
     continue
   }
   incr hard
@@ -216,7 +223,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] || [string match TAPCELL* $name] } {
+  if { [[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} } {
     continue
   }
   incr cells
@@ -237,32 +244,81 @@ foreach inst [$block getInsts] {
     set spare_area [expr { $spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu }]
   }
 }
-set logic_area [expr { $placed_area - $spare_area }]
+set logic_area [expr { $placed_area - $tap_area - $spare_area }]
 foreach inst $macros {
   set logic_area [expr { $logic_area - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu }]
 }
 set spare_share [expr { 100.0 * $spare_area / $logic_area }]
 verdict [expr { $spare_share >= 1.8 }] "[dict size $groups] spare groups, [format %.2f $spare_share]% of the cell area"
+# Each row is covered by the spans that lie within 30 um of a group centre, and the sites outside them are counted.
+set limit [expr { 30.0 * $dbu }]
+set centres {}
+dict for {group points} $groups {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  lappend centres [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]]
+}
 set far 0
-set rows [$block getRows]
-foreach row $rows {
+set sites 0
+set first_far ""
+foreach row [$block getRows] {
   set box [$row getBBox]
-  for { set x [$box xMin] } { $x < [$box xMax] } { incr x [expr { int(5 * $dbu) }] } {
-    set y [$box yMin]
-    set near 0
-    dict for {group points} $groups {
-      lassign [lindex $points 0] gx gy
-      if { hypot($x - $gx, $y - $gy) <= 30 * $dbu } {
-        set near 1
-        break
-      }
-    }
-    if { !$near } {
-      incr far
+  set site_width [[$row getSite] getWidth]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+  set start [expr { [$box xMin] + $site_width / 2.0 }]
+  set end [expr { [$box xMax] - $site_width / 2.0 }]
+  incr sites [$row getSiteCount]
+  set spans {}
+  foreach centre $centres {
+    lassign $centre gx gy
+    set dy [expr { abs($y - $gy) }]
+    if { $dy <= $limit } {
+      set half [expr { sqrt($limit * $limit - $dy * $dy) }]
+      lappend spans [list [expr { $gx - $half }] [expr { $gx + $half }]]
     }
   }
+  lappend spans [list [expr { $end + $site_width / 2.0 }] $end]
+  set reach [expr { $start - $site_width / 2.0 }]
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if { $low > $reach } {
+      set first [expr { max(0, int(floor(($reach - $start) / $site_width)) + 1) }]
+      set last [expr { min([$row getSiteCount] - 1, int(ceil(($low - $start) / $site_width)) - 1) }]
+      if { $last >= $first } {
+        incr far [expr { $last - $first + 1 }]
+        if { $first_far eq "" } {
+          set first_far " (first at [format %.2f [expr { ($start + $first * $site_width) / $dbu }]], [format %.2f [expr { $y / $dbu }]] um)"
+        }
+      }
+    }
+    set reach [expr { max($reach, $high) }]
+  }
 }
-verdict [expr { $far == 0 }] "$far row sites farther than 30 um from a spare group"
+verdict [expr { $far == 0 && [llength $centres] > 0 }] \
+  "$far of $sites placement sites farther than 30 um from a spare group centre$first_far"
+
+# CLOCK-PIN SLEW
+# A clock-path slew limit needs the timing of every corner and mode, so the flat timing run measures it.
+set clock_limits {}
+foreach file [glob -nocomplain $::env(PROJECT)/constraints/${level}_*.sdc] {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^\s*set_max_transition\s.*-clock_path} $line] } {
+      lappend clock_limits "[file tail $file]: [string trim $line]"
+    }
+  }
+  close $handle
+}
+if { [llength $clock_limits] } {
+  puts "info  clock-pin slew is limited ([join $clock_limits {; }]) and judged by make flat-timing"
+} else {
+  puts "info  no SDC of $level sets set_max_transition -clock_path, so no clock-pin slew limit applies"
+}
 
 if { $failures } {
   puts "CHECK FAIL: $failures misses"
