@@ -101,3 +101,17 @@ The top's floorplan with ``u_lane1`` moved 2 um east::
 
 Not checked here: the clock-pin slew on a database with a clock tree, since
 no level has one yet and no SDC sets the limit.
+
+Scan chains
+-----------
+
+The check now traces every chain from ``scan_in[i]`` to ``scan_out[i]``
+with the flow's own tracer, through any repair buffers, and needs four
+chains at a partition and five at the top, holding every scan flop. On the
+lane's global placement of this session::
+
+    pass  4 scan chains hold all 11688 scan flops, 4 expected
+
+The same database with the scan input of one flop disconnected::
+
+    FAIL  scan chains: FLW-0970

@@ -60,8 +60,42 @@ worst setup slack (placement RC)    not reached    +10.5 ps
 worst hold slack (placement RC)     not reached    +5.0 ps
 =================================== ============== ==============
 
-The scan chains are ordered by location alone, so a link often joins flops
-on differently gated branches of the tree, whose skew reaches about 300 ps
-(``report_clock_skew``: 449.5 ps at a port register against 179.3 ps at a
-clock gate). Ordering each chain by clock branch first should remove most
-of the remaining hold buffers; it is not done yet.
+Chains by clock branch, and the lane
+------------------------------------
+
+The chains were ordered by location alone, so a link often joined flops on
+differently gated branches of the tree, whose skew reaches about 300 ps
+(``report_clock_skew`` on the gate: 449.5 ps at a port register against
+179.3 ps at a clock gate). ``scripts/scan/stitch_scan.tcl`` now takes each
+clock's flops one branch at a time (the net on their clock pins, behind its
+clock gate), the branches in serpentine order of their centres::
+
+    [INFO FLW-0963] clk: 11688 scan flops on 255 clock branches
+    [INFO FLW-0965] Chain 0 (clk): 2922 flops, 9452 um between them
+
+The chains are about twice as long in wire (9,452 um against 4,585 um for
+chain 0), and the lane's hold repair fell by two thirds.
+
+The first lane tree also missed setup on two clock-gate enables::
+
+    u_operand_queue.u_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)  1274.76  1371.77  -97.01 (VIOLATED)
+
+``op_valid`` reached the operand queue's clock-gate enables through three
+gates, and a gate's clock arrives about 240 ps ahead of the registers' mean,
+from which the 647 ps port budget counts. A free queue entry now loads the
+bus whenever ``op_ready`` is high, so the enables come from flops, and a word
+loaded without ``op_valid`` is never counted. The bench passes all twelve
+runs with the change.
+
+=================================== ================= =================
+gla_lane after the tree             location order,   branch order,
+                                    old queue         new queue
+=================================== ================= =================
+endpoints in hold repair            4,852             1,146
+hold buffers                        8,726             2,843
+worst setup slack (placement RC)    -103.4 ps         +24.3 ps
+worst hold slack (placement RC)     +5.0 ps           +5.0 ps
+=================================== ================= =================
+
+The gate's figures above are from location-ordered chains. Its next build
+takes the branch order too.

@@ -302,6 +302,17 @@ foreach row [$block getRows] {
 verdict [expr { $far == 0 && [llength $centres] > 0 }] \
   "$far of $sites placement sites farther than 30 um from a spare group centre$first_far"
 
+# SCAN CHAINS
+# Every scan flop lies on exactly one chain from scan_in[i] to scan_out[i], traced through any repair buffers.
+set chains_expected [expr { $level eq "gla_top" ? 5 : 4 }]
+close [file tempfile ::env(SCAN_CHAINS_FILE)]
+if { [catch { source $::env(PROJECT)/scripts/scan/trace_scan.tcl } message] } {
+  verdict 0 "scan chains: $message"
+} else {
+  verdict [expr { $chain == $chains_expected }] "$chain scan chains hold all $scan_flops scan flops, $chains_expected expected"
+}
+file delete $::env(SCAN_CHAINS_FILE)
+
 # CLOCK-PIN SLEW
 # A clock-path slew limit needs the timing of every corner and mode, so the flat timing run measures it.
 set clock_limits {}
