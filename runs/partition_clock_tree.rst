@@ -97,5 +97,13 @@ worst setup slack (placement RC)    -103.4 ps         +24.3 ps
 worst hold slack (placement RC)     +5.0 ps           +5.0 ps
 =================================== ================= =================
 
-The gate's figures above are from location-ordered chains. Its next build
-takes the branch order too.
+The gate was built again with the branch order:
+
+=================================== ================= =================
+gla_gate after the tree             location order    branch order
+=================================== ================= =================
+endpoints in hold repair            2,620             1,136
+hold buffers                        4,529             2,787
+worst setup slack (placement RC)    +10.5 ps          +6.5 ps
+worst hold slack (placement RC)     +5.0 ps           +5.0 ps
+=================================== ================= =================
