@@ -41,3 +41,26 @@ the 37 um strip of logic, so its rows are long and are not dropped, and
 tapcell put the strip's west end caps inside the channel's hard keep-out.
 That channel now only limits cell density to 30%. The six channels between
 two SRAMs stay hard keep-outs without rows.
+
+End caps in a partial keep-out
+------------------------------
+
+The lane's first placement on the reworked RTL failed the same check::
+
+    [WARNING DPL-0004] Placed in rows check failed (312).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+All 312 were the west end caps at x = 178.52 um, the start of the rows east
+of the value tile, inside the last channel. The detailed placer's check
+treats a keep-out with a density limit as a hard one. With the channel's
+keep-out made soft in a scratch copy of the failed database,
+``check_placement`` passed. ``flow/macros.tcl`` now makes that channel
+soft: global placement keeps out of it, and the end caps and any legalized
+cell may stand in it. The floorplan check counts only hard keep-outs.
+
+=========================== ================ ================
+last channel                density 30%      soft
+=========================== ================ ================
+cells off rows              312 end caps     0
+cells inside hard keep-outs 0                0
+=========================== ================ ================
