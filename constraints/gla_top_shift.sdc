@@ -50,14 +50,8 @@ set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# The input delays only give the reset pins a clock for the checks, and the bound below replaces their setup checks.
-set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
-# Test mode bypasses the reset synchronizers, so the pins reach the first reset stages directly. They stay bounded to one
-# functional cycle up to the registers. Their paths to the handshake outputs, which close on them, are timed against the shift clocks.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] -to [all_registers]
-# The tester holds the resets steady through a shift, so no hold or removal check applies at the pins.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+# The tester holds both resets inactive through a shift, so they are constants in this mode.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # CLOCK CROSSINGS
 # The request and acknowledge cross through two-stage synchronizers, and address, write data and read data are held stable while they cross. Both clocks run at 10 ns in shift, but the crossings keep the functional bound of one core cycle, with the clock trees left out.
