@@ -2,10 +2,12 @@ Runs
 ====
 
 Every run below is from a clean build folder with the installed ORFS,
-OpenROAD and yosys, four threads. Timing is at the slow corner with
-placement parasitics and ideal clocks, so it is an estimate, and every
-figure that depends on the SRAMs rests on their typical-only view. Hold,
-overflow and DRC wait for later stages.
+OpenROAD and yosys, at the thread count that flow/common.mk pins (four up to
+commit 8c4f535, six since). Timing is at the slow corner; up to detailed
+placement it uses placement parasitics and ideal clocks, after the clock
+tree placement parasitics and the built tree, and after global routing the
+router's estimate, so none of it is a sign-off figure. Every figure that
+depends on the SRAMs rests on their typical-only view and is an estimate.
 
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 run                     stage reached    WNS (ps) TNS (ps) hold    overflow DRC     area         record
@@ -22,7 +24,19 @@ check gla_gate          check            n/a      n/a      n/a     n/a      n/a 
 bench, gla_top RTL      bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 mutants, gla_top RTL    mutants          n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 estimate gla_gate       global place     +65      0        n/a     n/a      n/a     40,631 cells `gate_pipelining`_
-gla_top                 not run
+place gla_lane, rework  detailed, failed n/a      n/a      n/a     n/a      n/a     n/a          `lane_legalization`_
+place gla_gate, scan    global, failed   n/a      n/a      n/a     n/a      n/a     n/a          `partition_clock_tree`_
+cts gla_gate, SRAM hang clock tree, fail n/a      n/a      -223    n/a      n/a     n/a          `partition_clock_tree`_
+cts gla_gate, margin 20 clock tree, fail n/a      n/a      n/a     n/a      n/a     n/a          `partition_clock_tree`_
+cts gla_gate, margin 5  clock tree       +10.5    0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
+cts gla_lane, old queue clock tree       -103.4   -179     +5.0    n/a      n/a     n/a          `partition_clock_tree`_
+place gla_lane          detailed place   +69.0    0        n/a     n/a      n/a     52.0%        `partition_clock_tree`_
+cts gla_lane            clock tree       +24.3    0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
+grt gla_lane            global route     +4.1     0        met     0        n/a     n/a          this table
+place gla_gate          detailed place   +63.8    0        n/a     n/a      n/a     54.1%        `partition_clock_tree`_
+cts gla_gate            clock tree       +6.5     0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
+place gla_top           detailed place   -598.0   -164,589 n/a     n/a      n/a     5,518 cells  `gla_top_place`_
+coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -32,10 +46,12 @@ gla_top                 not run
 .. _floorplan_check: floorplan_check.rst
 .. _bench_and_mutants: bench_and_mutants.rst
 .. _gate_pipelining: gate_pipelining.rst
+.. _partition_clock_tree: partition_clock_tree.rst
+.. _gla_top_place: gla_top_place.rst
+.. _flat_timing: flat_timing.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
-before the gate's RTL synthesized. It is no part of the design.
-
-What is not run yet: the lane's placement after the last two fixes (its RTL
-changed again and it was being synthesized once more), the partition views
-of the lane, and the top level, which reads those views.
+before the gate's RTL synthesized. It is no part of the design. The top's
+placement used views of the placed partitions with ideal clocks, so its
+timing is an estimate, and its worst paths are the scan enable's (since
+timed from the clock edge) and the output stage.
