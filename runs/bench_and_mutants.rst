@@ -172,6 +172,10 @@ in the lane RTL as ``lane_operand_check``, beside the state row check, and
 like that check it leaves no cell in the netlist. In scratch copies it
 fired on a third tile-half credit ("Q~ word at 00 taken for tile half 0
 while its step runs", 16,863 ns) and on a second K'' credit (16,291 ns).
+In the four-state simulation (``make xcheck``) it prints each of its
+messages once per lane at 556 ns, with every value unknown, before the
+lane's own reset is known. The four-state check itself passes, and the
+messages stop once the reset has reached the lane.
 
 Not run: coverage, gate-level simulation, equivalence and every layout
 check, since no level has a final netlist.
