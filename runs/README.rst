@@ -32,9 +32,11 @@ cts gla_gate, margin 5  clock tree       +10.5    0        +5.0    n/a      n/a 
 cts gla_lane, old queue clock tree       -103.4   -179     +5.0    n/a      n/a     n/a          `partition_clock_tree`_
 place gla_lane          detailed place   +69.0    0        n/a     n/a      n/a     52.0%        `partition_clock_tree`_
 cts gla_lane            clock tree       +24.3    0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
-grt gla_lane            global route     +4.1     0        met     0        n/a     n/a          this table
+grt gla_lane            global route     +4.1     0        met     0        n/a     n/a          `partition_route`_
+drt gla_lane            detailed, halted n/a      n/a      n/a     n/a      18,748  n/a          `partition_route`_
 place gla_gate          detailed place   +63.8    0        n/a     n/a      n/a     54.1%        `partition_clock_tree`_
 cts gla_gate            clock tree       +6.5     0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
+grt gla_gate            global route     +20.0    0        met     0        n/a     n/a          `partition_route`_
 place gla_top           detailed place   -598.0   -164,589 n/a     n/a      n/a     5,518 cells  `gla_top_place`_
 coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
@@ -49,6 +51,7 @@ coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a 
 .. _partition_clock_tree: partition_clock_tree.rst
 .. _gla_top_place: gla_top_place.rst
 .. _flat_timing: flat_timing.rst
+.. _partition_route: partition_route.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -1,0 +1,49 @@
+Partition routing
+=================
+
+The first routing of ``gla_lane`` and ``gla_gate`` on their final RTL, scan
+netlists and clock trees (runs, partition_clock_tree), six threads each,
+side by side.
+
+Global routing
+--------------
+
+Both routed with no overflow, and timing repair at the router's parasitics
+left setup met and hold met at both corners::
+
+    gla_lane  [INFO GRT-0018] Total wirelength: 651315 um
+              worst slack max 4.09
+              [INFO RSZ-0046] Found 121 endpoints with hold violations.
+              [INFO RSZ-0032] Inserted 125 hold buffers.
+    gla_gate  [INFO GRT-0018] Total wirelength: 428257 um
+              worst slack max 20.00
+              [INFO RSZ-0046] Found 399 endpoints with hold violations.
+              [INFO RSZ-0032] Inserted 1050 hold buffers.
+
+=============== ========== ========== ========== ==========
+level           M2 usage   M3 usage   M4 usage   overflow
+=============== ========== ========== ========== ==========
+gla_lane        37.8%      31.1%      27.2%      0
+gla_gate        31.4%      34.5%      25.2%      0
+=============== ========== ========== ========== ==========
+
+The gate's second build, with the chains ordered by clock branch, used
+24.5% of all routing resources against 27.6% at its first.
+
+Detailed routing
+----------------
+
+Detailed routing is slow on both. The first optimization pass ended with
+25,229 markers on the lane (about 80 minutes) and 19,345 on the gate
+(about 45 minutes), while both shared the machine with the top's flow::
+
+    [INFO DRT-0199]   Number of violations = 25229.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The lane's run was stopped in its second pass (18,748 markers at 30%),
+because it could not end within the session, so that the gate and the top
+could use its threads. Its global route (``5_1_grt.odb``) is kept, and the
+next run restarts there. Not yet done: the cause of the markers has not been
+read from the router's report (the SRAM pin channels and the dense M2 of the
+dot-product array are the first suspects), and the partitions have no GDS,
+views from a routed database, or sign-off run.
