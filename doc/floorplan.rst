@@ -137,6 +137,25 @@ a mirrored copy stays on track too. With pins on M4 and on M6 (pitch 64 nm,
 offset 16 nm) the two sets of a copy mirrored in y (MX and R180) landed
 8 nm apart modulo 16 nm, and no position put both on track.
 
+The stream pins take 40 um of the west and east edges, centred on the
+middle channel, so that the feed and the merged results run straight along
+it. The input budget leaves 1111 - 722 - 33 = 356 ps inside the block and the
+output budget 1111 - 500 - 33 = 578 ps, so the flops at the stream pins
+must stand next to them. ``flow/gla_top/port_stages.tcl`` finds by
+connectivity every flop whose data input is a stream pin or one gate from
+it, every flop that drives a stream pin, and a gate between such a flop and
+its pin. It places each in the free row span nearest to the edge at the
+mean height of its pins, within 10 um of the edge, and holds it there
+through global placement. ``flow/gla_top/port_release.tcl`` frees the cells
+again before repair. With the present netlist this puts 272 cells on the
+west edge and 516 on the east. Placed for wirelength alone, the output
+flops had gathered next to the gate, and ``out_data[0]`` had 477 ps of wire
+to its pin.
+
+The flow's constraints time ``scan_en`` from the clock edge, and the top is
+placed timing driven, which stopped on the enable's 1,700 loads while it was
+timed as an input with 647 ps of external delay.
+
 Keep-outs and rows
 ------------------
 
@@ -173,6 +192,15 @@ group's 2:1 mux, since the kit has no MUX2), XOR2 and two SDFHx1 flops on
 ``clk`` with their scan enable on ``scan_en``, all inputs tied low. The
 groups stand on a grid fine enough to give about 2% of the cell area, and
 extra groups are added wherever a row site is more than 30 um from one.
+
+A group can land up to 8.6 um along its row and eight rows away from its
+point when the point is taken, so coverage is then measured again from the
+centres of the groups as placed. A group is added 20 um ahead of every site
+still farther than 30 um, and the measurement repeats until no such site is
+left. The partitions need no added group. At the top it adds two, and the
+top then holds 100 groups, 14.7% of its placed cell area against about 2%
+planned. The top's own cells are few and its channels are long, so full
+coverage and a 2% share cannot both be met there.
 
 Threshold voltages
 ------------------

@@ -141,83 +141,143 @@ set scan_enable_net [[$block findBTerm scan_en] getNet]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set group 0
-foreach point $points {
-  lassign $point x0 y0
-  set y0 [expr { [$core yMin] + ($y0 - [$core yMin]) / $row_height * $row_height }]
-  set x0 [expr { [$core xMin] + ($x0 - [$core xMin]) / $site_width * $site_width }]
-  set placed 0
-  set tries {}
-  foreach rows_off {0 -2 2 -4 4 -6 6 -8 8} {
-    for { set step 0 } { $step <= 40 } { incr step } {
-      foreach sign {1 -1} {
-        lappend tries [list [expr { $sign * $step * 4 * $site_width }] [expr { $rows_off * $row_height }]]
-      }
-    }
-  }
-  foreach try $tries {
-    if { $placed } {
-      break
-    }
-    set x [expr { $x0 + [lindex $try 0] }]
-    set y [expr { $y0 + [lindex $try 1] }]
-    set fits 1
-    set plan {}
-    foreach cells [list $gate_row $flop_row] row_y [list $y [expr { $y + $row_height }]] {
-      set cursor $x
-      foreach name $cells {
-        set master [$db findMaster ${name}_ASAP7_75t_$vt]
-        set end [expr { $cursor + [$master getWidth] }]
-        set row [spare_row_at $rows_by_y $row_y $cursor $end]
-        if { $row eq "" || ![spare_span_free $taken $row_y $cursor $end]
-             || ![spare_box_clear $cursor $row_y $end [expr { $row_y + $row_height }] $blocked] } {
-          set fits 0
-          break
+set centres {}
+set queue $points
+set passes 0
+while { [llength $queue] > 0 } {
+  foreach point $queue {
+    lassign $point x0 y0
+    set y0 [expr { [$core yMin] + ($y0 - [$core yMin]) / $row_height * $row_height }]
+    set x0 [expr { [$core xMin] + ($x0 - [$core xMin]) / $site_width * $site_width }]
+    set placed 0
+    set tries {}
+    foreach rows_off {0 -2 2 -4 4 -6 6 -8 8} {
+      for { set step 0 } { $step <= 40 } { incr step } {
+        foreach sign {1 -1} {
+          lappend tries [list [expr { $sign * $step * 4 * $site_width }] [expr { $rows_off * $row_height }]]
         }
-        lappend plan [list $master $cursor $row_y [$row getOrient]]
-        set cursor $end
       }
-      if { !$fits } {
+    }
+    foreach try $tries {
+      if { $placed } {
         break
       }
-    }
-    if { !$fits } {
-      continue
-    }
-    set tie_net [odb::dbNet_create $block "SPARE_G${group}_TIE"]
-    set index 0
-    foreach item $plan {
-      lassign $item master cx cy orient
-      set inst [odb::dbInst_create $block $master "SPARE_G${group}_$index"]
-      $inst setOrient $orient
-      $inst setLocation $cx $cy
-      $inst setPlacementStatus FIRM
-      dict lappend taken $cy [list $cx [expr { $cx + [$master getWidth] }]]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if { [$mterm getSigType] in {POWER GROUND} } {
-          continue
-        }
-        set pin [$mterm getName]
-        if { [$mterm getIoType] eq "OUTPUT" } {
-          if { [string match TIELO* [$master getName]] } {
-            $iterm connect $tie_net
+      set x [expr { $x0 + [lindex $try 0] }]
+      set y [expr { $y0 + [lindex $try 1] }]
+      set fits 1
+      set plan {}
+      foreach cells [list $gate_row $flop_row] row_y [list $y [expr { $y + $row_height }]] {
+        set cursor $x
+        foreach name $cells {
+          set master [$db findMaster ${name}_ASAP7_75t_$vt]
+          set end [expr { $cursor + [$master getWidth] }]
+          set row [spare_row_at $rows_by_y $row_y $cursor $end]
+          if { $row eq "" || ![spare_span_free $taken $row_y $cursor $end]
+               || ![spare_box_clear $cursor $row_y $end [expr { $row_y + $row_height }] $blocked] } {
+            set fits 0
+            break
           }
-        } elseif { $pin eq "CLK" } {
-          $iterm connect $clock_net
-        } elseif { $pin eq "SE" } {
-          $iterm connect $scan_enable_net
-        } else {
-          $iterm connect $tie_net
+          lappend plan [list $master $cursor $row_y [$row getOrient]]
+          set cursor $end
+        }
+        if { !$fits } {
+          break
         }
       }
-      incr index
+      if { !$fits } {
+        continue
+      }
+      set tie_net [odb::dbNet_create $block "SPARE_G${group}_TIE"]
+      set index 0
+      foreach item $plan {
+        lassign $item master cx cy orient
+        set inst [odb::dbInst_create $block $master "SPARE_G${group}_$index"]
+        $inst setOrient $orient
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus FIRM
+        dict lappend taken $cy [list $cx [expr { $cx + [$master getWidth] }]]
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if { [$mterm getSigType] in {POWER GROUND} } {
+            continue
+          }
+          set pin [$mterm getName]
+          if { [$mterm getIoType] eq "OUTPUT" } {
+            if { [string match TIELO* [$master getName]] } {
+              $iterm connect $tie_net
+            }
+          } elseif { $pin eq "CLK" } {
+            $iterm connect $clock_net
+          } elseif { $pin eq "SE" } {
+            $iterm connect $scan_enable_net
+          } else {
+            $iterm connect $tie_net
+          }
+        }
+        incr index
+      }
+      set placed 1
+      set xs {}
+      set ys {}
+      foreach item $plan {
+        lassign $item master cx cy
+        lappend xs [expr { $cx + [$master getWidth] / 2.0 }]
+        lappend ys [expr { $cy + $row_height / 2.0 }]
+      }
+      lappend centres [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 }] \
+        [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 }]]
     }
-    set placed 1
+    if { !$placed } {
+      utl::error FLW 920 "No room for a spare group near ([expr { $x0 / double($dbu) }], [expr { $y0 / double($dbu) }])"
+    }
+    incr group
   }
-  if { !$placed } {
-    utl::error FLW 920 "No room for a spare group near ([expr { $x0 / double($dbu) }], [expr { $y0 / double($dbu) }])"
+  # COVERAGE AS PLACED
+  # A group can land up to 8.6 um along its row and eight rows off its point, so every site is measured
+  # from the centres of the groups as placed, and a group is added ahead of each site left farther than 30 um.
+  set queue {}
+  set ahead [expr { 20 * $dbu }]
+  set candidates $centres
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    set spans {}
+    foreach centre $candidates {
+      set dy [expr { abs($y - [lindex $centre 1]) }]
+      if { $dy <= $limit } {
+        set half [expr { sqrt(double($limit) * $limit - $dy * $dy) }]
+        lappend spans [list [expr { [lindex $centre 0] - $half }] [expr { [lindex $centre 0] + $half }]]
+      }
+    }
+    set start [expr { [$box xMin] + $site_width / 2.0 }]
+    set x $start
+    while { $x <= [$box xMax] - $site_width / 2.0 } {
+      set moved 1
+      while { $moved } {
+        set moved 0
+        foreach span $spans {
+          if { $x >= [lindex $span 0] && $x <= [lindex $span 1] } {
+            set x [expr { $start + (floor(([lindex $span 1] - $start) / $site_width) + 1) * $site_width }]
+            set moved 1
+          }
+        }
+      }
+      if { $x > [$box xMax] - $site_width / 2.0 } {
+        break
+      }
+      set point_x [expr { max([$box xMin], min(int($x) + $ahead, [$box xMax] - 6 * $dbu)) }]
+      lappend queue [list $point_x [$box yMin]]
+      lappend candidates [list $point_x $y]
+      lappend spans [list [expr { $point_x - $limit }] [expr { $point_x + $limit }]]
+    }
   }
-  incr group
+  incr passes
+  if { [llength $queue] > 0 && $passes > 4 } {
+    utl::error FLW 922 "[llength $queue] spare groups still needed after $passes passes"
+  }
+  if { [llength $queue] > 0 } {
+    utl::info FLW 923 "Adding [llength $queue] spare groups where sites were farther than 30 um from a placed group"
+  }
 }
 # SUPPLIES AND DONT_TOUCH
 # global_connect skips dont_touch cells, so the supplies are joined before the gates are locked.

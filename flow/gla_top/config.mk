@@ -34,10 +34,18 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros_top.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/gla_top/keep_outs.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn_top.tcl
 export PLACE_DENSITY = 0.60
-# Timing-driven placement rebuffers scan_en, with its 1,700 loads across the die, and stops there (RSZ-2008, wire step
-# options empty). The top is placed for wirelength, and the resizer buffers its long nets afterwards.
-export GPL_TIMING_DRIVEN = 0
 export IO_PLACER_V = M5 M7
+# The flops at the stream pins are placed there by script and held through global placement.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/gla_top/port_stages.tcl
+export PRE_RESIZE_TCL = $(PROJECT)/flow/gla_top/port_release.tcl
+
+# CLOCK TREE
+# The top's hooks also balance the partitions' clock tree paths against its own registers.
+export PRE_CTS_TCL = $(PROJECT)/flow/gla_top/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/gla_top/cts_finish.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/gla_top/final_rc.tcl

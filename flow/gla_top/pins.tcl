@@ -1,7 +1,8 @@
 # STREAMS
-# The streams enter and leave around mid height, where the middle channel meets the edge channels.
-constrain_ports $block left [expr { $height / 2 - 60 }] [expr { $height / 2 + 60 }] {in_*}
-constrain_ports $block right [expr { $height / 2 - 60 }] [expr { $height / 2 + 60 }] {out_*}
+# The streams enter and leave at mid height, where the middle channel meets the edge channels, so that
+# the feed and the merged results run straight along it.
+constrain_ports $block left [expr { $height / 2 - 20 }] [expr { $height / 2 + 20 }] {in_*}
+constrain_ports $block right [expr { $height / 2 - 20 }] [expr { $height / 2 + 20 }] {out_*}
 
 # REGISTER PORT
 # The register port, register file and sequencer sit north of the gate in the centre column.

@@ -1,0 +1,206 @@
+set block [ord::get_db_block]
+set tolerance 10.0
+set ::delay_count 0
+
+# A buffer goes in front of the branch's root pins, and its input becomes the new root. insert_buffer
+# stops the session on a partition's pin, so the buffer is made and wired by hand.
+proc delay_branch { pins cell } {
+  set block [ord::get_db_block]
+  set name clock_delay_$::delay_count
+  incr ::delay_count
+  set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  make_instance $name [lindex [get_lib_cells */$cell] 0]
+  odb::dbNet_create $block ${name}_net
+  connect_pin $net $name/A
+  connect_pin ${name}_net $name/Y
+  foreach pin $pins {
+    disconnect_pin $net $pin
+    connect_pin ${name}_net $pin
+  }
+  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+  set inst [$block findInst $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [get_pins $name/A]
+}
+
+proc register_latency { block } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      continue
+    }
+    set total [expr { $total + [get_property $pin arrival_min_rise] }]
+    incr count
+  }
+  return [expr { $total / $count }]
+}
+
+if { [$block findNet clk_regs] eq "NULL" } {
+  utl::error FLW 995 "The tree builder made no register tree (clk_regs)"
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PARTITIONS WITHOUT A TREE
+# Each clock pin taken off the net before the tree was built hangs on the register tree through a buffer
+# of its own, fed from the tree net whose driver is nearest, so that it follows the registers. Fed from
+# the clock root instead, its 3 pF pin and the long root wire put it 480 ps after the top's gated flops
+# at the fast corner. While the pin is late the buffer's input moves up the tree.
+proc register_tree_nets { block } {
+  set nets [list [$block findNet clk_regs]]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set output [[$iterm getInst] findITerm Y]
+        if { [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set tree_nets [register_tree_nets $block]
+set hung [dict create]
+foreach entry $::detached_clock_pins {
+  lassign $entry pin net_name
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  set nearest ""
+  foreach net $tree_nets {
+    lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+    if { $nearest eq "" || $distance < $best } {
+      set nearest $net
+      set best $distance
+    }
+  }
+  connect_pin [$nearest getName] $pin
+  set root [delay_branch [list [get_pins $pin]] BUFx24_ASAP7_75t_L]
+  dict set hung [lindex [split $pin /] 0] $root
+  estimate_parasitics -placement
+  set target [register_latency $block]
+  while { [get_property [get_pins $pin] arrival_min_rise] - $target > $tolerance } {
+    set driver [[[sta::sta_to_db_pin $root] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    set parent [[$driver getInst] findITerm A]
+    if { $parent eq "NULL" || [$parent getNet] eq "NULL" || [[$parent getNet] getFirstOutput] eq "NULL" } {
+      break
+    }
+    disconnect_pin [get_full_name [get_nets -of_objects $root]] $root
+    connect_pin [[$parent getNet] getName] $root
+    estimate_parasitics -placement
+  }
+}
+
+# BALANCE
+# The tree builder balances gated branches, the register tree and the partitions coarsely: at the fast
+# corner the gated flops came 200 to 280 ps after the rest, and hold repair ran out of buffers (RSZ-0060)
+# on the inputs and the lanes' result buses. Every branch (the register tree, each clock gate and each
+# partition) is measured by the mean fast-corner arrival at its flops, and each early branch is delayed
+# by buffers at its root, one at a time and measured after each. The fast corner is used because a placed
+# partition's clock pin is mostly wire and pin load, whose delay changes less between corners than a
+# chain of buffers, so a balance made at the slow corner leaves the partitions late at the fast one.
+proc branch_of { iterm block } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    if { [$net getName] eq "clk_regs" } {
+      return registers
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set sinks [dict create]
+set offsets [dict create]
+set roots [dict create registers [get_pins [[[[$block findNet clk_regs] getFirstOutput] getInst] getName]/A]]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  set branch [branch_of $iterm $block]
+  if { $branch eq "" } {
+    continue
+  }
+  if { $branch ne "registers" } {
+    dict set roots $branch [get_pins $branch/CLK]
+  }
+  dict lappend sinks $branch $pin
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set branch [$inst getName]
+    set pin [get_pins $branch/clk]
+    dict set sinks $branch [list $pin]
+    dict set offsets $branch [dict get $::partition_insertion [[$inst getMaster] getName]]
+    dict set roots $branch [expr { [dict exists $hung $branch] ? [dict get $hung $branch] : $pin }]
+  }
+}
+
+# A partition's flops see its clock tree path on top of the arrival at its pin.
+proc branch_latency { pins offset } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_min_rise] }]
+  }
+  return [expr { $total / [llength $pins] + $offset }]
+}
+
+foreach branch [dict keys $hung] {
+  dict unset sinks $branch
+}
+set target 0.0
+dict for {branch pins} $sinks {
+  set offset [expr { [dict exists $offsets $branch] ? [dict get $offsets $branch] : 0.0 }]
+  set target [expr { max($target, [branch_latency $pins $offset]) }]
+}
+dict for {branch pins} $sinks {
+  set offset [expr { [dict exists $offsets $branch] ? [dict get $offsets $branch] : 0.0 }]
+  set root [dict get $roots $branch]
+  set before [branch_latency $pins $offset]
+  while { $target - [branch_latency $pins $offset] > $tolerance && $::delay_count < 200 } {
+    set root [delay_branch [list $root] BUFx4_ASAP7_75t_L]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 997 "Branch $branch, [llength $pins] sinks, from [format %.1f $before] to [format %.1f [branch_latency $pins $offset]] ps at the fast corner"
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set pin [get_pins [$inst getName]/clk]
+    utl::info FLW 993 "[$inst getName] clock pin at [format %.1f [get_property $pin arrival_min_rise]] ps fast, [format %.1f [get_property $pin arrival_max_rise]] ps slow"
+  }
+}
+utl::info FLW 994 "Top registers at [format %.1f [register_latency $block]] ps fast, $::delay_count clock buffers added"
+global_connect
+detailed_placement
+
+# The common hook repairs timing at both corners. A hold repair that runs out of buffers (RSZ-0060)
+# leaves its misses to the routing stages and the run record instead of stopping the tree. Any other
+# error stops it.
+if { [catch { source $::env(PROJECT)/flow/cts_finish.tcl } message] } {
+  if { ![string match *RSZ-0060* $message] } {
+    error $message
+  }
+  utl::warn FLW 998 "Timing repair after the tree stopped: $message"
+  detailed_placement
+  check_placement -verbose
+}

@@ -1,0 +1,11 @@
+# PORT STAGES
+# The cells at the stream pins were held through global placement only, so that repair can size them
+# and legalization can shift them.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [odb::dbBoolProperty_find $inst port_stage] ne "NULL" } {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 988 "Released $released cells at the stream pins"
