@@ -115,3 +115,18 @@ lane's global placement of this session::
 The same database with the scan input of one flop disconnected::
 
     FAIL  scan chains: FLW-0970
+
+Spare share at the top
+----------------------
+
+The spare share was held only to a floor of 1.8%, so the top's placement
+passed at 14.69%. The requirement asks for about 2%, so the check now also
+fails above 3%::
+
+    FAIL  100 spare groups, 14.69% of the cell area, about 2% asked
+    pass  0 of 3489721 placement sites farther than 30 um from a spare group centre
+
+The top has little logic of its own spread over long channels, so the
+groups that keep every site within 30 um come to about seven times the
+share. The two targets cannot both hold there. The miss stands in
+signoff/pending, and the partitions pass (gate 2.07%, lane 2.28%).

@@ -249,7 +249,7 @@ foreach inst $macros {
   set logic_area [expr { $logic_area - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu }]
 }
 set spare_share [expr { 100.0 * $spare_area / $logic_area }]
-verdict [expr { $spare_share >= 1.8 }] "[dict size $groups] spare groups, [format %.2f $spare_share]% of the cell area"
+verdict [expr { $spare_share >= 1.8 && $spare_share <= 3.0 }] "[dict size $groups] spare groups, [format %.2f $spare_share]% of the cell area, about 2% asked"
 # Each row is covered by the spans that lie within 30 um of a group centre, and the sites outside them are counted.
 set limit [expr { 30.0 * $dbu }]
 set centres {}

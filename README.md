@@ -8,64 +8,84 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_lane after global placement](runs/gla_lane_place_gp.png)
+![gla_top after placement](runs/gla_top_place.png)
 
-*`gla_lane` after global placement (225 x 150 um): the seven SRAMs along the
-south edge with a pin channel each, the logic above them and in the east
-column by the operand pins, spare groups in red. From the CI flow run of
-commit 359f7fa (`make ci-place`). The gate's detailed placement is in
-`runs/gla_gate_place.png`; the top has not been placed yet.*
+*`gla_top` after placement (669 x 335 um, a 2:1 outline): the four lanes in
+the quadrants, mirrored so that their pins face the gate in the centre
+column, the top's own cells (blue) in the channels around the gate, spare
+groups in red. From the top's first placement, with views of the placed
+partitions (runs, gla_top_place).*
 
-**Status: not signed off.** The RTL, testbench, reference model and
-constraints are complete at full size, the lane is placed through global
-placement and the gate through detailed placement. The lane's legal
-placement, the top, clock trees, routing, GDS and sign-off are open. RTL
-freeze has not been declared.
+**Status: not signed off.** The RTL, testbench, reference model, constraints
+and flow are complete at full size. Every level goes through scan insertion
+and stitching, placement and the clock tree; the partitions are being routed
+and the top has been placed. No level has a full `signoff` run yet, so most
+sign-off checks (timing on extracted parasitics, DRC, LVS, power and IR drop,
+equivalence, gate-level simulation) are open. RTL freeze has not been
+declared.
 
 ## Targets and measured results
 
-Figures are from commit `1687814` (bench, mutants, gate estimate) and the CI run of commit `6e7d22b` (lane placement and floorplan check), each from the run or record named.
+Figures are from this session's commits and runs, each named in the last
+column: the bench, coverage and mutant runs on commit `761b716`, the
+partition flows on commit `360a7fb` (scan, placement, clock tree and global
+routing; later commits leave the partitions' flow inputs unchanged) and the
+top's placement run recorded in `runs/gla_top_route.rst`. Timing
+before routing uses estimated parasitics and is not a sign-off figure.
 
 | target | requirement | measured | where |
 |---|---|---|---|
-| chunk time, four heads, load included | at most 60,000 cycles | 48,852 | bench run `workload` (`FIGURE chunk_cycles`) |
-| function against the model | bit for bit | all ten bench runs pass | `signoff run signoff/gla_top.toml --only bench` |
+| chunk time, four heads, load included | at most 60,000 cycles | 48,854 | bench run `workload` (`FIGURE chunk_cycles`) |
+| function against the model | bit for bit | all twelve bench runs pass | `signoff run signoff/gla_top.toml --only bench` |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
-| lane cells | about 23,000 | 54,131 | runs, Synthesis |
-| gate cells | about 19,000 | 40,631 | runs, gate_pipelining |
-| top logic cells | about 10,000 | 3,737 (trial synthesis, partitions as black boxes) | runs, Synthesis |
+| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | runs, bench_and_mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | runs, bench_and_mutants |
+| lane cells | about 23,000 | 60,934 at synthesis | flow synthesis report |
+| gate cells | about 19,000 | 40,631 at synthesis | runs, gate_pipelining |
+| top logic cells | about 10,000 | 5,518 at synthesis | runs, gla_top_place |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +65 ps at a global-placement estimate (-261.9 ps at its placement before pipelining); lane and top not timed | runs, gate_pipelining |
-| utilization | lane 52%, gate 54%, top 2:1 with channels of at most 12 um | lane 52.0%, aspect 1.4963; gate 54.0%; top not placed | floorplan check |
-| SLVT share | at most 32% a level | lane 7.5%, gate 7.5% | floorplan check |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | lane +4.1 ps and gate +20.0 ps at global routing; top -97.3 ps at placement with placed partition views | runs, partition_route and gla_top_route |
+| hold at SS and FF | clean | partitions met at global routing (margin 5 ps); top -404 ps after its tree on placed views | runs, partition_clock_tree and gla_top_route |
+| utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000; top 2.0000, channels 8.83 to 11.86 um | floorplan check |
+| SLVT share | at most 32% a level | lane 9.7%, gate 4.0%, top 10.2% | floorplan check |
+| spare groups | about 2% of cell area, no site over 30 um from one | lane 2.28%, gate 2.07%, each with every site covered; top 14.69% with every site covered (open) | floorplan check |
+| scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
-| mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%), control draw passed | runs, bench_and_mutants |
-| hold at FF, scan shift, routing, DRC, LVS | clean | not run | |
+| routing, DRC, LVS | clean | partitions globally routed with no overflow, detailed routing not finished; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
 
-The planned cell counts were off by a factor of about 2.4 at the plan's
-area per cell; as the plan asks, the outlines follow the synthesized size
-and the function is kept (runs, Synthesis).
+The planned cell counts were off by a factor of about 2.5 at the plan's
+area per cell. As the plan asks, the outlines follow the synthesized size
+and no function was cut (runs, Synthesis).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It runs:
 
-- `signoff lock`, and `signoff run` with `--only lock,design,bench,mutants`
-  on the top and `--only lock,design` on the partitions;
+- `signoff lock`, and `signoff run` with
+  `--only lock,design,bench,coverage,mutants` on the top and
+  `--only lock,design` on the partitions;
 - the four-state simulation (`make xcheck`) and its failing self-test;
-- the lane's flow through global placement and the floorplan check;
+- the lane's flow through global placement (scan inserted and stitched) and
+  the floorplan and scan-chain check;
 - `signoff run --early` on every level.
 
-Other targets: `make synth-LEVEL`, `place-LEVEL`, `check-floorplan-LEVEL`,
-`views-PARTITION`, `ir-PARTITION`. The reference model regenerates the test
-cases with `python3 -m model.make_cases` and checks them with
+`make signoff` takes every level to GDS (partitions first, then their views,
+then the top), runs `signoff` on each level, and then the project's own
+checks: the floorplan and scan-chain check on each final database, the scan
+shift simulation through every chain (`make scan-LEVEL`), the four-state
+simulation and flat timing across the hierarchy (`make flat-timing`). It
+takes hours. `make handoff` collects GDS, netlists, SPEF, LEF, Liberty and
+SDC in `build/handoff`. Stage targets: `synth-`, `floorplan-`, `place-`,
+`cts-`, `route-`, `final-LEVEL`, `views-PARTITION`,
+`check-floorplan-LEVEL`. The reference model regenerates the test cases
+with `python3 -m model.make_cases` and checks them with
 `python3 -m model.selftest` and `python3 -m model.check_accuracy`.
 
 Tools: the machine's `signoff` command (the project's sign-off, required),
-OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with NumPy and
-mpmath.
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
+Python 3 with NumPy and mpmath.
 
 ## Layout of the repository
 
@@ -77,24 +97,30 @@ mpmath.
 | `model/` | bit-accurate reference model, FP64 reference, case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | ORFS configuration and hooks, floorplan check, scan insertion and stitching |
+| `flow/`, `scripts/` | ORFS configuration and hooks (floorplan, grid, spares, scan, clock tree, views), floorplan check, flat timing |
 | `designs/`, `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, floorplan, budgets, integration notes, model |
 | `runs/` | table of runs and their records |
 
 ## Open items
 
-- The lane misses 1.111 ns at the slow corner in its state pass, dot-product
-  array and accumulator paths (an early estimate put the state pass 0.55 to
-  0.85 ns short). The 10-cycle state-row bound leaves the pass about five
-  cycles with one multiplier, so a second FP32 multiplier on alternate
-  values is planned. The gate has been pipelined to +65 ps at its estimate.
-- The lane's placement, the top level, scan stitching in the flow, clock
-  trees, routing, GDS, the power and IR analysis, and every sign-off check
-  after `bench` are not run.
-- Mutants: 25 of 30 caught; the five survivors, listed in signoff/pending,
-  need directed tests.
-- The bench's ten runs take 40 to 53 s together, over the 40 s that
-  signoff asks for.
-- The design review's row 23 asks for a lane assertion on operand writes,
-  which is not written yet.
+Every open miss with its figure is in `signoff/pending`.
+
+- Detailed routing of the partitions is slow (25,229 markers on the lane
+  and 19,345 on the gate after the first pass); the lane's was stopped for
+  time, and the cause of the markers has not been read yet. No level has a
+  GDS, routed views or a full `signoff` run.
+- The top's global routing does not converge while the output merge sits
+  east of the gate; the merge is planned south of it. The top's clock tree
+  has only been tried with placed partition views, whose clock pins carry
+  the unbuilt tree's load, so its hold misses into the lanes are not yet a
+  real figure.
+- `write_timing_model` still puts the unbuilt clock net of a placed
+  partition into its view as a clock tree path; views for the top must come
+  from routed partitions.
+- The top's spare groups cannot be both about 2% of its cell area and
+  within 30 um of every site.
+- Flat timing, the scan shift simulation on routed netlists and the static
+  drop wait for routed databases. RTL freeze has not been declared.
+- The cell counts are about 2.5 times the plan's, at the plan's area per
+  cell; the locked sizes are twice the requirements' (`locked-cells`).
