@@ -5,7 +5,8 @@ The architecture plan of Hickory-GLA was reviewed before design work by
 working concrete cases through it. Rows 1 to 14 are the findings of that
 review and rows 15 to 18 those of a second review of the plan. Rows 19 to 23
 are decisions of the specification, each listed with the case in the plan
-that it answers. The fix is given as the specification now states it, and
+that it answers. Rows 24 and 25 come from the first clock trees and timing
+of the lane, which changed the state pass and an interface detail. The fix is given as the specification now states it, and
 where this differs from the fix first agreed, the row says so.
 
 Severity is high where results or the chunk-time target fail in normal
@@ -295,3 +296,29 @@ check (``python3 -m model.check_accuracy``).
        step still reads (``lane_operand_check``, beside the state row
        check). The runs passed with it. In scratch copies it fired on a
        third tile-half credit and on a second K'' credit.
+   * - 24
+     - One FP32 multiply and one add per state value, each in one or two
+       stages, missed the 1.111 ns clock by 0.55 to 0.85 ns at an early
+       estimate. The 10-cycle row bound leaves a row about five cycles for
+       the pass, too few for the stages that a single multiplier and adder
+       would need at this clock.
+     - high
+     - The pass has two FP32 multipliers of four stages and two adders of
+       three, taking a row's elements two at a time. A row is read four
+       cycles before its first update and written back exactly 10 cycles
+       after its read (specification, State row bound). The B0 flush sits
+       in both adders' last stage.
+     - The lane's state row assertion in all twelve runs, and every run
+       bit for bit against the model. Passed. The lane's tree closed at
+       +24.3 ps (placement parasitics).
+   * - 25
+     - ``op_valid`` reached the clock-gate enables of the lane's operand
+       queue through three gates. A clock gate is clocked about 240 ps
+       ahead of the registers' mean, from which the 647 ps port budget
+       counts, so the enables missed setup by 97 ps after the lane's first
+       tree.
+     - medium
+     - A free queue entry loads the operand bus whenever ``op_ready`` is
+       high, so the enables come from flops. A word loaded without
+       ``op_valid`` is never counted.
+     - All twelve runs passed; the lane's next tree met setup (+24.3 ps).
