@@ -46,8 +46,8 @@ before routing uses estimated parasitics and is not a sign-off figure.
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
 | core clock at SS, 0.63 V, 100 C | 900 MHz | lane +4.1 ps and gate +20.0 ps at global routing; top -97.3 ps at placement with placed partition views | runs, partition_route and gla_top_route |
 | hold at SS and FF | clean | partitions met at global routing (margin 5 ps); top -404 ps after its tree on placed views | runs, partition_clock_tree and gla_top_route |
-| utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000; top 2.0000, channels 8.83 to 11.86 um | floorplan check |
-| SLVT share | at most 32% a level | lane 9.7%, gate 4.0%, top 10.2% | floorplan check |
+| utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000; top 2.0000, channels 8.83 to 11.79 um | floorplan check |
+| SLVT share | at most 32% a level | lane 9.7%, gate 4.0%, top 6.1% | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 2.28%, gate 2.07%, each with every site covered; top 14.69% with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
