@@ -34,3 +34,19 @@ ORFS stops at 4,096 bits.
 
 Not checked here: equivalence, and whether the flop count is what the RTL
 owners expect.
+
+Lane after the timing rework
+----------------------------
+
+The state pass with two multipliers and two adders, the shortened
+accumulator, dot-array and sequencer paths and the operand queue change give
+60,934 cells and 17,975 um2 for the lane (flow synthesis of commit 761b716):
+
+================== ============ ============
+gla_lane           before       after
+================== ============ ============
+cells              54,131       60,934
+cell area          17,087 um2   17,975 um2
+================== ============ ============
+
+The outline follows it at 52% (230.46 x 154.01 um die).
