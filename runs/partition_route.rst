@@ -40,10 +40,17 @@ Detailed routing is slow on both. The first optimization pass ended with
     [INFO DRT-0199]   Number of violations = 25229.
     [INFO DRT-0195] Start 1st optimization iteration.
 
+The gate's run went on alone and converged: 2,912 markers after the
+second pass, 2,275 after the third and 57 after the fourth::
+
+    [INFO DRT-0199]   Number of violations = 2912.
+    [INFO DRT-0199]   Number of violations = 2275.
+    [INFO DRT-0199]   Number of violations = 57.
+
 The lane's run was stopped in its second pass (18,748 markers at 30%),
 because it could not end within the session, so that the gate and the top
 could use its threads. Its global route (``5_1_grt.odb``) is kept, and the
-next run restarts there. Not yet done: the cause of the markers has not been
-read from the router's report (the SRAM pin channels and the dense M2 of the
-dot-product array are the first suspects), and the partitions have no GDS,
-views from a routed database, or sign-off run.
+next run restarts there. Not yet done: the cause of the first passes' markers has not been read
+from the router's report (the SRAM pin channels and the dense M2 of the
+dot-product array are the first suspects), and neither partition has a GDS,
+views from a routed database or a sign-off run in this session.
