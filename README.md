@@ -51,7 +51,7 @@ before routing uses estimated parasitics and is not a sign-off figure.
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 2.28%, gate 2.07%, each with every site covered; top 14.69% with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
-| routing, DRC, LVS | clean | partitions globally routed with no overflow, detailed routing not finished; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
+| routing, DRC, LVS | clean | partitions globally routed with no overflow; gate's detailed routing at 57 markers after four passes, lane's stopped for time; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
