@@ -37,7 +37,7 @@ drt gla_lane            detailed, halted n/a      n/a      n/a     n/a      18,7
 place gla_gate          detailed place   +63.8    0        n/a     n/a      n/a     54.1%        `partition_clock_tree`_
 cts gla_gate            clock tree       +6.5     0        +5.0    n/a      n/a     n/a          `partition_clock_tree`_
 grt gla_gate            global route     +20.0    0        met     0        n/a     n/a          `partition_route`_
-drt gla_gate            detailed, pass 4 n/a      n/a      n/a     n/a      57      n/a          `partition_route`_
+final gla_gate          GDS              +32.0    0        -4.2    0        0       46,915 cells `partition_route`_
 place gla_top           detailed place   -598.0   -164,589 n/a     n/a      n/a     5,518 cells  `gla_top_place`_
 coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================

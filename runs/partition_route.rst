@@ -47,10 +47,23 @@ second pass, 2,275 after the third and 57 after the fourth::
     [INFO DRT-0199]   Number of violations = 2275.
     [INFO DRT-0199]   Number of violations = 57.
 
+It ended clean after its seventh pass (``Number of violations = 0``,
+``Complete detail routing``), and the flow finished the gate with fill, its
+final report and the GDS. The final report, with the flow's own extraction
+read once for both corners, gives::
+
+    worst slack max 32.03
+    hold violation count 8        (worst -4.19 ps)
+
+The floorplan and scan-chain check passes on ``6_final.odb`` (utilization
+54.1%, SLVT 4.2% of 46,915 cells, spares 1.84% of the cell area with every
+site covered, four chains holding all 8,545 scan flops). The gate's sign-off
+run, its routed views and its scan shift simulation are not run yet.
+
 The lane's run was stopped in its second pass (18,748 markers at 30%),
 because it could not end within the session, so that the gate and the top
 could use its threads. Its global route (``5_1_grt.odb``) is kept, and the
 next run restarts there. Not yet done: the cause of the first passes' markers has not been read
 from the router's report (the SRAM pin channels and the dense M2 of the
-dot-product array are the first suspects), and neither partition has a GDS,
-views from a routed database or a sign-off run in this session.
+dot-product array are the first suspects), and neither partition has views
+from a routed database or a sign-off run in this session.

@@ -18,8 +18,9 @@ partitions (runs, gla_top_place).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
 and flow are complete at full size. Every level goes through scan insertion
-and stitching, placement and the clock tree; the partitions are being routed
-and the top has been placed. No level has a full `signoff` run yet, so most
+and stitching, placement and the clock tree. The gate is routed and
+streamed to GDS, the lane is globally routed, and the top has been placed.
+No level has a full `signoff` run yet, so most
 sign-off checks (timing on extracted parasitics, DRC, LVS, power and IR drop,
 equivalence, gate-level simulation) are open. RTL freeze has not been
 declared.
@@ -44,14 +45,14 @@ before routing uses estimated parasitics and is not a sign-off figure.
 | gate cells | about 19,000 | 40,631 at synthesis | runs, gate_pipelining |
 | top logic cells | about 10,000 | 5,518 at synthesis | runs, gla_top_place |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | lane +4.1 ps and gate +20.0 ps at global routing; top -97.3 ps at placement with placed partition views | runs, partition_route and gla_top_route |
-| hold at SS and FF | clean | partitions met at global routing (margin 5 ps); top -404 ps after its tree on placed views | runs, partition_clock_tree and gla_top_route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +32.0 ps after detailed routing (flow's final report), lane +4.1 ps at global routing; top -97.3 ps at placement with placed partition views | runs, partition_route and gla_top_route |
+| hold at SS and FF | clean | gate -4.2 ps at 8 endpoints after detailed routing (flow's final report), lane met at global routing; top -404 ps after its tree on placed views | runs, partition_clock_tree and gla_top_route |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000; top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 9.7%, gate 4.0%, top 6.1% | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 2.28%, gate 2.07%, each with every site covered; top 14.69% with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced | floorplan check |
 | static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
-| routing, DRC, LVS | clean | partitions globally routed with no overflow; gate's detailed routing at 57 markers after four passes, lane's stopped for time; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
+| routing, DRC, LVS | clean | gate routed with no marker and streamed to GDS; lane globally routed with no overflow, its detailed routing stopped for time; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -106,10 +107,11 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- Detailed routing of the partitions is slow (25,229 markers on the lane
-  and 19,345 on the gate after the first pass); the lane's was stopped for
-  time, and the cause of the markers has not been read yet. No level has a
-  GDS, routed views or a full `signoff` run.
+- Detailed routing is slow in its first passes (25,229 markers on the lane
+  and 19,345 on the gate after the first). The gate's converged to none in
+  seven passes; the lane's was stopped for time, and the cause of the
+  markers has not been read yet. No level has routed views or a full
+  `signoff` run.
 - The top's global routing does not converge while the output merge sits
   east of the gate; the merge is planned south of it. The top's clock tree
   has only been tried with placed partition views, whose clock pins carry
