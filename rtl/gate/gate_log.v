@@ -103,7 +103,9 @@ module gate_log (
     // being summed. The first token loads instead of adding.
     wire        ring_enable = valid_m | ring_take;
     wire        ring_clk;
-    reg  [53:0] ring [0:31];
+    // The ring is one vector, entry 0 in the low bits, so that synthesis keeps a register name per bit.
+    // As an array it became eight words of four entries, whose names then matched other RTL entries.
+    reg  [32*54-1:0] ring;
 
     clock_gate u_ring_gate (
         .clk         (clk),
@@ -112,19 +114,14 @@ module gate_log (
         .gated_clk   (ring_clk)
     );
 
-    wire [26:0] sum_low = first_m ? {4'd0, mu_low} : ring[0][26:0] + {4'd0, mu_low};
-    wire [26:0] sum_high = first_m ? {4'd0, mu_high} : ring[0][53:27] + {4'd0, mu_high};
-
-    integer position;
+    wire [26:0] sum_low = first_m ? {4'd0, mu_low} : ring[26:0] + {4'd0, mu_low};
+    wire [26:0] sum_high = first_m ? {4'd0, mu_high} : ring[53:27] + {4'd0, mu_high};
 
     always @(posedge ring_clk) begin
-        for (position = 0; position < 31; position = position + 1) begin
-            ring[position] <= ring[position + 1];
-        end
-        ring[31] <= {sum_high, sum_low};
+        ring <= {sum_high, sum_low, ring[32*54-1:54]};
     end
 
-    assign ring_pair = ring[0];
+    assign ring_pair = ring[53:0];
 
     reg [26:0] sum_low_b;
     reg [26:0] sum_high_b;

@@ -25,11 +25,13 @@ module lane_dot_array #(
     genvar row;
 
     // STAGE 1: PRODUCTS AND FIRST MAXIMUM LEVEL
-    // Keys order exponents as unsigned numbers, with bit 11 set for a non-zero product
-    reg  [15:0]            product1 [0:DOT_WIDTH-1];
-    reg  [10:0]            exponent1 [0:DOT_WIDTH-1];
-    reg  [DOT_WIDTH-1:0]   sign1;
-    reg  [11:0]            key1 [0:HALF-1];
+    // Keys order exponents as unsigned numbers, with bit 11 set for a non-zero product.
+    // Pipeline registers are vectors, lane 0 in the low bits, because synthesis merged arrays into wide words
+    // whose register names then matched other elements of the RTL.
+    reg  [DOT_WIDTH*16-1:0] product1;
+    reg  [DOT_WIDTH*11-1:0] exponent1;
+    reg  [DOT_WIDTH-1:0]    sign1;
+    reg  [HALF*12-1:0]      key1;
 
     wire [11:0]            key0 [0:DOT_WIDTH-1];
 
@@ -59,39 +61,43 @@ module lane_dot_array #(
             assign key0[lane] = {product_nonzero, ~sum_exponent[10], sum_exponent[9:0]};
 
             always @(posedge clk) begin
-                product1[lane]  <= product_sum + product_carry;
-                exponent1[lane] <= sum_exponent;
+                product1[lane*16 +: 16]  <= product_sum + product_carry;
+                exponent1[lane*11 +: 11] <= sum_exponent;
                 sign1[lane]     <= x_sign[lane] ^ y_sign[lane];
             end
         end
 
         for (pair = 0; pair < HALF; pair = pair + 1) begin : g_key1
             always @(posedge clk) begin
-                key1[pair] <= (key0[2*pair+1] > key0[2*pair]) ? key0[2*pair+1] : key0[2*pair];
+                key1[pair*12 +: 12] <= (key0[2*pair+1] > key0[2*pair]) ? key0[2*pair+1] : key0[2*pair];
             end
         end
     endgenerate
 
     // STAGE 2: MAXIMUM OF EACH QUARTER
-    reg  [15:0]            product2 [0:DOT_WIDTH-1];
-    reg  [10:0]            exponent2 [0:DOT_WIDTH-1];
-    reg  [DOT_WIDTH-1:0]   sign2;
-    reg  [11:0]            key2 [0:EIGHTH-1];
+    reg  [DOT_WIDTH*16-1:0] product2;
+    reg  [DOT_WIDTH*11-1:0] exponent2;
+    reg  [DOT_WIDTH-1:0]    sign2;
+    reg  [EIGHTH*12-1:0]    key2;
 
     generate
         for (lane = 0; lane < DOT_WIDTH; lane = lane + 1) begin : g_stage2
             always @(posedge clk) begin
-                product2[lane]  <= product1[lane];
-                exponent2[lane] <= exponent1[lane];
+                product2[lane*16 +: 16]  <= product1[lane*16 +: 16];
+                exponent2[lane*11 +: 11] <= exponent1[lane*11 +: 11];
             end
         end
 
         for (group = 0; group < EIGHTH; group = group + 1) begin : g_key2
-            wire [11:0] low  = (key1[4*group+1] > key1[4*group]) ? key1[4*group+1] : key1[4*group];
-            wire [11:0] high = (key1[4*group+3] > key1[4*group+2]) ? key1[4*group+3] : key1[4*group+2];
+            wire [11:0] key_a = key1[(4*group)*12 +: 12];
+            wire [11:0] key_b = key1[(4*group+1)*12 +: 12];
+            wire [11:0] key_c = key1[(4*group+2)*12 +: 12];
+            wire [11:0] key_d = key1[(4*group+3)*12 +: 12];
+            wire [11:0] low   = (key_b > key_a) ? key_b : key_a;
+            wire [11:0] high  = (key_d > key_c) ? key_d : key_c;
 
             always @(posedge clk) begin
-                key2[group] <= (high > low) ? high : low;
+                key2[group*12 +: 12] <= (high > low) ? high : low;
             end
         end
     endgenerate
@@ -107,11 +113,11 @@ module lane_dot_array #(
     integer     quarter;
 
     always @(*) begin
-        key_maximum = key2[0];
+        key_maximum = key2[11:0];
         winner      = 8'd0;
         for (quarter = 1; quarter < EIGHTH; quarter = quarter + 1) begin
-            if (key2[quarter] > key_maximum) begin
-                key_maximum = key2[quarter];
+            if (key2[quarter*12 +: 12] > key_maximum) begin
+                key_maximum = key2[quarter*12 +: 12];
                 winner      = quarter[7:0];
             end
         end
@@ -119,8 +125,8 @@ module lane_dot_array #(
 
     wire [10:0] exponent_maximum = {~key_maximum[10], key_maximum[9:0]};
 
-    reg  [16:0]            term3 [0:DOT_WIDTH-1];           // sign and one's complement magnitude
-    reg  [5:0]             distance3 [0:DOT_WIDTH-1];
+    reg  [DOT_WIDTH*17-1:0] term3;                  // sign and one's complement magnitude
+    reg  [DOT_WIDTH*6-1:0]  distance3;
     reg  [10:0]            maximum3;
     reg                    nonzero3;
     reg  [5:0]             negative3;
@@ -139,18 +145,18 @@ module lane_dot_array #(
             wire [11*EIGHTH-1:0] distances;
 
             for (group = 0; group < EIGHTH; group = group + 1) begin : g_distance
-                assign distances[group*11 +: 11] = {~key2[group][10], key2[group][9:0]} - exponent2[lane];
+                assign distances[group*11 +: 11] = {~key2[group*12+10], key2[group*12 +: 10]} - exponent2[lane*11 +: 11];
             end
 
             wire [10:0] distance = distances[winner*11 +: 11];
             wire        too_far  = (distance[10:6] != 5'd0) || (distance[5:0] >= 6'd40);
 
             // A negative product enters as its one's complement here, ahead of the shift, which then fills with the sign
-            wire [16:0] signed_product = {sign2[lane], product2[lane] ^ {16{sign2[lane]}}};
+            wire [16:0] signed_product = {sign2[lane], product2[lane*16 +: 16] ^ {16{sign2[lane]}}};
 
             always @(posedge clk) begin
-                term3[lane]     <= too_far ? {17{sign2[lane]}} : signed_product;
-                distance3[lane] <= distance[5:0];
+                term3[lane*17 +: 17]   <= too_far ? {17{sign2[lane]}} : signed_product;
+                distance3[lane*6 +: 6] <= distance[5:0];
             end
         end
     endgenerate
@@ -169,10 +175,10 @@ module lane_dot_array #(
 
     generate
         for (lane = 0; lane < DOT_WIDTH; lane = lane + 1) begin : g_term
-            wire        term_sign = term3[lane][16];
-            wire [44:0] unshifted = {{5{term_sign}}, term3[lane][15:0], {24{term_sign}}};
+            wire        term_sign = term3[lane*17+16];
+            wire [44:0] unshifted = {{5{term_sign}}, term3[lane*17 +: 16], {24{term_sign}}};
 
-            assign terms[lane*45 +: 45] = $signed(unshifted) >>> distance3[lane];
+            assign terms[lane*45 +: 45] = $signed(unshifted) >>> distance3[lane*6 +: 6];
         end
     endgenerate
 

@@ -27,12 +27,16 @@ module lane_operand_check (
     logic diagonal_read;
     logic taken;
 
+    // Random start states are judged only once the reset has acted
+    logic armed = 1'b0;
+
     // A word taken in the cycle of step_start counts against the new step
     always @(posedge clk) begin
         if (reset) begin
+            armed <= 1'b1;
             running          <= 1'b0;
             diagonal_running <= 1'b0;
-        end else begin
+        end else if (armed) begin
             starting      = step_start && !running;
             half_read     = running || starting;
             half          = running ? running_half : step_half;

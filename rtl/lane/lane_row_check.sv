@@ -19,14 +19,18 @@ module lane_row_check (
     logic       placed;
     logic       same_row;
 
+    // Random start states are judged only once the reset has acted
+    logic armed = 1'b0;
+
     always @(posedge clk) begin
         if (reset) begin
+            armed <= 1'b1;
             for (int bank = 0; bank < 4; bank++) begin
                 for (int entry = 0; entry < OPEN; entry++) begin
                     open_valid[bank][entry] <= 1'b0;
                 end
             end
-        end else begin
+        end else if (armed) begin
             for (int bank = 0; bank < 4; bank++) begin
                 address = bank_address[bank*8 +: 8];
                 pending = 1'b0;
