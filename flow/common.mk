@@ -17,9 +17,10 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The typical corner is read only to write the partitions' typical views.
 export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone. At 20 ps, three quarters of the
-# scan inputs needed a buffer and repair stopped at its buffer limit.
-export HOLD_SLACK_MARGIN = 5
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, and the routed gate read up to
+# 4 ps worse than its clock-tree estimate. At 20 ps, three quarters of the scan inputs needed a buffer and
+# repair stopped at its buffer limit.
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # FLOORPLAN

@@ -1,5 +1,34 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(VIEW_SOURCE).odb $::env(VIEW_SOURCE).sdc
+
+# CONSTRAINTS
+# write_timing_model counts an input's driving cell into every arc from that port (about 25 ps on the clock
+# port), which makes hold at the top look better than in flat timing. The views are written from a copy of
+# the stage's SDC without set_driving_cell; the top's own drivers reach the partition pins.
+set sdc_in [open $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).sdc r]
+set view_sdc views_$::env(CORNERS).sdc
+set sdc_out [open $::env(RESULTS_DIR)/$view_sdc w]
+set dropped 0
+set command ""
+while { [gets $sdc_in line] >= 0 } {
+  append command $line "\n"
+  if { [string index $line end] eq "\\" } {
+    continue
+  }
+  if { [string match "set_driving_cell *" [string trimleft $command]] } {
+    incr dropped
+  } else {
+    puts -nonewline $sdc_out $command
+  }
+  set command ""
+}
+puts -nonewline $sdc_out $command
+close $sdc_in
+close $sdc_out
+if { $dropped == 0 } {
+  utl::error FLW 981 "$::env(VIEW_SOURCE).sdc has no set_driving_cell to drop: the SDC is not the one expected"
+}
+utl::info FLW 982 "Views are written without the $dropped set_driving_cell commands of $::env(VIEW_SOURCE).sdc"
+load_design $::env(VIEW_SOURCE).odb $view_sdc
 
 # PARASITICS
 # The routed block has its own extraction. A placed block gives an estimate, for an early start of the top.

@@ -14,6 +14,18 @@ name = "shift"
 sdc = ["constraints/gla_lane_shift.sdc"]
 
 # Partition budgets, derived in the port budget document from the top's.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1_n", "u_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[allow]]
+what = "drivers"
+names = ["SPARE_G*_TIE"]
+reason = "each spare group has a tie-low cell in its gate row and one in its flop row on one tie net, so both drivers always pull low"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

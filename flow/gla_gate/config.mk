@@ -25,3 +25,4 @@ export PLACE_DENSITY = 0.60
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grt_layers.tcl

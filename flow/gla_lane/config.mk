@@ -25,6 +25,7 @@ export PLACE_DENSITY = 0.60
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grt_layers.tcl
 
 # PINS
 # The top mirrors lanes about both axes, and the pins of one horizontal layer stay on the top's tracks either way.
