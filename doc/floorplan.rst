@@ -125,7 +125,7 @@ instance    quadrant  orientation effect
 
 So every lane's pins face the centre column, in the half of the lane's edge
 nearest the centre line. The register port, register file and sequencer sit
-north of the gate, and the output merge south of it. The input stream
+north of the gate, and most of the output merge south of it. The input stream
 enters on the west edge around mid height, where the input stage meets the
 middle channel, and the output stream leaves on the east edge. The register
 port is on the north edge over the centre column, and the clock, resets and
@@ -151,6 +151,43 @@ again before repair. With the present netlist this puts 272 cells on the
 west edge and 516 on the east. Placed for wirelength alone, the output
 flops had gathered next to the gate, and ``out_data[0]`` had 477 ps of wire
 to its pin.
+
+The global router treats each partition as blocked on every layer, M7
+included, so no top wire crosses a partition. East-west wires use the row
+channels and the open ends of the centre column, and north-south wires use
+the column and edge channels. Each of the four mouths where a column channel
+meets an open end already carries the 256 result wires of the lane beside it.
+
+The output merge is placed by ``flow/gla_top/merge_place.tcl`` before the
+first global placement and held through global placement. For each result
+bit it finds the cells between the four result pins and the first flops and
+splits them in three:
+
+- the AND and AND-OR that read lanes 0 and 1, north of the gate
+- the cells that read lanes 2 and 3 and join the two halves, south of the gate
+- the output multiplexer, the skid flop and the gate between them, in the
+  east edge channel from 30 um below the centre line down
+
+Bits 0 to 127 stand in the two 12 um columns at the west end of the open
+ends and bits 128 to 255 in the two at the east end, so the wire that joins
+a bit's halves runs down the column channel next to it. The joined bit runs
+east under lane 3 and up the east edge channel. Every mouth then carries at
+most 256 + 128 = 384 wires. A global-route cell of 0.57 um holds 16 M3, 12 M5
+and 9 M7 tracks after the layer adjustment below, so a column channel of
+11.8 um offers about 19 x 37 = 700 vertical tracks. Placed for wirelength
+alone, the merge had stood in the column channel east of the gate, and the
+east mouths carried the results of lanes 1 and 3, the merged output and the
+operand buses.
+
+The placer's routability mode is off at the top. Its estimate also takes the
+partitions as blocked, so three quarters of its tiles read as overflowed and
+inflating cells cannot relieve them.
+
+The platform holds back 25% of M2 to M7 for the detailed router. The top
+keeps that on M2 and holds back 15% on M3 to M7
+(``flow/gla_top/fastroute.tcl``), because its channels carry long buses with
+few cell pins. The setting is made at the floorplan, where ORFS reads
+``FASTROUTE_TCL``, and the database keeps it for every later stage.
 
 The flow's constraints time ``scan_en`` from the clock edge, and the top is
 placed timing driven, which stopped on the enable's 1,700 loads while it was

@@ -1,158 +1,263 @@
 Top placement, clock tree and routing
 =====================================
 
-The top was taken again from synthesis at full size, with the lane's
-placed views of the single-pin-layer lane and the gate's placed views from
-the first top run, in a work folder of its own with the Makefile's ORFS
-command line and four threads. The gate's routed views did not exist within
-the run's time, so every timing figure below rests on placed views and is an
-estimate.
+The top was taken again from its floorplan at full size, in a work folder of
+its own with the Makefile's ORFS command line and four threads. The previous
+top run's synthesis was reused, since the top's RTL and constraints had not
+changed. The gate enters with the views of its routed database. The lane
+enters with the views of its clock-tree database (tree built, placement
+parasitics), because its detailed routing had not ended within the run. Every
+top timing figure below therefore rests partly on an estimate.
 
 .. image:: gla_top_route.png
 
-The database after the clock tree. Grey: partitions. Blue: cells. Red: spare
-groups. Orange: pins.
+Grey: partitions. Blue: cells. Red: spare groups. Orange: pins.
+
+Diagnosis
+---------
+
+The previous run's global route ended at an overflow of 6,114, four fifths of
+it in the column channel east of the gate, where the output merge had been
+placed. Two findings explain why the channels fill so quickly.
+
+The global router takes every partition as blocked on all layers, M7 too.
+After a global route of the placed top, its gcell grid reads full usage over
+the partitions and free tracks beside them (capacity and usage per gcell on
+M7)::
+
+    over u_gate   9.0/9.0 9.0/9.0 9.0/9.0 9.0/9.0 8.0/8.0 9.0/9.0
+    over u_lane3  9.0/9.0 9.0/9.0 9.0/9.0 9.0/9.0 9.0/9.0 8.0/8.0
+    south of gate 9.0/2.0 9.0/2.0 9.0/2.0 9.0/2.0 8.0/2.0 9.0/2.0
+
+The grid stayed full in a scratch session after the abstracts' obstructions
+and the top's supply wires had been deleted, so the block comes from the
+partitions themselves. No top wire crosses a partition, and every wire between
+the north and south halves of the die uses a column or edge channel. Each of
+the four mouths where a column channel meets an open end of the centre column
+already carries the 256 result wires of the lane beside it.
+
+The platform's layer adjustment is set at the floorplan. ``floorplan.tcl``
+sources ``FASTROUTE_TCL`` (the platform's sets 0.25 on M2 to M7) and the
+database keeps the value for each layer, while ``global_route.tcl`` never
+reads that variable again. The previous run's lower value did not change the
+resource table, and how it had been given was not traced. (A hook sourced
+before global routing does take effect: the partitions' runs of this session
+set M2 and M3 that way and their resource tables changed.)
+
+Fix
+---
+
+- ``flow/gla_top/merge_place.tcl`` finds the merge by connectivity (every cell
+  between the 1,024 result pins and the first flops, and the skid flops) and
+  places it before the first global placement. The cells that read lanes 0
+  and 1 go north of the gate, the rest of each bit south of it, and the output
+  multiplexer with its skid flop and skid gate in the east edge channel.
+  ``flow/gla_top/port_release.tcl`` frees them before repair. The floorplan
+  notes (Top) give the arrangement.
+- ``flow/gla_top/fastroute.tcl`` keeps 0.25 on M2 and sets 0.15 on M3 to M7,
+  read at the floorplan through ``FASTROUTE_TCL``.
+- The placer's routability mode is off at the top (``GPL_ROUTABILITY_DRIVEN
+  = 0``). Its estimate also takes the partitions as blocked and read 74% of
+  the tiles as overflowed (``GPL-0042``), so inflation could not help.
+
+Four forms failed on the way. A region fence for the merge stopped the first
+global placement, because the placer counts all partitions as fixed area
+inside the region::
+
+    [INFO GPL-0017] Fixed instances area:       168821.004 um^2
+    [INFO GPL-0019] Utilization:                    -0.198 %
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+Global routes of the placed top, stopped after ten extra iterations, then
+judged the arrangements:
+
+================================================ ================ ===========================
+merge                                            overflow, iter. 10 where
+================================================ ================ ===========================
+whole merge south of the gate                    20,246           over the gate, east channel
+north half split off, spread over the open ends  11,756           187 nets straight over the gate
+each half in columns next to its channel         5,550            east channel's lower mouth
+as above, output stage in the east edge channel  2,093, then 0    a few nets over partitions
+================================================ ================ ===========================
+
+At the lower mouth of the east channel, lane 3's results, the merged output
+and half of the joining wires met, so the output stage moved to the east edge
+channel. Its first form left the gate between the skid flop and the output
+multiplexer free, and global placement did not converge (its wirelength grew
+sevenfold after 3,000 iterations), so that gate now moves with them.
 
 Placement
 ---------
 
-The flops at the stream pins are now placed at their pins and held through
-global placement (``flow/gla_top/port_stages.tcl``), the stream pins take
-40 um at mid height, and the top is placed timing driven again::
+::
 
+    [INFO FLW-0971] Placed 512 merge cells north of u_gate, 1024 south of it and 768 at the east edge
     [INFO FLW-0987] Placed 272 cells at the west stream pins and 516 at the east
-    [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
-    [INFO GPL-0056] Minimum observed routing congestion: 1.1597
+    [INFO FLW-0988] Released 788 cells at the stream pins and 2304 merge cells
 
-With ``scan_en`` timed from the clock edge the timing-driven rebuffering no
-longer stops (RSZ-2008 in the first run). The spare script now measures
-coverage from the groups as placed and added two groups at the top::
+Setup at the slow corner with placement parasitics and ideal clocks is
+-361.5 ps (TNS -92,612 ps). The worst paths run from the merge's select
+(``u_output.head[0]``) through both halves of a bit to ``out_data``. The
+placement estimate draws each net straight across the partitions, where no
+buffer can stand, and the repair puts a single buffer at each end of such a
+span::
 
-    [INFO FLW-0923] Adding 2 spare groups where sites were farther than 30 um from a placed group
-    [INFO FLW-0921] Placed 100 spare groups, 148.7 um2, 17.16% of the cell area
+    wire9799/Y (BUFx16f_ASAP7_75t_R)   198.8 ps
+    wire9798/Y (BUFx16f_ASAP7_75t_R)   168.0 ps
 
-``make check-floorplan-gla_top`` on the placed database passes, with 0 of
-3,489,721 sites farther than 30 um from a group and the spares at 14.69% of
-the placed cell area. The 2% share is not met at the top, and cannot be met
-together with full coverage there.
+These spans are routed through the channels, where the repair after global
+routing can buffer them, so the placement figure overstates them. The target
+of 5% of the period was not met at placement. The other groups were within
+6 ps (``scan_en`` to the register port, -5.4 ps, and ``scan_out[4]``,
+-3.9 ps).
 
-Partition views
----------------
-
-The lane's placed view, written with an ideal clock, still carries a clock
-tree path of 5,804.6 ps (slow) and 1,649.4 ps (fast) on ``clk``, which is
-the unbuilt clock net, and 2,680.6 fF (slow) of pin load. The path was taken
-out of the copy used here, as in the first top run. The pin load stays.
+A global route of the placed top, without the clock tree, ended with no
+overflow after 14 extra iterations in 1 min 5 s.
 
 Clock tree
 ----------
 
-The tree builder puts every partition clock pin and clock gate on a macro
-tree and delays the register tree to them. In a trial on the first top
-run's placed database and views, the lanes' placed clock pins (2.7 pF each,
-four to a macro-tree leaf) made it delay every register by over 6 ns::
+Both partitions' views carry a built tree, so no clock pin was detached and
+all five stay on the tool's macro tree::
 
-    [INFO CTS-0036]  inserted 1607 delay buffers
-    [INFO FLW-0992] Top registers at 6444.1 ps, balance target 6731.4 ps
+    [INFO FLW-0990] gla_lane view gives a fast-corner clock tree path of 313.1 ps
+    [INFO FLW-0990] gla_gate view gives a fast-corner clock tree path of 143.6 ps
+    [INFO FLW-0996] 0 partition clock pins kept out of the tree builder
+    [INFO FLW-0993] u_lane1 clock pin at 397.4 ps fast, 667.2 ps slow
+    [INFO FLW-0993] u_gate clock pin at 622.2 ps fast, 1080.0 ps slow
+    [INFO FLW-0994] Top registers at 766.1 ps fast, 58 clock buffers added
 
-``flow/gla_top/cts_prepare.tcl`` now reads each view. A view whose clock pin
-carries more than 100 fF has no tree yet, and its pin is taken off the net
-while the tree is built. ``flow/gla_top/cts_finish.tcl`` hangs such a pin on
-the register tree through a BUFx24 of its own, balances the register tree,
-each clock gate and each partition at the fast corner with buffers at the
-root of the early branches, and then runs the common repair. A partition
-whose view has a tree stays on the tool's macro tree, and its clock tree
-path counts in the balance.
+Every branch ended between 760.8 and 771.9 ps at the fast corner. Hold repair
+did not run out of buffers (no ``RSZ-0060``) and inserted 320, with 374
+endpoints found and ``RSZ-0064`` left. The balance holds at the fast corner
+only. After global routing, the top's registers see up to 1,361 ps at the
+slow corner, while lane 1's pin sees 689 ps and its view adds a clock tree
+path of 451 to 731 ps there. The global-route report gives a setup skew of
+696 ps between the pin and the registers.
 
-Each form tried in this run ran out of buffers in hold repair at the fast corner:
+Global route
+------------
 
-================================ ================================= ==============================
-form                             balance                           hold repair
-================================ ================================= ==============================
-pins on the clock root,          all at 1,372 to 1,415 ps (slow)   RSZ-0060 at 3,995 buffers,
-balanced at the slow corner                                        -224 ps at ``u_lane0/res_ready``
-pins on the clock root,          all at 923 to 941 ps (fast)       RSZ-0060 at 4,002 buffers,
-balanced at the fast corner                                        -203 ps at ``u_input.pin_data``
-pins on the register tree,       top branches 455 to 462 ps, gate  RSZ-0060 at 3,926 buffers,
-each branch balanced (fast)      472 ps, lanes 790 to 808 ps       -404 ps at ``u_lane0/res_ready``
-================================ ================================= ==============================
+::
 
-The lanes stay late because their placed view puts 3.1 pF (fast) of pin
-load behind one buffer. The hold misses are on paths into the lanes, and
-they come from that view rather than from the top. The hook catches the
-repair's RSZ-0060 so that the run can go on, and the misses stand below.
+    [INFO GRT-0053] Routing resources analysis:
+    M3         Vertical      2456057       1977698          19.48%
+    M4         Horizontal    2018059       1672972          17.10%
+    M7         Vertical      1347335       1041963          22.66%
+    [INFO GRT-0096] Final congestion report:
+    Total          8938039        918257           10.27%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 547860 um
 
-Setup repair after the tree stopped at -534.9 ps on
-``u_reg_port.request$_SDFF_PN0_/SI``, a shift path into the register clock
-domain, after resizing 5,854 cells.
+The previous run read 25.57%, 25.69% and 31.99% on those layers. The route
+converged after 14 extra iterations, and the incremental routes after the
+stage's repair added no overflow. Its repair took 869 s, inserted 88 buffers
+and 153 hold buffers, and ended with ``RSZ-0062`` and ``RSZ-0064``.
 
-Global routing
---------------
+Timing after global route, with global-route parasitics and the propagated
+tree, each corner reported in one session with both loaded:
 
-Global routing was run without the stage's own repair, to save time, and it
-did not converge. After the 30 extra iterations the router dropped a clock
-net's non-default rule and started 30 more::
+====================== ============ ============ ============ ============
+corner                 setup WNS    setup TNS    hold WNS     hold TNS
+====================== ============ ============ ============ ============
+SS (WC)                -1,344.8 ps  -97,633 ps   -171.4 ps    -45,182 ps
+FF (BC)                -792.4 ps    -17,519 ps   -130.4 ps    -34,355 ps
+====================== ============ ============ ============ ============
 
-    [INFO GRT-0101] Running extra iterations to remove overflow.
-    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_output.skid_clk
+542 endpoints miss setup at SS and 270 miss hold at each corner. The worst
+paths at SS, grouped::
 
-The router's congestion reports give:
+    -1344.8  scan_in[4] -> u_reg_port.request_wdata[21]$_DFF_P_/SI
+     -852.0  scan_en -> u_reg_port.request_wdata[11]$_DFF_P_/SE      (all register-port flops)
+     -196.1  scan_en -> u_lane1/scan_en
+     -158.4  u_output.head[0]$_SDFF_PN0_/QN -> u_output.out_data[75]$_DFF_P_/D
+     -149.2  u_gate/scan_out[3] -> scan_out[3]
+     -144.8  u_lane0/res_data[189] -> u_output.out_data[189]$_DFF_P_/D
 
-============== ================== ==============
-iteration      congested gcells   total overflow
-============== ================== ==============
-5              12,413             70,209
-10             5,044              62,433
-15             3,984              5,639
-20             5,040              16,512
-25             5,021              7,056
-second 10      3,879              61,566
-second 15      4,401              5,907
-second 20      3,177              6,114
-============== ================== ==============
+and the worst hold at FF::
 
-Four fifths of the congested gcells of iteration 25 lie in the column channel
-between the gate and the east lanes, at x = 400 to 450 um and y = 125 to
-250 um. The operand buses of lanes 1 and 3 leave the gate's east face there,
-the result buses of those lanes enter it, and the merged output turns east
-into the middle channel. The first cells on the result buses of lanes 1 and
-3 stand in that channel (median x = 424 and 419 um), and those of lanes 0
-and 2 north and south of the gate (median x = 274 um), so the merge and its
-256-bit output sit east of the gate and the buses of lanes 0 and 2 come round
-it. The merge is planned south of the gate, and placing it there is the next
-step.
+     -130.4  in_data[97] -> u_input.pin_data[97]$_DFF_P_/D             (the input stream flops)
 
-What was not done
------------------
+The first two rows are shift paths into the register clock, which the flow's
+constraints time at the core clock. Their input is referenced to the core
+registers' mean arrival (1.36 ns at SS) and the bound of one core cycle
+leaves out the capture clock's latency, so the miss grows with the tree. The
+previous run read -534.9 ps on the same path with a shorter tree. The merge
+paths (``head`` and lane 0's results to ``out_data``) miss by up to 158 ps.
+For bits 128 to 255, lane 0's result now crosses the north end, runs down the
+east channel, under lane 3 and up the east edge channel.
 
-- Detailed routing, the final report, the GDS and the DRC count were not
-  reached, and neither were setup and hold after routing.
-- The run was stopped at iteration 22 of the second round of extra
-  global-routing iterations, so there are no timing figures after global
-  routing.
-- A second global route with the layer adjustment of M3 to M7 lowered to
-  0.10 was started in a copy and stopped. Its resource table showed the
-  stock derating, so the setting had not taken effect.
-- The shift mode, the static drop and the floorplan check after the tree
-  were not run.
+The hold misses at the input stream come from the clock. The input delay
+counts from the flop that the constraints took as the mean arrival when the
+tree was built (``u_output.skid_data[46]``). At the fast corner that flop is
+clocked at 854 ps and ``u_input.pin_data[97]`` at 982 ps, so the data of the
+input port arrives 130 ps early. The balance was made with placement
+estimates, and the clock wires to the west edge, routed around the
+partitions, came out longer.
+
+Detailed route and finish
+-------------------------
+
+Detailed routing started from the global route and reached its first
+optimization pass. With four threads its memory rose from 4.3 GB to 11.5 GB
+within two minutes, while the machine ran out of memory, and the route was
+stopped::
+
+    Elapsed time: 6:17.73[h:]min:sec. CPU time: user 1268.60 sys 73.19 (355%). Peak memory: 11474336KB.
+    make[1]: *** [Makefile:553: do-5_2_route] Error 1
+
+There is therefore no detailed route, DRC count, final report or GDS from
+this run. The top's detailed route needs more than 10 GB at four threads and
+must be given that memory, or fewer threads, in its next run.
+
+The floorplan check on the global-route database
+(``make check-floorplan-gla_top`` pointed at this run's folder) passes every
+item but the spare share, as before::
+
+    pass  aspect ratio 2.0000, target 2.0
+    pass  5 hard keep-outs for 5 macros
+    pass  SLVT 20.7% of 10912 cells, limit 32%
+    FAIL  100 spare groups, 9.09% of the cell area, about 2% asked
+    pass  0 of 3489721 placement sites farther than 30 um from a spare group centre
+    pass  5 scan chains hold all 1660 scan flops, 5 expected
 
 Results
 -------
 
 ==================================== ===================== =====================
-figure                               first top placement   this run
+figure                               previous run          this run
 ==================================== ===================== =====================
-worst setup slack at placement (WC)  -598.0 ps             -97.3 ps
-total negative slack at placement    -164,589 ps           -348.8 ps
-cells (taps and partitions excluded) 9,087                 8,150
-SLVT share                           10.2%                 6.1%
-spare groups                         100, 10.4%            100, 14.7%
-sites beyond 30 um of a spare group  254                   0
-timing-driven placement              RSZ-2008              completes
-worst setup after the tree (WC)      not run               -534.9 ps
-worst hold after the tree (BC)       not run               -403.7 ps (lanes)
-global-route overflow                not run               6,114, not converged
+lane views                           placed (no tree)      clock tree built
+gate views                           placed (no tree)      routed
+worst setup slack at placement (WC)  -97.3 ps              -361.5 ps
+total negative slack at placement    -348.8 ps             -92,612 ps
+cells (taps and partitions excluded) 8,150                 9,715
+SLVT share at placement              6.1%                  7.0%
+clock buffers added in the balance   not reported          58
+hold repair after the tree           RSZ-0060 at 3,926     320 buffers, no RSZ-0060
+global-route overflow                6,114, not converged  0
+setup after global route, SS / FF    not run               -1,344.8 / -792.4 ps
+register-to-register setup, SS       not run               -158.4 ps
+hold after global route, SS / FF     not run               -171.4 / -130.4 ps
+detailed route, DRC count, GDS       not reached           not reached
 ==================================== ===================== =====================
 
-The placement figures are with placement parasitics and ideal clocks. The
-cell count differs partly because the lane's views changed between the runs.
+What failed or was not checked
+------------------------------
+
+- Placement timing is -361.5 ps against the target of about 5% of the
+  period. The figure rests on straight-line wires over the partitions.
+- After global routing, setup misses by 158 ps on the merge paths and by up
+  to 1,345 ps on shift paths into the register clock. Hold misses by up to
+  171 ps at the input stream flops.
+- The clock tree was balanced at the fast corner with placement estimates.
+  After global routing the input stage is clocked 128 ps after the
+  reference flop at the fast corner, and at the slow corner the top's
+  registers reach 1,361 ps against 1,140 to 1,420 ps at lane 1's flops.
+- Detailed routing was stopped at 11.5 GB (see above). The DRC count, the
+  final report, fill, the GDS and the setup and hold after detailed routing
+  were not reached.
+- The lane's views are those of its clock-tree database, and its routed
+  views were not used.
+- The shift mode, the static drop and the slew limits were not checked. The
+  global-route report lists slew misses of up to 1,526 ps against 320 ps.
+- The spare share stays at 9.09% of the cell area, against about 2%.

@@ -34,7 +34,14 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros_top.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/gla_top/keep_outs.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn_top.tcl
 export PLACE_DENSITY = 0.60
+# The placer's routing estimate takes every partition as blocked, so three quarters of its tiles read as
+# overflowed (GPL-0042) and inflating cells cannot lower them. With it, the top's placement did not reach
+# its target (GPL-0089) and took more than twice as long.
+export GPL_ROUTABILITY_DRIVEN = 0
 export IO_PLACER_V = M5 M7
+# The output merge is placed north and south of the gate and at the east edge before the first global
+# placement, so that the scan chains are ordered with it in place, and held there through global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/gla_top/merge_place.tcl
 # The flops at the stream pins are placed there by script and held through global placement.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/gla_top/port_stages.tcl
 export PRE_RESIZE_TCL = $(PROJECT)/flow/gla_top/port_release.tcl
@@ -46,6 +53,9 @@ export POST_CTS_TCL = $(PROJECT)/flow/gla_top/cts_finish.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# The layer adjustment is set at the floorplan and kept in the database, so that placement reads the top's
+# own values as well as the global router.
+export FASTROUTE_TCL = $(PROJECT)/flow/gla_top/fastroute.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/gla_top/final_rc.tcl
