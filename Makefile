@@ -147,6 +147,24 @@ signoff: final-gla_lane final-gla_gate final-gla_top
 	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-selftest xcheck xcheck-selftest flat-timing || status=1; \
 	exit $$status
 
+# TIMING ECO
+# The last setup, hold and slew misses of a routed level are mended by threshold swaps on its final database,
+# which need no routing, in the flow variant eco. Its final report and GDS then stand for the level.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 3
+eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
+
+$(addprefix eco-,$(LEVELS)): eco-%: final-%
+	rm -f $(call eco_results,$*)/6_1_fill.odb
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
+		ECO_SOURCE=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	test -s $(call eco_results,$*)/6_1_fill.odb
+	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco)
+	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
+	cp $(call results,$*)/scan_chains.txt $(call eco_results,$*)/
+
+.PHONY: $(addprefix eco-,$(LEVELS))
+
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 

@@ -40,6 +40,22 @@ grt gla_gate            global route     +20.0    0        met     0        n/a 
 final gla_gate          GDS              +32.0    0        -4.2    0        0       46,915 cells `partition_route`_
 place gla_top           detailed place   -598.0   -164,589 n/a     n/a      n/a     5,518 cells  `gla_top_place`_
 coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
+signoff gla_gate, first full sign-off    +32.7    0        -0.2    0        0       6,898 um2    `gla_gate_signoff`_
+eco gla_gate, routed    detailed, halted n/a      n/a      n/a     n/a      630,763 n/a          `gla_gate_signoff`_
+rtl probe gla_lane      check            n/a      n/a      n/a     n/a      n/a     n/a          `gla_gate_signoff`_
+synth gla_gate, ring    synthesis        n/a      n/a      n/a     n/a      n/a     13,579 um2   `partition_route`_
+cts gla_gate, margin 10 clock tree       +10.3    0        +10.0   n/a      n/a     n/a          `partition_route`_
+grt gla_gate, M2 0.55   global route     +3.5     0        met     0        n/a     n/a          `partition_route`_
+final gla_gate, second  GDS              +2.6     0        2 miss  0        0       46,907 cells `partition_route`_
+signoff gla_gate        full sign-off    -2.0     -2.0     -0.8    0        0       6,895 um2    `gla_gate_signoff`_
+eco gla_gate, threshold slack check      +27.6    0        +3.3    0        n/a     n/a          `gla_gate_signoff`_
+synth gla_lane, vectors synthesis        n/a      n/a      n/a     n/a      n/a     18,031 um2   `partition_route`_
+cts gla_lane, margin 10 clock tree       +65.4    0        +10.0   n/a      n/a     n/a          `partition_route`_
+grt gla_lane, M2 0.55   global route     +13.0    0        met     0        n/a     n/a          `partition_route`_
+drt gla_lane, second    detailed, killed n/a      n/a      n/a     n/a      14,377  n/a          `partition_route`_
+place gla_top, merge    detailed place   -361.5   -92,612  n/a     n/a      n/a     9,715 cells  `gla_top_route`_
+grt gla_top, merge      global route     -1,344.8 -97,633  -171.4  0        n/a     n/a          `gla_top_route`_
+drt gla_top             detailed, halted n/a      n/a      n/a     n/a      n/a     n/a          `gla_top_route`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -53,6 +69,8 @@ coverage and mutants    bench            n/a      n/a      n/a     n/a      n/a 
 .. _gla_top_place: gla_top_place.rst
 .. _flat_timing: flat_timing.rst
 .. _partition_route: partition_route.rst
+.. _gla_gate_signoff: gla_gate_signoff.rst
+.. _gla_top_route: gla_top_route.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -67,3 +67,56 @@ next run restarts there. Not yet done: the cause of the first passes' markers ha
 from the router's report (the SRAM pin channels and the dense M2 of the
 dot-product array are the first suspects), and neither partition has views
 from a routed database or a sign-off run in this session.
+
+Second routing, after the naming fix
+------------------------------------
+
+Both partitions were taken again from synthesis once the RTL kept its
+register names through synthesis (the gate's ring and the lane's dot-array
+pipeline, runs gla_gate_signoff), with a hold margin of 10 ps and global
+routing keeping more of M2 and M3 free (``flow/grt_layers.tcl``, 0.55 and
+0.40 in place of the platform's 0.25). The gate ran with four threads and
+the lane with eight, side by side with the top's run.
+
+=============== ================ ================ ================ ================
+figure          gla_lane before  gla_lane now     gla_gate before  gla_gate now
+=============== ================ ================ ================ ================
+cells, area     60,934, 17,975   61,523, 18,031   40,631, 13,945   40,427, 13,579
+tree setup/hold +24.3 / +5.0     +65.4 / +10.0    +6.5 / +5.0      +10.3 / +10.0
+hold buffers    2,843            2,436            not recorded     3,539
+GRT setup       +4.1             +13.0            +20.0            +3.5
+M2 demand       37.8%            46.8%            31.4%            38.5%
+overflow        0                0                0                0
+DRT first pass  25,229           19,999           19,345           15,005
+=============== ================ ================ ================ ================
+
+Cell areas are the synthesis figures in um2 and setup and hold are in ps.
+The gate's detailed route converged in seven passes, as before, with fewer
+markers on the way::
+
+    [INFO DRT-0199]   Number of violations = 15005.
+    [INFO DRT-0199]   Number of violations = 1871.
+    [INFO DRT-0199]   Number of violations = 1338.
+    [INFO DRT-0199]   Number of violations = 49.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+With four threads beside the lane's router it took about 2 hours 20 minutes.
+The flow's final report gives +2.6 ps setup and 2 hold misses (SPEF read
+once for both corners), and sign-off's figures are in runs,
+gla_gate_signoff. Setup came out about 1 ps below the global route's
+estimate, where the first build gained 12 ps.
+The M2 usage is of a smaller resource now, since the adjustment holds back
+more of it; the demand on M2 fell from 141,617 to 95,917 on the gate.
+
+The lane's detailed route was killed by the kernel in its second pass (14,377
+markers at 30%), when the lane's router (26.5 GB at eight threads), the
+gate's (16 GB) and the top's (11.5 GB) ran out of the machine's 47 GB::
+
+    Out of memory: Killed process 12983 (openroad.bin) total-vm:26792168kB
+    Command terminated by signal 9
+
+The lane's router needs about 27 GB at eight threads in its second pass, so
+at most one smaller router can run beside it. It was restarted from its
+global route with eight threads.

@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
+if { [env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL] } {
+  source $::env(PRE_FINAL_REPORT_TCL)
+}
+# The stage's SDC holds port delays from the clock arrivals of the tree step, so the project's SDC is read
+# again on the routed clock, as sign-off reads it.
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
+}
+
+# The flavours of one cell share their layout but the threshold implant, so a swap leaves every pin and
+# wire in place and needs no routing. Faster flavours are taken for setup and slew, slower ones for hold.
+set faster {R L L SL}
+set slower {SL L L R}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set swaps 0
+
+proc swap_flavour { inst table } {
+  set master [$inst getMaster]
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour] } {
+    return 0
+  }
+  if { ![dict exists $table $flavour] } {
+    return 0
+  }
+  set target [[ord::get_db] findMaster $stem[dict get $table $flavour]]
+  if { $target eq "NULL" } {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+
+proc path_cells { path_end { sequential 0 } } {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] eq "output" } {
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && ($sequential || ![[$inst getMaster] isSequential]) } {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# SLEW
+# The driver of each net with a load over its limit takes the next faster flavour.
+for { set round 0 } { $round < 3 } { incr round } {
+  set drivers {}
+  foreach name [slew_violators] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  if { [llength $drivers] == 0 } {
+    break
+  }
+  foreach name [lsort -unique $drivers] {
+    incr swaps [swap_flavour [[ord::get_db_block] findInst $name] [dict create {*}$faster]]
+  }
+}
+
+# SETUP
+# Cells on each failing path take the next faster flavour, worst path first.
+for { set round 0 } { $round < 4 } { incr round } {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    break
+  }
+  foreach path_end $paths {
+    foreach inst [path_cells $path_end] {
+      incr swaps [swap_flavour $inst [dict create {*}$faster]]
+    }
+  }
+}
+
+# HOLD
+# One cell of each failing path, the launching flop last, takes the next slower flavour, and is put back
+# if setup then fails.
+set setup_floor [expr { min($setup_margin, [sta::worst_slack -max]) }]
+set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 -sort_by_slack]
+foreach path_end $paths {
+  set cells [path_cells $path_end 1]
+  foreach inst [concat [lrange $cells 1 end] [lrange $cells 0 0]] {
+    set before [[$inst getMaster] getName]
+    if { [swap_flavour $inst [dict create {*}$slower]] } {
+      if { [sta::worst_slack -max] < $setup_floor } {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+      } else {
+        incr swaps
+        break
+      }
+    }
+  }
+}
+
+utl::info FLW 958 "Threshold ECO: $swaps cells swapped"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_check_types -max_slew -violators
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,176 @@
+Gate sign-off, first full run
+=============================
+
+The first full ``signoff run signoff/gla_gate.toml`` was made on the gate's
+routed database of the last partition route (``6_final.odb`` and GDS of the
+flow at commit d38ced3). It ended in 47 minutes with SIGNOFF FAIL and 22
+checks passed::
+
+    SIGNOFF FAIL gla_gate (not signed off): 22 passed; failed: gatesim, rtl, structure, crossings, slack, record
+
+Passed, with their figures: placement, grid, size, design, equiv, LVS (metal
+and vias traced to the cells' pins, no device extraction on this kit),
+macros, electrical, parasitics, corners, bench, routing, coverage (99.8%
+lines, 99.7% branches), exceptions, constrained, clocks, SDC, power
+(44.1 mW, 33.3 mW of it the SRAMs' Liberty figure, an estimate), DRC (no
+violation; the kit's stock deck gives 24,334 markers, which the check
+allows as a stock block's), mutants (90% and 100% of control) and static IR
+drop (0.61%, against 1% for a partition).
+
+================================ ============ ============ ============
+corner                           setup (ns)   hold (ns)    mode
+================================ ============ ============ ============
+SS                               +0.0327      +0.0206      func
+TT                               +0.1472      +0.0069      func
+FF                               +0.2152      -0.0002      func
+SS                               +5.5687      +0.0206      shift
+FF                               +5.7512      -0.0002      shift
+================================ ============ ============ ============
+
+Clock latency 336 ps at SS, skew 101 ps, port-register skew 24 ps, clock
+slew 26.9 ps.
+
+Misses and what followed
+------------------------
+
+- structure: every spare group has a tie-low cell in its gate row and one in
+  its flop row, on one tie net, so each of the 84 tie nets has two drivers::
+
+      fail drivers: 84 nets with drivers that can fight not listed under [[allow]] what = "drivers": SPARE_G0_TIE, ...
+
+  Both drivers always pull low. Listed under ``[[allow]]`` with that
+  reason, in both partitions' configurations.
+- crossings: the raw ``rst_n`` reaches the two stages of the reset
+  synchronizer::
+
+      fail unlisted/func: 2 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.stage2_n (clk)
+
+  Listed as a reset crossing in the functional mode, in both partitions.
+- gatesim: every run failed at the first clock edge in the lane's
+  state-row assertion, in lanes that the bench keeps as RTL::
+
+      [1000] %Error: lane_row_check.sv:47: Assertion failed in gla_top_tb.dut.u_lane3.u_row_check...
+
+  Gate-level runs start from random states, and the lane's reset takes an
+  edge to act, so the checker judged its own random start state. The
+  lane's two checkers now check only after a reset has acted. A rerun of
+  design, bench and gatesim on the same netlists passed all 20 runs.
+- rtl: 432 of 8,479 registers' next states differed from the RTL, all in
+  ``u_log.ring``, and 324 netlist registers had no partner. Synthesis
+  turned the 32-entry prefix-sum ring (an array of 54-bit words) into eight
+  words of 216 bits, named ``ring[0..7][0..215]``, so netlist names such as
+  ``ring[2][0]`` matched a different RTL entry. The equivalence of the
+  synthesis and final netlists and all gate-level runs passed. The ring is
+  now one vector, so that every flop keeps the name of its RTL bit. A probe
+  of the same check on the lane's tree database (``--only rtl``) failed the
+  same way in the dot array's pipeline arrays (244 registers differ, 741
+  unpartnered), and those arrays are vectors now as well. Both partitions
+  are taken again from synthesis.
+- slack: one hold miss at FF in both modes, on a scan path::
+
+      fail hold/func/FF: -0.000174 ns (at least 0), u_log.ring[6][201]$_DFF_P_/QN to u_log.ring[4][209]$_DFF_P_/SI
+
+  The flow's own final report gave 8 hold misses to -4.2 ps, with the SPEF
+  read once for both corners. The flow's hold margin is now 10 ps in place of
+  5, for the new runs.
+- record: no row in runs/signoff.csv, since the run was not recorded.
+
+Timing ECO on the routed database
+---------------------------------
+
+A scripted ECO with new cells (hold repair with a 5 ps margin, 59 buffers,
+their 118 nets unrouted again, incremental global and detailed route) was
+tried on this database. Its extraction gave the same worst slacks as
+sign-off (+32.03 ps setup, -0.17 ps hold), but the detailed route did not
+converge::
+
+    Completing 30% with 630763 violations.
+    elapsed time = 00:13:48, memory = 18845.22 (MB).
+
+A second try locked every placed cell before the incremental global route
+stopped at the same count in the same place. A detailed route of the
+untouched database in a fresh session had no marker up to 20% of its first
+pass, where it was stopped for time. The cause was not found, and that
+script was not kept.
+
+Second full run, on the rebuilt gate
+------------------------------------
+
+The gate was taken again from synthesis with the ring as one vector, a hold
+margin of 10 ps and M2 and M3 freer in global routing (runs,
+partition_route). Its detailed route ended clean after seven passes and the
+flow's final report read +2.6 ps setup with 2 hold misses. The full run
+(``--record``, figures in ``runs/signoff.csv``) took 27 minutes::
+
+    SIGNOFF FAIL gla_gate (not signed off): 24 passed; failed: rtl, slack, electrical
+
+Structure, crossings and gate-level simulation now pass. DRC has no
+violation (24,316 stock markers), LVS and equivalence pass, static IR drop
+is 0.48%, power 44.1 mW (33.3 mW of it the SRAMs' Liberty figure),
+coverage 99.8% of lines and 99.7% of branches, mutants 90% and 100% of
+control. Clock latency is 368 ps at SS, skew 120 ps, port-register skew
+34 ps.
+
+================================ ============ ============ ============
+corner                           setup (ns)   hold (ns)    mode
+================================ ============ ============ ============
+SS                               -0.0020      +0.0278      func
+TT                               +0.1259      +0.0125      func
+FF                               +0.1954      -0.0008      func
+SS                               +5.5340      +0.0278      shift
+FF                               n/a          -0.0008      shift
+================================ ============ ============ ============
+
+- slack: one setup miss at SS, ``feed_valid`` to the clock-gate enable
+  ``u_head_gate.u_icg/ENA`` (-2.0 ps), where the flow's own timing reads
+  +23 ps. The port's input delay counts from the clock arrival of a ring
+  flop (398 ps at SS) in sign-off's timing. Why the flow reads the port
+  30 ps earlier was not traced. One hold miss at FF in both modes,
+  ``g_lanes[0].u_port.last`` to ``last_taken`` (-0.8 ps).
+- electrical: 34 pins over the 320 ps slew limit at SS (worst 331 ps),
+  35 at FF (343 ps). Every one is a load of ``net5942``, which a placement
+  buffer (BUFx10, LVT) drives to 104 sinks.
+- rtl: 659 of 8,442 registers' next states are not proved. The ring is
+  gone from the list. The registers now named are the sequencer's phase,
+  which synthesis re-encoded one-hot (``u_sequencer.phase[0..6]`` exist only
+  in the netlist), the rescale units' mode registers, and the registers whose
+  next state depends on them (operand words, first_half, head and spare
+  words). Re-encoded state machines are to be kept from synthesis (Yosys
+  ``synth -nofsm``) at the next build.
+
+Threshold ECO
+-------------
+
+``flow/eco_vt.tcl`` (``make eco-LEVEL``) swaps cells between the kit's
+threshold flavours, which share their layout but the implant, so no wire
+moves. On the rebuilt gate it read the project's SDC again on the routed
+clock, swapped the slew drivers and the cells of paths under 5 ps of setup
+slack to a faster flavour, and one cell of each hold path under 3 ps to a
+slower one, putting it back if setup then failed::
+
+    [INFO FLW-0958] Threshold ECO: 5 cells swapped
+    worst slack max 22.95
+    worst slack min 3.32
+
+Sign-off's slack and electrical checks on that database (a scratch
+configuration naming its ``6_1_fill.odb``, ``--only slack,electrical``)::
+
+    PASS  slack        39 of 39 items passed, 433 s
+    fail slew/func/SS: 10 pins over; worst _52581_/B 0.322 ns (at most 0.32)
+    fail slew/func/FF: 35 pins over; worst _52581_/B 0.3406 ns (at most 0.32)
+    figures: period_ns=1.111 setup_slack_ns=0.02758 hold_slack_ns=0.003318
+
+Setup (+27.6 ps) and hold (+3.3 ps) are met there. The SLVT driver leaves
+the slew 2 to 21 ps over, so that net needs a split or a larger driver,
+which takes routing. The ECO database has no final report, GDS or full
+sign-off run yet, so the gate's configuration still names the rebuilt
+database.
+
+Scan
+----
+
+``make scan-gla_gate`` passes on both routed netlists (4 chains of 2,136 to
+2,137 flops, 2,393 shift cycles, no error), and the floorplan and chain
+check passes on the rebuilt ``6_final.odb`` (54.0%, SLVT 3.8% of 46,907
+cells, spares 1.85% with every site covered, 4 chains holding all 8,545
+scan flops).
