@@ -96,6 +96,12 @@ script was not kept.
 Second full run, on the rebuilt gate
 ------------------------------------
 
+.. image:: gla_gate_route.png
+
+The rebuilt gate's final database (``scripts/layout_image.tcl``): the six
+SRAMs in their band (grey), the logic region with its fill (blue) and the
+spare groups (red).
+
 The gate was taken again from synthesis with the ring as one vector, a hold
 margin of 10 ps and M2 and M3 freer in global routing (runs,
 partition_route). Its detailed route ended clean after seven passes and the

@@ -8,51 +8,52 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_top after placement](runs/gla_top_place.png)
+![gla_top after global routing](runs/gla_top_route.png)
 
-*`gla_top` after placement (669 x 335 um, a 2:1 outline): the four lanes in
-the quadrants, mirrored so that their pins face the gate in the centre
-column, the top's own cells (blue) in the channels around the gate, spare
-groups in red. From the top's first placement, with views of the placed
-partitions (runs, gla_top_place).*
+*`gla_top` after global routing (668 x 334 um, a 2:1 outline): the four lanes
+in the quadrants, mirrored so that their pins face the gate in the centre
+column, the top's own cells (blue) in the channels, with the output merge
+split by bit north and south of the gate and its output stage in the east
+edge channel, and spare groups in red (runs, gla_top_route).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and flow are complete at full size. Every level goes through scan insertion
-and stitching, placement and the clock tree. The gate is routed and
-streamed to GDS, the lane is globally routed, and the top has been placed.
-No level has a full `signoff` run yet, so most
-sign-off checks (timing on extracted parasitics, DRC, LVS, power and IR drop,
-equivalence, gate-level simulation) are open. RTL freeze has not been
-declared.
+and flow are complete at full size. `gla_gate` is routed clean, streamed to
+GDS and through a full, recorded `signoff` run, which passes 24 checks and
+misses setup by 2.0 ps at one endpoint, hold by 0.8 ps at one endpoint, the
+slew limit on one net, and the rtl proof where synthesis re-encoded state
+machines. `gla_lane` is globally routed on its final RTL; its detailed route
+was killed for memory and has not been rerun to the end. `gla_top` routes
+globally with no overflow but misses timing badly, mostly on shift paths
+into the register clock. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from this session's commits and runs, each named in the last
-column: the bench, coverage and mutant runs on commit `761b716`, the
-partition flows on commit `360a7fb` (scan, placement, clock tree and global
-routing; later commits leave the partitions' flow inputs unchanged) and the
-top's placement run recorded in `runs/gla_top_route.rst`. Timing
-before routing uses estimated parasitics and is not a sign-off figure.
+Figures are from commits `1a46975` (RTL) and `f05a770` (partition flow), and
+the top's run at commit `a51a936`, each recorded in the run named in the last
+column. The gate's timing, DRC, IR drop and power are sign-off figures from
+its recorded run (`runs/signoff.csv`); the lane's and the top's are estimates
+before detailed routing, and the top's rest on the lane's clock-tree views.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | chunk time, four heads, load included | at most 60,000 cycles | 48,854 | bench run `workload` (`FIGURE chunk_cycles`) |
-| function against the model | bit for bit | all twelve bench runs pass | `signoff run signoff/gla_top.toml --only bench` |
+| function against the model | bit for bit | all twelve bench runs pass; the gate's netlists pass every gate-level run | `signoff run signoff/gla_top.toml --only bench`; runs, gla_gate_signoff |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
-| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches | runs, bench_and_mutants |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | runs, bench_and_mutants |
-| lane cells | about 23,000 | 60,934 at synthesis | flow synthesis report |
-| gate cells | about 19,000 | 40,631 at synthesis | runs, gate_pipelining |
+| coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (top bench) | runs, bench_and_mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; gate 90%, 100% | runs, bench_and_mutants and gla_gate_signoff |
+| lane cells | about 23,000 | 61,523 at synthesis | runs, partition_route |
+| gate cells | about 19,000 | 40,427 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 5,518 at synthesis | runs, gla_top_place |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +32.0 ps after detailed routing (flow's final report), lane +4.1 ps at global routing; top -97.3 ps at placement with placed partition views | runs, partition_route and gla_top_route |
-| hold at SS and FF | clean | gate -4.2 ps at 8 endpoints after detailed routing (flow's final report), lane met at global routing; top -404 ps after its tree on placed views | runs, partition_clock_tree and gla_top_route |
-| utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000; top 2.0000, channels 8.83 to 11.79 um | floorplan check |
-| SLVT share | at most 32% a level | lane 9.7%, gate 4.0%, top 6.1% | floorplan check |
-| spare groups | about 2% of cell area, no site over 30 um from one | lane 2.28%, gate 2.07%, each with every site covered; top 14.69% with every site covered (open) | floorplan check |
-| scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced | floorplan check |
-| static IR drop | 3% in all (1% a partition, 2% top) | not analysed | |
-| routing, DRC, LVS | clean | gate routed with no marker and streamed to GDS; lane globally routed with no overflow, its detailed routing stopped for time; top global routing did not converge (overflow 6,114) | runs, partition_route and gla_top_route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate -2.0 ps at one endpoint (sign-off; +27.6 ps after the threshold ECO in sign-off's slack check); lane +13.0 ps at global routing; top -1,344.8 ps after global routing, -158 ps on register paths | runs, gla_gate_signoff, partition_route and gla_top_route |
+| hold at SS and FF | clean | gate -0.8 ps at one endpoint at FF (sign-off; +3.3 ps after the ECO); lane met at global routing; top -171 ps | same |
+| slew, capacitance, fanout | within limits | gate 34 pins of one net at 331 ps against 320 | runs, gla_gate_signoff |
+| utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.0%, 1.0000; top 2.0000, channels 8.83 to 11.79 um | floorplan check |
+| SLVT share | at most 32% a level | lane 8.1% (global route), gate 3.8%, top 20.7% (global route) | floorplan check |
+| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.99%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
+| scan | full scan, chains in one clock domain | 4 chains a partition, 5 at the top, every scan flop traced; the gate's routed chains shift without error | floorplan check, `make scan-gla_gate` |
+| static IR drop | 3% in all (1% a partition, 2% top) | gate 0.48% | runs, gla_gate_signoff |
+| routing, DRC, LVS | clean | gate routed clean, DRC clean, LVS passes; lane and top globally routed with no overflow | runs, partition_route and gla_top_route |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -79,7 +80,8 @@ simulation and flat timing across the hierarchy (`make flat-timing`). It
 takes hours. `make handoff` collects GDS, netlists, SPEF, LEF, Liberty and
 SDC in `build/handoff`. Stage targets: `synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-LEVEL`, `views-PARTITION`,
-`check-floorplan-LEVEL`. The reference model regenerates the test cases
+`check-floorplan-LEVEL`, and `eco-LEVEL`, which swaps threshold flavours on a
+routed level's final database into the flow variant `eco`. The reference model regenerates the test cases
 with `python3 -m model.make_cases` and checks them with
 `python3 -m model.selftest` and `python3 -m model.check_accuracy`.
 
@@ -107,22 +109,29 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- Detailed routing is slow in its first passes (25,229 markers on the lane
-  and 19,345 on the gate after the first). The gate's converged to none in
-  seven passes; the lane's was stopped for time, and the cause of the
-  markers has not been read yet. No level has routed views or a full
-  `signoff` run.
-- The top's global routing does not converge while the output merge sits
-  east of the gate; the merge is planned south of it. The top's clock tree
-  has only been tried with placed partition views, whose clock pins carry
-  the unbuilt tree's load, so its hold misses into the lanes are not yet a
-  real figure.
-- `write_timing_model` still puts the unbuilt clock net of a placed
-  partition into its view as a clock tree path; views for the top must come
-  from routed partitions.
+- The gate misses setup by 2.0 ps (`feed_valid` to a clock-gate enable,
+  where the flow's own timing reads +23 ps) and hold by 0.8 ps. The
+  threshold-swap ECO (`make eco-LEVEL`) closes both in sign-off's slack check,
+  but its database has no final report, GDS or full run yet.
+- The gate's slew misses are on one 104-sink net, which needs a split or a
+  larger driver. The flow's repair should keep a slew margin at the next
+  build.
+- The rtl proof fails where synthesis re-encodes state machines (the gate's
+  sequencer phase became one-hot). The next build should keep them as
+  written (Yosys `synth -nofsm`), at every level.
+- The lane's detailed route needs about 27 GB at eight threads and was
+  killed by the kernel beside two other routers. It must run with at most
+  one smaller router beside it.
+- The top's flow SDC times `scan_in[4]`, `scan_out[4]` and `scan_en` into the
+  register clock against the core clock (-1,345 ps after global routing).
+  Hold at the input stream misses by 130 to 171 ps after routing, because the
+  tree was balanced on placement estimates. The top's detailed route needs
+  more than 10 GB at four threads.
+- The routed ECO with new cells (hold buffers and an incremental route) did
+  not converge, so only threshold swaps are scripted.
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
-- Flat timing, the scan shift simulation on routed netlists and the static
-  drop wait for routed databases. RTL freeze has not been declared.
+- Flat timing, the lane's and the top's sign-off runs and RTL freeze wait for
+  the routed lane and top.
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
