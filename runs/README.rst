@@ -49,6 +49,7 @@ grt gla_gate, M2 0.55   global route     +3.5     0        met     0        n/a 
 final gla_gate, second  GDS              +2.6     0        2 miss  0        0       46,907 cells `partition_route`_
 signoff gla_gate        full sign-off    -2.0     -2.0     -0.8    0        0       6,895 um2    `gla_gate_signoff`_
 eco gla_gate, threshold slack check      +27.6    0        +3.3    0        n/a     n/a          `gla_gate_signoff`_
+signoff gla_gate, eco   full sign-off    +27.6    0        +3.3    0        0       n/a          `gla_gate_signoff`_
 synth gla_lane, vectors synthesis        n/a      n/a      n/a     n/a      n/a     18,031 um2   `partition_route`_
 cts gla_lane, margin 10 clock tree       +65.4    0        +10.0   n/a      n/a     n/a          `partition_route`_
 grt gla_lane, M2 0.55   global route     +13.0    0        met     0        n/a     n/a          `partition_route`_

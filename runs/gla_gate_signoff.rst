@@ -168,9 +168,21 @@ configuration naming its ``6_1_fill.odb``, ``--only slack,electrical``)::
 
 Setup (+27.6 ps) and hold (+3.3 ps) are met there. The SLVT driver leaves
 the slew 2 to 21 ps over, so that net needs a split or a larger driver,
-which takes routing. The ECO database has no final report, GDS or full
-sign-off run yet, so the gate's configuration still names the rebuilt
-database.
+which takes routing.
+
+The flow then wrote the ECO's final report and GDS (``do-6_report do-gds``
+in the variant ``eco``; the final report reads +23.75 ps setup, 10 slew
+misses and 2 hold misses with the SPEF read once for both corners), and a
+full sign-off run was made on it with a scratch copy of the configuration
+naming ``eco/6_final.odb`` and ``eco/6_final.gds``::
+
+    SIGNOFF FAIL scratch_gate_eco (not signed off): 25 passed; failed: rtl, electrical, record
+
+Slack, DRC, LVS, equivalence, gate-level simulation and every other check
+pass there, and the record error only says that the scratch name has no row
+in ``runs/signoff.csv``. The gate's own configuration still names the
+rebuilt database, because ``make signoff`` does not build the ECO variant
+yet.
 
 Scan
 ----

@@ -111,8 +111,9 @@ Every open miss with its figure is in `signoff/pending`.
 
 - The gate misses setup by 2.0 ps (`feed_valid` to a clock-gate enable,
   where the flow's own timing reads +23 ps) and hold by 0.8 ps. The
-  threshold-swap ECO (`make eco-LEVEL`) closes both in sign-off's slack check,
-  but its database has no final report, GDS or full run yet.
+  threshold-swap ECO (`make eco-LEVEL`) closes both: a full run on its
+  database fails only rtl and electrical. `make signoff` does not build
+  that variant yet, so the gate's configuration names the rebuilt database.
 - The gate's slew misses are on one 104-sink net, which needs a split or a
   larger driver. The flow's repair should keep a slew margin at the next
   build.
