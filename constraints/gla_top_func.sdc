@@ -48,16 +48,29 @@ set_output_delay {*}$register_outside -max 4000 $register_out
 set_output_delay {*}$register_outside -min 0 $register_out
 
 # SCAN PORTS
-# The flow leaves the scan enable free and times it from the clock edge. It switches only between shift and
-# capture, where the shift mode gives it 6 ns, so a whole core cycle is still the tighter bound.
+# Chains 0 to 3 hold core-clock flops and chain 4 the register-clock flops (one clock a chain), so each pair of
+# scan ports is timed from the clock of its chain, all with the same budget.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_outside -max 647 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 647 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$register_outside -max 647 [get_ports {scan_in[4]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register_outside -max 647 [get_ports {scan_out[4]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[4]}]
+# The flow leaves the scan enable free and times it from the edges of both clocks. It switches only between shift
+# and capture, where the shift mode gives it 6 ns, so a whole cycle of each clock is still the tighter bound. Each
+# domain's flops take it from their own clock's timing, so the two clock-to-clock combinations through it are false.
 if { [info exists ::env(SCAN_PATHS_TIMED)] } {
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$register_outside -max 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
-set_input_delay {*}$core_outside -max 647 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 647 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
 # The input delays only give the reset pins a clock for the checks, and the bound below replaces their setup checks.

@@ -44,10 +44,18 @@ set_output_delay {*}$register_outside -max 4000 $register_out
 set_output_delay {*}$register_outside -min 0 $register_out
 
 # SCAN PORTS
-set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 3 hold core-clock flops and chain 4 the register-clock flops (one clock a chain), so each pair of
+# scan ports is timed from the clock of its chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core_outside -max 4000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 4000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$register_outside -max 4000 [get_ports {scan_in[4]}]
+set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$register_outside -max 4000 [get_ports {scan_out[4]}]
+set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[4]}]
 
 # RESETS
 # The tester holds both resets inactive through a shift, so they are constants in this mode.
