@@ -16,6 +16,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" $(2)
 
 results = $(WORK_HOME)/results/asap7/$(1)/base
+# A level's result is its routed database after the threshold-swap ECO (make eco-LEVEL): sign-off, the views,
+# the scan simulation and the hand-off read it.
+signed = $(WORK_HOME)/results/asap7/$(1)/eco
 
 .PHONY: all $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
 	$(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
@@ -49,18 +52,22 @@ synth-gla_top floorplan-gla_top place-gla_top: views-gla_lane views-gla_gate
 
 # PARTITION VIEWS
 # One session a corner, because a second loaded corner gives every view the slow clock-to-output.
-# VIEW_SOURCE=3_place gives estimated views of a placed partition, for an early start of the top.
+# VIEW_SOURCE=3_place gives estimated views of a placed partition in the base variant, for an early start of
+# the top, which then needs PARTITION_VARIANT=base.
 VIEW_SOURCE ?= 6_final
-view_stage_6_final := final
+view_stage_6_final := eco
 view_stage_3_place := place
+view_variant_6_final := eco
+view_variant_3_place := base
+view_results = $(WORK_HOME)/results/asap7/$(1)/$(view_variant_$(VIEW_SOURCE))
 
 $(addprefix views-,$(PARTITIONS)): views-%:
 	$(MAKE) $(view_stage_$(VIEW_SOURCE))-$*
 	for corner in WC TC BC; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE)) || exit 1; \
-		test -s $(call results,$*)/$*_$$corner.lib || exit 1; \
+		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VARIANT=$(view_variant_$(VIEW_SOURCE))) || exit 1; \
+		test -s $(call view_results,$*)/$*_$$corner.lib || exit 1; \
 	done
-	test -s $(call results,$*)/$*.lef
+	test -s $(call view_results,$*)/$*.lef
 
 # STATIC DROP ESTIMATE
 $(addprefix ir-,$(PARTITIONS)): ir-%:
@@ -124,57 +131,61 @@ xcheck-selftest: build/xcheck/xcheck.vvp
 
 # SCAN SHIFT SIMULATION
 # Every chain of a level's final netlist, the top's through its partitions' own netlists.
-scan_blocks_gla_top := --block gla_lane=$(call results,gla_lane)/6_final.v:$(call results,gla_lane)/scan_chains.txt \
-	--block gla_gate=$(call results,gla_gate)/6_final.v:$(call results,gla_gate)/scan_chains.txt
+scan_blocks_gla_top := --block gla_lane=$(call signed,gla_lane)/6_final.v:$(call signed,gla_lane)/scan_chains.txt \
+	--block gla_gate=$(call signed,gla_gate)/6_final.v:$(call signed,gla_gate)/scan_chains.txt
 
 $(addprefix scan-,$(LEVELS)): scan-%:
-	python3 tb/scan/scan_shift.py --top $* --netlist $(call results,$*)/6_final.v \
-		--chains $(call results,$*)/scan_chains.txt $(scan_blocks_$*)
+	python3 tb/scan/scan_shift.py --top $* --netlist $(call signed,$*)/6_final.v \
+		--chains $(call signed,$*)/scan_chains.txt $(scan_blocks_$*)
 
 scan-selftest:
-	! python3 tb/scan/scan_shift.py --top gla_gate --netlist $(call results,gla_gate)/6_final.v \
-		--chains $(call results,gla_gate)/scan_chains.txt --break-chain
+	! python3 tb/scan/scan_shift.py --top gla_gate --netlist $(call signed,gla_gate)/6_final.v \
+		--chains $(call signed,gla_gate)/scan_chains.txt --break-chain
 
 # SIGN-OFF
 # Every level to GDS, the partitions first, then the sign-off command on each and the project's own checks.
 # A level whose misses all stand in signoff/pending ends OPEN, with exit 0.
 final-gla_top cts-gla_top route-gla_top: views-gla_lane views-gla_gate
 
-signoff: final-gla_lane final-gla_gate final-gla_top
+signoff: eco-gla_lane eco-gla_gate eco-gla_top
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call results,$$level)/6_final.odb || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call signed,$$level)/6_final.odb || status=1; done; \
 	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-selftest xcheck xcheck-selftest flat-timing || status=1; \
 	exit $$status
 
 # TIMING ECO
 # The last setup, hold and slew misses of a routed level are mended by threshold swaps on its final database,
-# which need no routing, in the flow variant eco. Its final report and GDS then stand for the level.
+# which need no routing, in the flow variant eco. Its final report and GDS then stand for the level. The stage
+# runs again only when the routed database has changed.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 3
-eco_results = $(WORK_HOME)/results/asap7/$(1)/eco
 
-$(addprefix eco-,$(LEVELS)): eco-%: final-%
-	rm -f $(call eco_results,$*)/6_1_fill.odb
+$(WORK_HOME)/results/asap7/%/eco/6_final.gds: $(WORK_HOME)/results/asap7/%/base/6_final.gds
+	rm -f $(call signed,$*)/6_1_fill.odb $(call signed,$*)/6_final.*
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
 		ECO_SOURCE=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
-	test -s $(call eco_results,$*)/6_1_fill.odb
+	test -s $(call signed,$*)/6_1_fill.odb
 	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco)
-	cp $(call eco_results,$*)/6_1_fill.sdc $(call eco_results,$*)/6_final.sdc
-	cp $(call results,$*)/scan_chains.txt $(call eco_results,$*)/
+	cp $(call signed,$*)/6_1_fill.sdc $(call signed,$*)/6_final.sdc
+	cp $(call results,$*)/scan_chains.txt $(call signed,$*)/
+	test -s $@
+
+$(addprefix eco-,$(LEVELS)): eco-%: final-%
+	$(MAKE) $(call signed,$*)/6_final.gds
 
 .PHONY: $(addprefix eco-,$(LEVELS))
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
-handoff: final-gla_lane final-gla_gate final-gla_top
+handoff: eco-gla_lane eco-gla_gate eco-gla_top views-gla_lane views-gla_gate
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
-		for kind in gds v spef sdc; do cp $(call results,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+		for kind in gds v spef sdc; do cp $(call signed,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
 	done
 	for level in $(PARTITIONS); do \
-		cp $(call results,$$level)/$$level.lef $(call results,$$level)/$${level}_*C.lib $(HANDOFF)/ || exit 1; \
+		cp $(call signed,$$level)/$$level.lef $(call signed,$$level)/$${level}_*C.lib $(HANDOFF)/ || exit 1; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/
 

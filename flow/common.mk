@@ -7,7 +7,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock, so adders go through ABC.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines stay as written (-nofsm): re-encoded one-hot, their registers no longer match the RTL's names, and
+# the sign-off rtl check could not prove 659 of the gate's registers (gla_gate:rtl, runs gla_gate_signoff).
+export SYNTH_ARGS = -noabc -nofsm
 # The scale register files and the gate's transpose register are flops by design, up to 11,776 bits in one array.
 export SYNTH_MEMORY_MAX_BITS = 16384
 
@@ -22,6 +24,9 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # repair stopped at its buffer limit.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair aims 20% under the 320 ps slew limit: the routed gate's 104-sink net, repaired to the limit on
+# estimated wires, ended at 331 ps at SS once routed (gla_gate:electrical, runs gla_gate_signoff).
+export SLEW_MARGIN = 20
 
 # FLOORPLAN
 # Two rows between core and die, so that the outermost rails meet the straps inside the die.

@@ -15,20 +15,20 @@ sdc = ["constraints/gla_top_shift.sdc"]
 
 [[macro]]
 name = "gla_lane"
-lef = "build/flow/results/asap7/gla_lane/base/gla_lane.lef"
-gds = "build/flow/results/asap7/gla_lane/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/gla_lane/base/gla_lane_WC.lib", typical = "build/flow/results/asap7/gla_lane/base/gla_lane_TC.lib", fast = "build/flow/results/asap7/gla_lane/base/gla_lane_BC.lib" }
+lef = "build/flow/results/asap7/gla_lane/eco/gla_lane.lef"
+gds = "build/flow/results/asap7/gla_lane/eco/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gla_lane/eco/gla_lane_WC.lib", typical = "build/flow/results/asap7/gla_lane/eco/gla_lane_TC.lib", fast = "build/flow/results/asap7/gla_lane/eco/gla_lane_BC.lib" }
 
 [[macro]]
 name = "gla_gate"
-lef = "build/flow/results/asap7/gla_gate/base/gla_gate.lef"
-gds = "build/flow/results/asap7/gla_gate/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/gla_gate/base/gla_gate_WC.lib", typical = "build/flow/results/asap7/gla_gate/base/gla_gate_TC.lib", fast = "build/flow/results/asap7/gla_gate/base/gla_gate_BC.lib" }
+lef = "build/flow/results/asap7/gla_gate/eco/gla_gate.lef"
+gds = "build/flow/results/asap7/gla_gate/eco/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gla_gate/eco/gla_gate_WC.lib", typical = "build/flow/results/asap7/gla_gate/eco/gla_gate_TC.lib", fast = "build/flow/results/asap7/gla_gate/eco/gla_gate_BC.lib" }
 
 [files]
 synth = "build/flow/results/asap7/gla_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gla_top/base/6_final.odb"
-gds = "build/flow/results/asap7/gla_top/base/6_final.gds"
+odb = "build/flow/results/asap7/gla_top/eco/6_final.odb"
+gds = "build/flow/results/asap7/gla_top/eco/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
