@@ -6,7 +6,8 @@ working concrete cases through it. Rows 1 to 14 are the findings of that
 review and rows 15 to 18 those of a second review of the plan. Rows 19 to 23
 are decisions of the specification, each listed with the case in the plan
 that it answers. Rows 24 and 25 come from the first clock trees and timing
-of the lane, which changed the state pass and an interface detail. The fix is given as the specification now states it, and
+of the lane, which changed the state pass and an interface detail, and row
+26 from the top's placement, which changed the output merge. The fix is given as the specification now states it, and
 where this differs from the fix first agreed, the row says so.
 
 Severity is high where results or the chunk-time target fail in normal
@@ -322,3 +323,22 @@ check (``python3 -m model.check_accuracy``).
        high, so the enables come from flops. A word loaded without
        ``op_valid`` is never counted.
      - All twelve runs passed; the lane's next tree met setup (+24.3 ps).
+   * - 26
+     - The output merge selected one of four lanes by a single head
+       register and loaded the output register at the east edge in the
+       same cycle. The select fanned out to 1,024 gates on both sides of
+       the gate, and a west lane's result crossed the die, so the top's
+       placement missed by 169 ps on that path; ``res_ready`` also
+       depended on ``out_ready`` (445 ps of external delay) through the
+       skid logic.
+     - medium
+     - A merge register for each pair of lanes between its two lanes,
+       loaded with zero when the other pair is taken, and a five-entry
+       queue at the east edge (output register and a four-entry buffer
+       written and read in turn). A lane is offered ``res_ready`` only while
+       a registered occupancy, which never reads low, leaves room, so
+       ``res_ready`` no longer depends on ``out_ready`` and the merge still
+       passes one beat a cycle (specification, Sequencing).
+     - All bench runs pass, with back-pressure on the output stream
+       (``FIGURE chunk_cycles`` 48,855, one cycle more than before); the
+       top's mutants and coverage pass (runs, top_merge).

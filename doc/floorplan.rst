@@ -158,26 +158,31 @@ channels and the open ends of the centre column, and north-south wires use
 the column and edge channels. Each of the four mouths where a column channel
 meets an open end already carries the 256 result wires of the lane beside it.
 
-The output merge is placed by ``flow/gla_top/merge_place.tcl`` before the
-first global placement and held through global placement. For each result
-bit it finds the cells between the four result pins and the first flops and
-splits them in three:
+The output merge has a merge register for each pair of lanes (specification,
+Sequencing): lanes 0 and 1 share one, north of the gate, and lanes 2 and 3
+the other, south of it. ``flow/gla_top/merge_place.tcl`` places them before
+the first global placement and holds them through global placement. For each
+result bit it finds the cells between the four result pins and the merge
+flops and puts each cell and flop on the side of the lanes whose results
+reach it:
 
-- the AND and AND-OR that read lanes 0 and 1, north of the gate
-- the cells that read lanes 2 and 3 and join the two halves, south of the gate
-- the output multiplexer, the skid flop and the gate between them, in the
-  east edge channel from 30 um below the centre line down
+- the AND-OR and merge flop that read lanes 0 and 1, north of the gate
+- the AND-OR and merge flop that read lanes 2 and 3, south of the gate
 
 Bits 0 to 127 stand in the two 12 um columns at the west end of the open
-ends and bits 128 to 255 in the two at the east end, so the wire that joins
-a bit's halves runs down the column channel next to it. The joined bit runs
-east under lane 3 and up the east edge channel. Every mouth then carries at
-most 256 + 128 = 384 wires. A global-route cell of 0.57 um holds 16 M3, 12 M5
-and 9 M7 tracks after the layer adjustment below, so a column channel of
-11.8 um offers about 19 x 37 = 700 vertical tracks. Placed for wirelength
-alone, the merge had stood in the column channel east of the gate, and the
-east mouths carried the results of lanes 1 and 3, the merged output and the
-operand buses.
+ends and bits 128 to 255 in the two at the east end. No wire joins the two
+sides of a bit: each merge register runs to the five-entry output queue at
+the east edge, whose first entry, the output register, is held at the output
+pins with the other port stages, while the placer puts the four-entry buffer
+behind it for wirelength. The east edge is at the same distance from both merge
+registers, since the output pins are centred on the middle channel.
+
+The merge took six placements to reach this form (runs, top_merge): a single
+head register selecting all four lanes missed by 169 ps on its 1,024-gate
+fan-out and the cross-die wire; a select at the east edge between the two
+merge registers missed by 296 ps on its own fan-out; and a queue whose
+counters also set the lane readies pulled those counters to the middle of
+the die, 373 um west of the ``out_ready`` pin.
 
 The placer's routability mode is off at the top. Its estimate also takes the
 partitions as blocked, so three quarters of its tiles read as overflowed and

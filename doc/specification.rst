@@ -357,7 +357,21 @@ last row (dimension 63, columns 60 to 63) is written back.
 
 Each lane sends its output beats on ``res_valid``/``res_ready``, with
 ``res_last`` on the last beat of a step that had ``step_last``. The output
-merge takes one beat from each lane in head order.
+merge takes one beat from each lane in head order. Each pair of lanes has a
+merge register between its two lanes (lanes 0 and 1, lanes 2 and 3), and
+both load on every beat taken, the pair that was not selected with zero, so
+the beat is the OR of the two. From there the beat enters a five-entry
+queue at the east edge: the output register, which takes the beat straight
+when nothing is waiting, and a four-entry buffer behind it, written and read
+in turn. A copy of ``out_valid`` serves the queue's own logic, so that the
+flop at the pin drives only the pin. The merge registers never stall: a lane
+is offered ``res_ready`` only while a registered occupancy (the queue's beats
+and the beat entering it at the last edge, which misses only the last beat
+to leave and so never reads low) leaves room for the beat in the merge
+registers and for one more. ``res_ready`` thus stays a register output, and
+``out_ready`` reaches only the queue's own logic at the east edge. A beat
+takes two cycles from a lane pin to ``out_data``, and with the sink always
+ready the occupancy reads two and the merge passes one beat a cycle.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -436,10 +450,12 @@ given in the interface document.
 Every level has full scan: ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are declared in the RTL (outputs tied low) and stitched after
 placement. Each partition has four chains. At the top, chains 0 to 3 run
-through the top's own ``clk`` flops and then the same chain of lane 0 to 3
-and the gate, and chain 4 holds the ``reg_clk`` flops, since a chain stays in
-one clock domain. Chains stay within one clock domain. Clock gates sit behind the
-wrapper ``clock_gate`` (the kit's ICG, test enable on ``scan_en``). In
+through the top's own ``clk`` flops, then the same chain of lane 0 to 3 and
+the gate, and end at the chain's top flop nearest its scan output pin, so
+that the gate's scan output does not drive the pin across the die; chain 4
+holds the ``reg_clk`` flops, since a chain stays in one clock domain. Clock
+gates sit behind the wrapper ``clock_gate`` (the kit's ICG, test enable on
+``scan_en``). In
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1.
 
 Known limits

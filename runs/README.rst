@@ -57,6 +57,13 @@ drt gla_lane, second    detailed, killed n/a      n/a      n/a     n/a      14,3
 place gla_top, merge    detailed place   -361.5   -92,612  n/a     n/a      n/a     9,715 cells  `gla_top_route`_
 grt gla_top, merge      global route     -1,344.8 -97,633  -171.4  0        n/a     n/a          `gla_top_route`_
 drt gla_top             detailed, halted n/a      n/a      n/a     n/a      n/a     n/a          `gla_top_route`_
+place gla_top, merge B  detailed place   -155.2   n/a      n/a     n/a      n/a     n/a          `top_merge`_
+place gla_top, merge C  detailed place   -295.8   n/a      n/a     n/a      n/a     n/a          `top_merge`_
+place gla_top, merge D  detailed place   -76.6    -429     n/a     n/a      n/a     n/a          `top_merge`_
+place gla_top, merge E  detailed place   -167.4   -18,762  n/a     n/a      n/a     6,819 cells  `top_merge`_
+place gla_top, merge F  detailed place   -66.2    -348     n/a     n/a      n/a     6,066 cells  `top_merge`_
+place gla_top, merge G  detailed place   -68.0    -169     n/a     n/a      n/a     6,047 cells  `top_merge`_
+place gla_top, merge H  detailed place   -40.4    -225     n/a     n/a      n/a     6,673 cells  `top_merge`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -72,6 +79,7 @@ drt gla_top             detailed, halted n/a      n/a      n/a     n/a      n/a 
 .. _partition_route: partition_route.rst
 .. _gla_gate_signoff: gla_gate_signoff.rst
 .. _gla_top_route: gla_top_route.rst
+.. _top_merge: top_merge.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

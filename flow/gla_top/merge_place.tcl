@@ -6,8 +6,8 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # OUTPUT MERGE
 # The global router takes every partition as blocked on all layers, M7 too, and each mouth of a column
 # channel already carries one lane's 256 result wires. Each bit of the merge is therefore split, placed
-# by script and held through global placement. The cells that read the north lanes go north of the
-# gate, the rest south of it, and the output multiplexer with its skid flop to the east edge channel.
+# by script and held through global placement. The cells and the merge register of the north lanes go
+# north of the gate, those of the south lanes south of it.
 # A region fence cannot be used, because the global placer counts every partition as fixed area
 # inside the region (GPL-0304).
 set gate ""
@@ -47,18 +47,21 @@ dict for {net lane} $lane_of_net {
   }
 }
 
-# Each bit takes every cell between its four result pins and the first flops, and its skid flop.
-# A cell that reads a north lane's result goes north, and one that drives an output flop goes east
-# with the skid flop.
+# Each bit takes every cell between its four result pins and the merge registers, and its merge flops.
+# A cell or flop takes the side of the wire that reaches it: north from the north lanes' results,
+# south from the south lanes'.
 set north_cells [dict create]
 set south_cells [dict create]
-set east_cells [dict create]
 set seen [dict create]
 foreach bit [lsort -integer [dict keys $result_nets]] {
   set north {}
   set south {}
-  set east {}
+  set flops 0
   set frontier [dict get $result_nets $bit]
+  set net_north [dict create]
+  foreach net $frontier {
+    dict set net_north $net [dict exists $north_nets $net]
+  }
   while { [llength $frontier] > 0 } {
     set next {}
     foreach net $frontier {
@@ -68,90 +71,46 @@ foreach bit [lsort -integer [dict keys $result_nets]] {
         if { ![$iterm isInputSignal] || [$master isBlock] || [dict exists $seen $inst] } {
           continue
         }
-        if { [$master isSequential] && ![string match u_output.skid_data* [$inst getName]] } {
+        if { [$master isSequential] && ![string match u_output.merge_*_data* [$inst getName]] } {
           continue
         }
         dict set seen $inst 1
-        if { [$master isSequential] } {
-          lappend east $inst
-          continue
-        }
-        set output_stage 0
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            foreach load [[$output getNet] getITerms] {
-              if { [string match u_output.out_data* [[$load getInst] getName]] } {
-                set output_stage 1
-              }
-            }
-          }
-        }
-        if { [dict exists $north_nets $net] } {
+        set is_north [dict get $net_north $net]
+        if { $is_north } {
           lappend north $inst
-        } elseif { $output_stage } {
-          lappend east $inst
         } else {
           lappend south $inst
+        }
+        if { [$master isSequential] } {
+          incr flops
+          continue
         }
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
             lappend next [$output getNet]
+            dict set net_north [$output getNet] $is_north
           }
         }
       }
     }
     set frontier $next
   }
-
-  # The gate between the skid flop and the output multiplexer goes east with them
-  foreach inst $east {
-    if { ![[$inst getMaster] isSequential] } {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        set cell [$load getInst]
-        if { [$load isInputSignal] && ![[$cell getMaster] isSequential] && ![dict exists $seen $cell] } {
-          dict set seen $cell 1
-          lappend east $cell
-        }
-      }
-    }
+  if { $flops != 2 } {
+    utl::error FLW 976 "Bit $bit of the output merge reaches $flops merge flops, expected one for each pair of lanes"
   }
   dict set north_cells $bit $north
   dict set south_cells $bit $south
-  dict set east_cells $bit $east
 }
 
 # ROW OCCUPANCY
 set core [$block getCoreArea]
 set x_min [expr { [$gate_box xMin] + 2 * $dbu }]
 set x_max [expr { [$gate_box xMax] - 2 * $dbu }]
-set partitions_right [$core xMin]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set partitions_right [expr { max($partitions_right, [[$inst getBBox] xMax]) }]
-  }
-}
-set edge_left [$core xMax]
-foreach row [$block getRows] {
-  if { [[$row getBBox] xMin] > $partitions_right } {
-    set edge_left [expr { min($edge_left, [[$row getBBox] xMin]) }]
-  }
-}
-set edge_right [$core xMax]
 set rows_by_y [dict create]
-set edge_rows_by_y [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box xMin] <= $x_min && [$box xMax] >= $x_max } {
     dict set rows_by_y [$box yMin] $row
-  }
-  if { [$box xMin] <= $edge_left && [$box xMax] >= $edge_right } {
-    dict set edge_rows_by_y [$box yMin] $row
   }
 }
 set taken [dict create]
@@ -178,13 +137,6 @@ set span [expr { $slots_per_column * $slot_rows * $row_height }]
 if { $south_first - $span < [[$block getDieArea] yMin] + 16 * $dbu || $north_first + $span > [[$block getDieArea] yMax] - 8 * $dbu } {
   utl::error FLW 974 "No room for the output merge north and south of [$gate getName]"
 }
-
-# In the east edge channel each bit takes one of two columns and two rows, from 30 um below the
-# die's centre line down. The stream pins take the 40 um around the centre line and are not
-# placed yet.
-set edge_width [expr { ($edge_right - $edge_left) / 2 }]
-set edge_top [expr { ([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2 - 30 * $dbu }]
-set edge_first [expr { [$core yMin] + (($edge_top - [$core yMin]) / $row_height) * $row_height }]
 
 # Places the cells of one bit side by side from the slot's centre, in the first of its rows with room
 proc place_bit { cells rows_by_y column_left slot_width first_row step slot_rows } {
@@ -247,7 +199,6 @@ proc place_bit { cells rows_by_y column_left slot_width first_row step slot_rows
 # PLACEMENT
 set placed_north 0
 set placed_south 0
-set placed_east 0
 foreach bit [lsort -integer [dict keys $result_nets]] {
   set column_left [lindex $column_x [lindex $column_of_quarter [expr { $bit / $slots_per_column }]]]
   set slot [expr { $bit % $slots_per_column }]
@@ -255,16 +206,10 @@ foreach bit [lsort -integer [dict keys $result_nets]] {
   set south [dict get $south_cells $bit]
   set count_north [place_bit $north $rows_by_y $column_left $slot_width [expr { $north_first + $slot * $slot_rows * $row_height }] $row_height $slot_rows]
   set count_south [place_bit $south $rows_by_y $column_left $slot_width [expr { $south_first - $slot * $slot_rows * $row_height }] -$row_height $slot_rows]
-  set east [dict get $east_cells $bit]
-  set edge_column [expr { $bit % 2 }]
-  set edge_slot [expr { $bit / 2 }]
-  set count_east [place_bit $east $edge_rows_by_y [expr { $edge_left + $edge_column * $edge_width }] $edge_width \
-    [expr { $edge_first - $edge_slot * 2 * $row_height }] -$row_height 2]
-  if { $count_north != [llength $north] || $count_south != [llength $south] || $count_east != [llength $east] } {
+  if { $count_north != [llength $north] || $count_south != [llength $south] } {
     utl::error FLW 975 "No room for bit $bit of the output merge"
   }
   incr placed_north $count_north
   incr placed_south $count_south
-  incr placed_east $count_east
 }
-utl::info FLW 971 "Placed $placed_north merge cells north of [$gate getName], $placed_south south of it and $placed_east at the east edge"
+utl::info FLW 971 "Placed $placed_north merge cells north of [$gate getName] and $placed_south south of it"

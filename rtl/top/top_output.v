@@ -1,4 +1,12 @@
 // Output merge and output stage: one beat of each lane in head order.
+//
+// Each pair of lanes has its merge register between its two lanes: lanes 0 and 1 (the north row of the
+// floorplan) and lanes 2 and 3 (the south row). Both load on every beat taken, the pair that was not
+// selected with zero, so that the output queue at the east edge joins them with an OR and needs no select
+// from the middle of the die. The merge registers never stall: a lane beat is taken only when the queue
+// has room for it and for the beat already in the merge registers, counted from a registered occupancy that
+// takes no account of the last beat to leave. Every ready stays a register output, and out_ready, which
+// arrives late at the east edge, reaches only the queue's own logic there.
 module top_output (
     input  wire         clk,
     input  wire         port_reset_n,
@@ -25,34 +33,86 @@ module top_output (
 );
 
     reg  [1:0]   head;
-    reg          skid_valid;
-    reg  [255:0] skid_data;
-    reg          skid_last;
+    // One-hot head, registered apart from the readies, so that each pair's multiplexer has its own selects
+    reg  [3:0]   select;
 
+    reg          merge_valid;
+    reg  [255:0] merge_0_data;
+    reg  [255:0] merge_1_data;
+    reg          merge_1_last;
+
+    // The output queue: the output register and a buffer of four entries behind it, written in turn and read
+    // in turn, so that every wide multiplexer has registered selects and out_ready reaches only clock-gate
+    // enables and the queue's counters.
+    reg  [255:0] buffer_0_data;
+    reg  [255:0] buffer_1_data;
+    reg  [255:0] buffer_2_data;
+    reg  [255:0] buffer_3_data;
+    reg  [3:0]   buffer_last;
+    reg  [2:0]   buffer_count;
+    reg  [3:0]   write_select;
+    reg  [3:0]   read_select;
+    // The queue's beats and the beat entering it, as they stood at the last edge
+    reg  [2:0]   occupancy;
+    // A copy of out_valid for the queue's own logic, so that the flop that drives the pin stays at the pin
+    reg          queue_valid;
+
+    wire         merge_0_clk;
+    wire         merge_1_clk;
     wire         out_clk;
-    wire         skid_clk;
+    wire [3:0]   buffer_clk;
 
     // MERGE
-    reg  [255:0] lane_data;
+    wire [3:0] taken = res_valid & res_ready;
+    wire take = |taken;
+    wire [1:0] head_next = head + {1'b0, take};
 
-    always @(*) begin
-        case (head)
-            2'd0: lane_data = lane0_data;
-            2'd1: lane_data = lane1_data;
-            2'd2: lane_data = lane2_data;
-            default: lane_data = lane3_data;
-        endcase
+    clock_gate u_merge_0_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (merge_0_clk)
+    );
+
+    clock_gate u_merge_1_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (merge_1_clk)
+    );
+
+    always @(posedge merge_0_clk) begin
+        merge_0_data <= ({256{select[0]}} & lane0_data) | ({256{select[1]}} & lane1_data);
     end
 
-    wire take = |(res_valid & res_ready);
-    wire take_last = (head == 2'd3) & lane3_last;
+    always @(posedge merge_1_clk) begin
+        merge_1_data <= ({256{select[2]}} & lane2_data) | ({256{select[3]}} & lane3_data);
+        merge_1_last <= select[3] & lane3_last;
+    end
 
-    // OUTPUT AND SKID REGISTERS
-    wire out_free = !out_valid | out_ready;
-    wire out_load = out_free & (skid_valid | take);
-    wire skid_load = take & !out_free;
-    wire skid_valid_next = !out_free & (skid_valid | take);
-    wire [1:0] head_next = head + {1'b0, take};
+    // The beat in the merge registers, at the east edge: the register of the other pair holds zero
+    wire push = merge_valid;
+    wire [255:0] merge_data = merge_0_data | merge_1_data;
+    wire merge_last = merge_1_last;
+
+    // OUTPUT QUEUE
+    // The output register takes the oldest buffered beat, or the merged beat straight when the buffer is
+    // empty; a merged beat that cannot go straight into it is written to the buffer.
+    wire pop = queue_valid & out_ready;
+    wire buffer_any = buffer_count != 3'd0;
+    wire out_load = (!queue_valid | out_ready) & (buffer_any | push);
+    wire buffer_read = out_load & buffer_any;
+    wire buffer_write = push & !(out_load & !buffer_any);
+    wire [2:0] buffer_count_next = buffer_count + {2'b00, buffer_write} - {2'b00, buffer_read};
+
+    wire [2:0] count = {2'b00, queue_valid} + buffer_count;
+
+    // A beat taken now reaches the queue two edges later, so a lane is offered the next cycle only while the
+    // occupancy, the beat in the merge registers and this cycle's take leave an entry free with no beat
+    // leaving. The occupancy is at least the queue's count, because it misses only the last beat to leave.
+    // With the sink always ready it reads two, so the merge still passes one beat a cycle.
+    wire [3:0] held = {1'b0, occupancy} + {3'b000, push} + {3'b000, take};
+    wire room_next = held <= 4'd4;
 
     clock_gate u_out_gate (
         .clk         (clk),
@@ -61,15 +121,64 @@ module top_output (
         .gated_clk   (out_clk)
     );
 
-    clock_gate u_skid_gate (
+    wire [3:0] buffer_load = {4{buffer_write}} & write_select;
+
+    clock_gate u_buffer_0_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (buffer_load[0]),
         .test_enable (scan_en),
-        .gated_clk   (skid_clk)
+        .gated_clk   (buffer_clk[0])
     );
 
+    clock_gate u_buffer_1_gate (
+        .clk         (clk),
+        .enable      (buffer_load[1]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[1])
+    );
+
+    clock_gate u_buffer_2_gate (
+        .clk         (clk),
+        .enable      (buffer_load[2]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[2])
+    );
+
+    clock_gate u_buffer_3_gate (
+        .clk         (clk),
+        .enable      (buffer_load[3]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_clk[3])
+    );
+
+    always @(posedge buffer_clk[0]) begin
+        buffer_0_data <= merge_data;
+        buffer_last[0] <= merge_last;
+    end
+
+    always @(posedge buffer_clk[1]) begin
+        buffer_1_data <= merge_data;
+        buffer_last[1] <= merge_last;
+    end
+
+    always @(posedge buffer_clk[2]) begin
+        buffer_2_data <= merge_data;
+        buffer_last[2] <= merge_last;
+    end
+
+    always @(posedge buffer_clk[3]) begin
+        buffer_3_data <= merge_data;
+        buffer_last[3] <= merge_last;
+    end
+
+    wire [255:0] buffer_head = ({256{read_select[0]}} & buffer_0_data)
+                             | ({256{read_select[1]}} & buffer_1_data)
+                             | ({256{read_select[2]}} & buffer_2_data)
+                             | ({256{read_select[3]}} & buffer_3_data);
+    wire buffer_head_last = |(read_select & buffer_last);
+
     always @(posedge out_clk) begin
-        out_data <= skid_valid ? skid_data : lane_data;
+        out_data <= buffer_any ? buffer_head : merge_data;
     end
 
     // The last flag is a control output, so it is reset rather than left to the first beat
@@ -77,37 +186,48 @@ module top_output (
         if (!logic_reset_n) begin
             out_last <= 1'b0;
         end else if (out_load) begin
-            out_last <= skid_valid ? skid_last : take_last;
+            out_last <= buffer_any ? buffer_head_last : merge_last;
         end
-    end
-
-    always @(posedge skid_clk) begin
-        skid_data <= lane_data;
-        skid_last <= take_last;
     end
 
     always @(posedge clk) begin
         if (!port_reset_n | !logic_reset_n) begin
             out_valid <= 1'b0;
+            queue_valid <= 1'b0;
         end else begin
-            out_valid <= skid_valid | take | (out_valid & !out_ready);
+            out_valid <= out_load | (out_valid & !out_ready);
+            queue_valid <= out_load | (queue_valid & !out_ready);
         end
     end
 
     always @(posedge clk) begin
         if (!logic_reset_n) begin
             head <= 2'd0;
-            skid_valid <= 1'b0;
+            select <= 4'b0001;
+            merge_valid <= 1'b0;
+            buffer_count <= 3'd0;
+            write_select <= 4'b0001;
+            read_select <= 4'b0001;
+            occupancy <= 3'd0;
             res_ready <= 4'd0;
             chunk_done <= 1'b0;
         end else begin
             head <= head_next;
-            skid_valid <= skid_valid_next;
-            res_ready[0] <= !skid_valid_next & (head_next == 2'd0);
-            res_ready[1] <= !skid_valid_next & (head_next == 2'd1);
-            res_ready[2] <= !skid_valid_next & (head_next == 2'd2);
-            res_ready[3] <= !skid_valid_next & (head_next == 2'd3);
-            chunk_done <= out_valid & out_ready & out_last;
+            select <= 4'b0001 << head_next;
+            merge_valid <= take;
+            buffer_count <= buffer_count_next;
+            occupancy <= count + {2'b00, push};
+            if (buffer_write) begin
+                write_select <= {write_select[2:0], write_select[3]};
+            end
+            if (buffer_read) begin
+                read_select <= {read_select[2:0], read_select[3]};
+            end
+            res_ready[0] <= room_next & (head_next == 2'd0);
+            res_ready[1] <= room_next & (head_next == 2'd1);
+            res_ready[2] <= room_next & (head_next == 2'd2);
+            res_ready[3] <= room_next & (head_next == 2'd3);
+            chunk_done <= pop & out_last;
         end
     end
 

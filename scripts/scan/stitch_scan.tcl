@@ -163,7 +163,9 @@ proc scan_remove_dead_drivers { net } {
 
 # STITCHING
 # At the top, a chain that the RTL already passes through the partitions keeps those
-# loads at its far end, so the top's own flops come first.
+# loads at its far end, so the top's own flops come first, but for one: the chain's flop
+# nearest its scan output pin takes the last partition's scan output and drives the pin,
+# so that the partitions' wire to the pin is not timed against the port's budget.
 dict for {clock chains} $chains_of_clock {
   set order [dict get $order_of_clock $clock]
   set count [llength $order]
@@ -184,10 +186,28 @@ dict for {clock chains} $chains_of_clock {
       $iterm disconnect
     }
 
+    set members [lrange $order $first $last]
+    set terminal ""
+    if { [llength $onward] > 0 && [llength $members] > 1 } {
+      set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+      set nearest 1e18
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+        if { $distance < $nearest } {
+          set nearest $distance
+          set terminal $inst
+        }
+      }
+      set members [lsearch -all -inline -not -exact $members $terminal]
+    }
+
     set previous $input_net
     set wire 0
     set last_point {}
-    foreach inst [lrange $order $first $last] {
+    foreach inst $members {
       set point [$inst getLocation]
       if { $last_point ne {} } {
         set wire [expr { $wire + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1]) }]
@@ -208,6 +228,19 @@ dict for {clock chains} $chains_of_clock {
       foreach iterm $onward {
         $iterm connect $previous
       }
+      if { $terminal ne "" } {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set partitions_out [$port getNet]
+        set scan_input [$terminal findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $partitions_out
+        set output [$terminal findITerm QN]
+        if { [$output getNet] eq "NULL" } {
+          $output connect [odb::dbNet_create $block "scan_link_[$terminal getId]"]
+        }
+        $port disconnect
+        $port connect [$output getNet]
+      }
     } else {
       set port [$block findBTerm "scan_out\[$chain\]"]
       set tied [$port getNet]
@@ -215,7 +248,7 @@ dict for {clock chains} $chains_of_clock {
       $port connect $previous
       scan_remove_dead_drivers $tied
     }
-    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them"
+    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them[expr { $terminal ne "" ? ", [$terminal getName] last" : "" }]"
   }
 }
 
