@@ -78,15 +78,29 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 
 # SETUP
-# Cells on each failing path take the next faster flavour, worst path first.
+# Cells on each failing path take the next faster flavour, worst path first. A swap that takes hold below
+# its floor is put back: on an SRAM pin a long and a short path often share the hold buffers.
+set hold_floor [expr { min($hold_margin, [sta::worst_slack -min]) }]
 for { set round 0 } { $round < 4 } { incr round } {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 -sort_by_slack]
   if { [llength $paths] == 0 } {
     break
   }
+  # The cells are gathered before any swap, since a timing update frees the path objects.
+  set candidates [dict create]
   foreach path_end $paths {
     foreach inst [path_cells $path_end] {
-      incr swaps [swap_flavour $inst [dict create {*}$faster]]
+      dict set candidates $inst 1
+    }
+  }
+  foreach inst [dict keys $candidates] {
+    set before [[$inst getMaster] getName]
+    if { [swap_flavour $inst [dict create {*}$faster]] } {
+      if { [sta::worst_slack -min] < $hold_floor } {
+        $inst swapMaster [[ord::get_db] findMaster $before]
+      } else {
+        incr swaps
+      }
     }
   }
 }
@@ -96,8 +110,11 @@ for { set round 0 } { $round < 4 } { incr round } {
 # if setup then fails.
 set setup_floor [expr { min($setup_margin, [sta::worst_slack -max]) }]
 set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 50 -sort_by_slack]
+set path_cell_lists {}
 foreach path_end $paths {
-  set cells [path_cells $path_end 1]
+  lappend path_cell_lists [path_cells $path_end 1]
+}
+foreach cells $path_cell_lists {
   foreach inst [concat [lrange $cells 1 end] [lrange $cells 0 0]] {
     set before [[$inst getMaster] getName]
     if { [swap_flavour $inst [dict create {*}$slower]] } {
