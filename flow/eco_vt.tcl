@@ -40,7 +40,11 @@ proc path_cells { path_end { sequential 0 } } {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] eq "output" } {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set cell [get_cells -quiet -of_objects $pin]
+      if { $cell eq "" } {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
       if { $inst ne "NULL" && ![[$inst getMaster] isBlock] && ($sequential || ![[$inst getMaster] isSequential]) } {
         lappend cells $inst
       }
@@ -66,14 +70,18 @@ for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   foreach name [slew_violators] {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      # A port drives some of these nets, and it has no flavour
+      set cell [get_cells -quiet -of_objects $driver]
+      if { $cell ne "" } {
+        lappend drivers [sta::sta_to_db_inst $cell]
+      }
     }
   }
   if { [llength $drivers] == 0 } {
     break
   }
-  foreach name [lsort -unique $drivers] {
-    incr swaps [swap_flavour [[ord::get_db_block] findInst $name] [dict create {*}$faster]]
+  foreach inst [lsort -unique $drivers] {
+    incr swaps [swap_flavour $inst [dict create {*}$faster]]
   }
 }
 

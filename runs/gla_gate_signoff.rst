@@ -192,3 +192,54 @@ Scan
 check passes on the rebuilt ``6_final.odb`` (54.0%, SLVT 3.8% of 46,907
 cells, spares 1.85% with every site covered, 4 chains holding all 8,545
 scan flops).
+
+Third build: state machines kept, slew margin, ECO in the flow
+--------------------------------------------------------------
+
+The gate was taken again from synthesis with ``synth -nofsm`` and a 20%
+slew margin for repair (commit cc5948f), then through ``make eco-gla_gate``,
+which now runs after routing as a file-based stage and is the level's
+result. Flow figures: 40,302 cells at synthesis (13,562 um2); tree +3.79 ps
+setup, +10.0 ps hold; global route +0.25 ps, no overflow, 810 hold buffers,
+-3.2 ps hold on an SRAM address pin; detailed route 14,664, 1,791, 1,226,
+43, 8, 8, 0 markers in seven passes; final +0.34 ps, no slew, cap or fanout
+miss. The ECO crashed once (signal 11 in ``PathExpanded``: a timing update
+had freed the path objects; fixed in commit efcb4e4) and then swapped 12
+cells: setup +7.94 ps, hold -4.83 ps in the flow's own timing.
+
+``signoff run signoff/gla_gate.toml -j 6 --record`` on the ECO database
+(figures in ``runs/signoff.csv``) took 31 minutes::
+
+    OPEN  slack        36 of 39 items passed
+      fail setup/func/SS: -0.003027 ns, feed_valid to u_head_gate.u_icg/ENA; 1 of 17773 endpoints miss
+      fail hold/func/FF: -0.004827 ns, g_lanes[1].u_port.op_data[122]$_DFF_P_/QN to u_log.sum_high_b[18]$_DFF_P_/SI
+      fail hold/shift/FF: -0.004827 ns, (same link)
+    FAIL  clocks       8 of 10 items passed
+      fail slew/func/TT: 70.991 ps (at most 60), g_lanes[1].u_port.last$_DFF_P_/CLK; 1 of 8541 pins over
+    FAIL  electrical   13 of 14 items passed
+      fail pending/*: nothing fails under the pending row gla_gate:electrical: remove the row
+    OPEN  rtl          4 of 6 items passed
+      fail registers: 3135 of 8442 registers' next states differ from the RTL: g_key_scales[0].scales[0], ...
+      fail macros: 4 of 834 macro inputs differ from the RTL: g_buffers[1].u_keys.u_macro/addr_in[6], ...
+    figures: synth_cells=40296 cell_area_um2=6888.6 power_mw=44.191 setup_slack_ns=-0.003027 hold_slack_ns=-0.004827
+    SIGNOFF FAIL gla_gate (not signed off): 23 passed; failed: clocks, electrical; open: rtl, slack
+
+What this run settled and what it left:
+
+- Slew: no pin is over its limit any more; the electrical failure is only
+  the stale pending row, which is removed.
+- rtl: the check passed on the scan-inserted floorplan database of this
+  build (6 of 6, 462 s, before any layout step), where the previous build
+  failed on one-hot re-encoded state. On the final database it reports
+  3,135 registers whose next states differ, 4 SRAM address inputs, and
+  unmatched ``first_half`` registers, while ``equiv`` proves that final
+  netlist equal to the synthesized one. The cause is not traced; the row
+  stays open.
+- Slack: one setup endpoint at -3.0 ps, where the flow's own timing reads
+  positive, and one hold link on a scan path at -4.8 ps at FF, whose cells
+  have no slower flavour left. A delay cell needs an incremental route,
+  which diverged when tried in the previous session.
+- Clocks: one clock pin at 71 ps slew at TT against 60 ps, new in this
+  build.
+- Passed: DRC, LVS, equivalence, gate-level simulation (20 of 20), IR drop,
+  power 44.2 mW, routing, crossings, structure, bench, coverage, mutants.

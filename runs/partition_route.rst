@@ -120,3 +120,48 @@ gate's (16 GB) and the top's (11.5 GB) ran out of the machine's 47 GB::
 The lane's router needs about 27 GB at eight threads in its second pass, so
 at most one smaller router can run beside it. It was restarted from its
 global route with eight threads.
+
+Third routing: state machines kept, slew margin
+-----------------------------------------------
+
+Both partitions were taken again from synthesis with ``synth -nofsm`` and a
+20% slew margin for repair (commit cc5948f), the lane at eight threads and
+the gate at four, side by side, with the gate's processes first in line for
+the kernel's memory killer. Detailed routing took 2 h 56 min on the lane (peak
+27.5 GB) and 2 h 38 min on the gate (peak 18.5 GB), both to zero markers.
+
+========================== ======================== ========================
+step                       gla_lane                 gla_gate
+========================== ======================== ========================
+synthesis                  61,559 cells, 18,034 um2 40,302 cells, 13,562 um2
+clock tree (setup, hold)   +21.3 ps, +10.0 ps       +3.8 ps, +10.0 ps
+global route               -33.7 ps (1 endpoint),   +0.25 ps, hold -3.2 ps,
+                           no overflow              no overflow
+detailed route markers     19,917, 2,397, 1,490,    14,664, 1,791, 1,226,
+                           44, 2, 2, 0              43, 8, 8, 0
+final (flow report)        -9.0 ps (3 endpoints),   +0.34 ps, no slew miss
+                           1 hold, 9 slew misses
+threshold ECO              91 swaps: +25.9 ps,      12 swaps: +7.9 ps,
+                           +3.8 ps hold, 1 slew     -4.8 ps hold
+                           miss (328 ps)
+========================== ======================== ========================
+
+The lane's one global-route miss is ``u_query_tile.u_macro/addr_in[1]``: the
+SRAM's clock pin sits at the far end of its 84 um pin channel from the
+logic, 204 ps of wire after its last buffer (510 ps slew), so hold repair
+put 11 buffers on the address path, and the longest path through them then
+missed setup by 33.7 ps. The ECO's faster flavours on that path closed it
+without touching the hold buffers, which the ECO now leaves alone when a
+swap would take hold below its floor.
+
+Both ECO databases pass the floorplan and chain check: lane 52.0%, aspect
+1.4964, SLVT 8.7% of 70,225 cells, 141 spare groups (1.98%) covering every
+site, 4 chains holding all 11,686 scan flops; gate 54.1%, 1.0000, SLVT 3.7%
+of 46,829 cells, 84 spare groups (1.85%), 4 chains holding all 8,539 scan
+flops.
+
+.. image:: gla_lane_route.png
+
+*gla_lane after routing and fill (ECO database): the SRAM band of seven
+macros south with their pin channels, the logic north, spare groups in
+red.*
