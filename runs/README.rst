@@ -64,6 +64,16 @@ place gla_top, merge E  detailed place   -167.4   -18,762  n/a     n/a      n/a 
 place gla_top, merge F  detailed place   -66.2    -348     n/a     n/a      n/a     6,066 cells  `top_merge`_
 place gla_top, merge G  detailed place   -68.0    -169     n/a     n/a      n/a     6,047 cells  `top_merge`_
 place gla_top, merge H  detailed place   -40.4    -225     n/a     n/a      n/a     6,673 cells  `top_merge`_
+synth gla_lane, nofsm    synthesis        n/a      n/a      n/a     n/a      n/a     18,034 um2   `partition_route`_
+grt gla_lane, nofsm      global route     -33.7    -33.7    met     0        n/a     n/a          `partition_route`_
+final gla_lane, nofsm    GDS              -9.0     -15.2    1 miss  0        0       n/a          `partition_route`_
+eco gla_lane             GDS              +25.9    0        +3.8    0        n/a     n/a          `partition_route`_
+signoff gla_lane, eco    full sign-off    +25.9    0        +3.8    0        0       10,778 um2   `partition_route`_
+synth gla_gate, nofsm    synthesis        n/a      n/a      n/a     n/a      n/a     13,562 um2   `partition_route`_
+grt gla_gate, nofsm      global route     +0.25    0        -3.2    0        n/a     n/a          `partition_route`_
+final gla_gate, nofsm    GDS              +0.34    0        n/a     0        0       n/a          `partition_route`_
+eco gla_gate             GDS              +7.9     0        -4.8    0        n/a     n/a          `gla_gate_signoff`_
+signoff gla_gate, nofsm  full sign-off    -3.0     -3.0     -4.8    0        0       6,889 um2    `gla_gate_signoff`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

@@ -165,3 +165,29 @@ flops.
 *gla_lane after routing and fill (ECO database): the SRAM band of seven
 macros south with their pin channels, the logic north, spare groups in
 red.*
+
+Lane sign-off on the ECO database
+---------------------------------
+
+``signoff run signoff/gla_lane.toml -j 12 --record`` on the lane's ECO
+database (figures in ``runs/signoff.csv``), the lane's first full sign-off
+run, took 24 minutes::
+
+    FAIL  electrical   11 of 13 items passed
+      fail slew/func/SS: 1 pins over; worst wire12937/A 0.3282 ns (at most 0.32)
+      fail slew/shift/SS: 1 pins over; worst wire12937/A 0.3282 ns (at most 0.32)
+    PASS  slack        39 of 39 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=61552 cell_area_um2=10778 power_mw=66.908 setup_slack_ns=0.025893 hold_slack_ns=0.003782
+    SIGNOFF FAIL gla_lane (not signed off): 26 passed; failed: electrical
+
+Setup (+25.9 ps) and hold (+3.8 ps) are met at every corner and mode, the
+rtl check passes with state machines kept as written, and DRC, LVS,
+equivalence, crossings, clocks, IR drop, routing, bench, coverage and
+mutants pass. The one slew miss is a repair buffer's input on a long wire,
+8.2 ps over the limit after the ECO gave its driver the fastest flavour; it
+needs a larger driver or a split, which takes routing. The scan shift
+simulation passes through all four chains of the routed netlist (3,178 shift
+cycles, no error).

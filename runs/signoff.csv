@@ -13,3 +13,17 @@ gla_gate,setup_slack_ns,-0.003027
 gla_gate,synth_cells,40296
 gla_gate,timed_endpoints,36742
 gla_gate,wire_length_um,365452
+gla_lane,bench_chunk_cycles,48855
+gla_lane,cell_area_um2,10778.1
+gla_lane,core_area_um2,35039.2
+gla_lane,die_area_um2,35479
+gla_lane,excepted_endpoints,6
+gla_lane,exceptions,7
+gla_lane,hold_slack_ns,0.003782
+gla_lane,max_delays_ns,1.111
+gla_lane,period_ns,1.111
+gla_lane,power_mw,66.9083
+gla_lane,setup_slack_ns,0.025893
+gla_lane,synth_cells,61552
+gla_lane,timed_endpoints,49154
+gla_lane,wire_length_um,565340
