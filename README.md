@@ -32,7 +32,8 @@ has not been declared.
 ## Targets and measured results
 
 Figures are from commit `cc5948f` (partition flow, RTL of `1a46975` for
-the partitions) and `c9ed607` (the top's merge), each recorded in the run
+the partitions) with the ECO script of `7210933`, and `c9ed607` (the top's
+merge), each recorded in the run
 named in the last column. The partitions' timing, DRC, IR drop and power are
 sign-off figures from their recorded runs (`runs/signoff.csv`; power 66.9 mW
 a lane and 44.2 mW the gate at the bench's activity); the top's
