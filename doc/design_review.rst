@@ -6,8 +6,9 @@ working concrete cases through it. Rows 1 to 14 are the findings of that
 review and rows 15 to 18 those of a second review of the plan. Rows 19 to 23
 are decisions of the specification, each listed with the case in the plan
 that it answers. Rows 24 and 25 come from the first clock trees and timing
-of the lane, which changed the state pass and an interface detail, and row
-26 from the top's placement, which changed the output merge. The fix is given as the specification now states it, and
+of the lane, which changed the state pass and an interface detail, rows 26
+and 27 from the top's placement and clock tree, which changed the output
+merge and its queue. The fix is given as the specification now states it, and
 where this differs from the fix first agreed, the row says so.
 
 Severity is high where results or the chunk-time target fail in normal
@@ -342,3 +343,17 @@ check (``python3 -m model.check_accuracy``).
      - All bench runs pass, with back-pressure on the output stream
        (``FIGURE chunk_cycles`` 48,855, one cycle more than before); the
        top's mutants and coverage pass (runs, top_merge).
+   * - 27
+     - With the clock tree built, ``out_ready`` (445 ps of external delay)
+       reached the enables of the output queue's clock gates, which are
+       clocked about 300 ps ahead of their registers on the east edge, and
+       the top's tree stage missed setup by 447.7 ps at those enables.
+     - medium
+     - The buffer stores every merged beat at its write select (the select
+       and count advance only for a beat that did not go straight to the
+       output register), so its gates are enabled from registers. The
+       output register loads through a multiplexer enable, with no clock
+       gate (specification, Sequencing).
+     - All bench runs pass with the change (``FIGURE chunk_cycles``
+       48,855, unchanged); the top's next tree stage is in runs,
+       top_route.

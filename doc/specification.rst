@@ -369,7 +369,12 @@ is offered ``res_ready`` only while a registered occupancy (the queue's beats
 and the beat entering it at the last edge, which misses only the last beat
 to leave and so never reads low) leaves room for the beat in the merge
 registers and for one more. ``res_ready`` thus stays a register output, and
-``out_ready`` reaches only the queue's own logic at the east edge. A beat
+``out_ready`` reaches only the queue's own logic at the east edge. The
+buffer stores every merged beat at its write select, so that its clock gates
+are enabled from registers only, and a beat that went straight to the output
+register leaves the select and count unchanged. The output register loads
+through a multiplexer enable rather than a clock gate, because a gate's
+enable would be due a whole subtree ahead of the register. A beat
 takes two cycles from a lane pin to ``out_data``, and with the sink always
 ready the occupancy reads two and the merge passes one beat a cycle.
 

@@ -6,7 +6,8 @@
 // from the middle of the die. The merge registers never stall: a lane beat is taken only when the queue
 // has room for it and for the beat already in the merge registers, counted from a registered occupancy that
 // takes no account of the last beat to leave. Every ready stays a register output, and out_ready, which
-// arrives late at the east edge, reaches only the queue's own logic there.
+// arrives late at the east edge, reaches only the output register's load enable and the queue's pointers
+// and counters there, never a clock gate.
 module top_output (
     input  wire         clk,
     input  wire         port_reset_n,
@@ -42,8 +43,7 @@ module top_output (
     reg          merge_1_last;
 
     // The output queue: the output register and a buffer of four entries behind it, written in turn and read
-    // in turn, so that every wide multiplexer has registered selects and out_ready reaches only clock-gate
-    // enables and the queue's counters.
+    // in turn, so that every wide multiplexer has registered selects.
     reg  [255:0] buffer_0_data;
     reg  [255:0] buffer_1_data;
     reg  [255:0] buffer_2_data;
@@ -59,7 +59,6 @@ module top_output (
 
     wire         merge_0_clk;
     wire         merge_1_clk;
-    wire         out_clk;
     wire [3:0]   buffer_clk;
 
     // MERGE
@@ -114,14 +113,10 @@ module top_output (
     wire [3:0] held = {1'b0, occupancy} + {3'b000, push} + {3'b000, take};
     wire room_next = held <= 4'd4;
 
-    clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (out_load),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
-
-    wire [3:0] buffer_load = {4{buffer_write}} & write_select;
+    // Every merged beat is stored at the write select, so that the buffer's clock gates are enabled from
+    // registers only. A beat that went straight to the output register leaves the select and count as they
+    // were, and the next beat overwrites it.
+    wire [3:0] buffer_load = {4{push}} & write_select;
 
     clock_gate u_buffer_0_gate (
         .clk         (clk),
@@ -177,8 +172,11 @@ module top_output (
                              | ({256{read_select[3]}} & buffer_3_data);
     wire buffer_head_last = |(read_select & buffer_last);
 
-    always @(posedge out_clk) begin
-        out_data <= buffer_any ? buffer_head : merge_data;
+    // A load enable rather than a clock gate, whose enable would be due a whole subtree ahead of the register
+    always @(posedge clk) begin
+        if (out_load) begin
+            out_data <= buffer_any ? buffer_head : merge_data;
+        end
     end
 
     // The last flag is a control output, so it is reset rather than left to the first beat
