@@ -74,6 +74,7 @@ grt gla_gate, nofsm      global route     +0.25    0        -3.2    0        n/a
 final gla_gate, nofsm    GDS              +0.34    0        n/a     0        0       n/a          `partition_route`_
 eco gla_gate             GDS              +7.9     0        -4.8    0        n/a     n/a          `gla_gate_signoff`_
 signoff gla_gate, nofsm  full sign-off    -3.0     -3.0     -4.8    0        0       6,889 um2    `gla_gate_signoff`_
+mutant survivors         mutants          n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

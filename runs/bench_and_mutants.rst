@@ -287,3 +287,130 @@ placement jobs ran beside them, so they stay under 40 s only on a machine
 that is not busy. The
 new run adds 41 us of the 560 us simulated. The mutant survivors are the
 same six as before.
+
+Survivors of the recent draws
+-----------------------------
+
+The draws since the coverage runs left the same six survivors, four over all
+modules and two in control logic. For each we made a copy of the RTL with
+the change written in by hand and ran the twelve runs on it. All six copies
+passed every run. One of the six changes an output that a run can reach,
+and the bench now catches it. The other five change nothing that the ports
+can show, and we give our evidence below.
+
+Lane 3's last flag
+~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the move condition of ``res_last`` in lane 3's result
+register. The flag then follows the gather register in every cycle but the
+move, and holds at the move, so a beat carries the flag of the beat before
+it for its first cycle and its own flag from the second. The merge reads
+the flag from lane 3 alone. With the lanes in step, all four offer a beat in
+the same cycle and the merge takes lanes 0 to 2 first. Lane 3's beat has
+then waited three cycles when it is taken, and the late flag never shows.
+
+The ``sequences`` run now stalls the sink for 400 cycles at token 14 of the
+first chunk's last step, until every lane holds its beats, and then gives
+four single ready cycles 20 cycles apart. The lanes restart one at a time,
+and lane 3 offers each beat of token 15 only after the merge has turned to
+it. On the copy the run fails at the chunk's final beat::
+
+    ERROR at 54489.550 ns, clk cycle 49045: output beat 1023 (step 3, token 15,
+    group 3, head 3): got last 0 data c785ca35...4c674ce4, expected last 1 data
+    c785ca35...4c674ce4
+
+It failed at the same beat with seeds 1 to 5, 8, 21, 33 and 47. It also
+failed when the stall started 16 to 64 beats before the end of the chunk,
+and with gaps of 8 to 30 cycles. The RTL passed in every one of these runs.
+A probe in a scratch copy of the bench measured how long lane 3's beats
+wait at the merge: three cycles each without the stall, and none from beat
+1,007 to 1,023 with it. The run still ends at 76 us of simulated time.
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the other five we added probes to a scratch copy of the bench, which
+reach inside the design as the project's bench may not, and ran the twelve
+runs on the RTL and on the copies.
+
+- Bit 7 of the decay select's offset in lane 0
+  (``decay_word[decay_index*32 +: 32]``). Yosys reads the offset as an 8-bit
+  signed value, so the mutant selects 128 bits below the word. Yosys takes
+  those bits as undefined, and no proof can settle them. Verilator cuts the
+  offset to the seven bits that a 128-bit word needs, so the simulated
+  mutant equals the design. A small module that selects
+  ``word[$signed({1'b1, index, 5'h00}) +: 32]`` returned the four unmutated
+  words under Verilator for the four indices, and x for each under Icarus.
+  No Verilator run can catch this mutant.
+- The reset value of the log-gate ``write_valid``. The mutant writes the
+  log-gate buffer in every cycle of a reset and in the first cycle after
+  it. It also holds the log unit's busy high, which the sequencer reads only
+  in its drain phase. After a reset the sequencer starts at head 0 in buffer
+  A, and every word of a sub-chunk is written from its G beats before the
+  rescale reads it. Over the twelve runs the copy wrote 31 words this way.
+  The next sub-chunk wrote 28 of them again before any read. The other three
+  were never read because their runs ended first.
+- The constant for a zero exponent field of the decay in the state pass
+  multiplier of lane 3. Since d = FP32(2^(-E/2^20)) with E at most 16 times
+  the clamp, d is at least 2^-92.33 and its field at least 34
+  (specification, Log gates and Rescaled operands). The decay words in the
+  V tile come only from the gate, and a starting step clears the product.
+  The probe looked at 1,975,104 products whose decay mattered (not cleared,
+  value not zero). The smallest field was 34, in the ``review`` run at the
+  clamp, and none was 0. The prover cannot use this bound, because it
+  treats the V tile's read data as a free input.
+- The ``test_mode`` bypass of lane 0's reset synchronizer, stuck on. Reset
+  assertion is asynchronous in both versions. On release, lane 0 leaves
+  reset two cycles before the other partitions. The probe saw exactly two
+  such cycles at every release, and no lane port was active in any of them.
+  The gate and the top sequencer are still in reset then, so ``op_valid`` and
+  ``step_start`` are low, and lane 0 holds no beat. A difference at the
+  ports would take a reset pulse shorter than one clock cycle, which lane 0
+  would then miss, far below the 48 ns minimum (interface, Resets). In test
+  mode the design bypasses every synchronizer anyway.
+- The reset value of the gate's ``valid_e``. The mutant retires the output
+  stage's item in every reset cycle and in the first cycle after. The item
+  pipeline is ten stages long and is clocked throughout the reset, so within
+  ten cycles it holds only the sequencer's idle item, a K'' item of token 0
+  and quarter 0 (0x2000). The shortest gate reset in the runs lasted 43
+  cycles, and at all 71 releases stages a to e held that item. Retiring it
+  only loads the first half of a K'' word, and the next K'' item loads it
+  again before it is used. It is not an exponent item, so the count of
+  exponent passes in flight does not change. Retires early in the reset
+  reach a sequencer that is held in reset, and the block maxima and
+  transposed keys that they change are loaded again by the first item of
+  each group. Only a reset shorter than the pipeline could leave an exponent
+  item in the last stage and wrap that count.
+
+These five stay as survivors. The draw passes with them, so the pending list
+gets no row.
+
+With the new run, signoff printed::
+
+    PASS  bench        16 of 16 items passed, 79 s
+            note: the runs took 53 s in all; over 40 s makes gatesim and mutants slow
+    figures: bench_chunk_cycles=48855
+
+    PASS  mutants      2 of 2 items passed, 989 s
+
+Its report gave ``all`` at 86.667% (26 of 30 caught, 1 other proved
+equivalent) and ``control`` at 95% (19 of 20 caught). The draw was the same
+as before, the five survivors above were listed in its notes, and mutant 101
+failed ``test=sequences,seed=8`` at beat 1,023, as on the hand-made copy.
+
+The runs took 53 s in the bench check and 49 s within the mutant check, at
+load averages of 8 to 13. The simulated time of all runs stayed at 561 us.
+We also ran both benches ourselves, four runs at a time, in the same
+minutes. Summed over the twelve runs, the bench before this change took 46 s
+and 58 s in two rounds, and the new bench 54 s and 53 s. The 40 s budget
+therefore holds only on a machine that is not busy, as before.
+
+================================ ============== ==============
+figure                           before         after
+================================ ============== ==============
+mutants over all modules         26 of 30       26 of 30
+mutants in control logic         18 of 20       19 of 20
+simulated time of all runs       561 us         561 us
+runs together, load near 8       46 to 58 s     53 to 54 s
+chunk_cycles                     48,855         48,855
+================================ ============== ==============

@@ -243,3 +243,37 @@ What this run settled and what it left:
   build.
 - Passed: DRC, LVS, equivalence, gate-level simulation (20 of 20), IR drop,
   power 44.2 mW, routing, crossings, structure, bench, coverage, mutants.
+
+rtl check by stage
+------------------
+
+The ``rtl`` check was run alone (``--only rtl``, two threads each) on the
+databases of the third build in stage order, with scratch configurations
+that differed from the gate's only in the database:
+
+======================================== ======================================
+database                                 rtl
+======================================== ======================================
+scan flops swapped in (floorplan)        PASS, 6 of 6, 396 s
+spare groups added (floorplan end)       PASS, 6 of 6, 402 s
+chains stitched (first global placement) FAIL, 3,135 registers, 4 macro inputs
+placement, clock tree, routing           FAIL, same items (same points list)
+======================================== ======================================
+
+The netlists of the last passing and the first failing database were
+written and compared instance by instance. They differ only in the scan
+connections: all 8,539 SI pins are rewired from the flop's own output to
+the previous flop of its chain, the 168 spare flops' outputs join the
+chains, and the four ties on ``scan_out`` are removed. No master, D, clock
+or SE pin changes, and every SE pin stays on ``scan_en``, which the check
+holds at 0, where the scan flop's next state is its D input alone.
+
+The registers reported are those that synthesis merged or renamed (the
+rescale units' ``mode_*`` registers merged across the four units, ``item_*``
+bits merged into one, ``u_sequencer.pair_open``) and their fan-out cone.
+With the spare flops taken out of the chains in a copy of the database,
+the failing set changed (670 registers, no macro input). The verdict thus
+follows the SI wiring, which has no effect in the mode that the check
+compares, so we list the row as a fault of the tool. The check that stands
+in is the same ``rtl`` check on the floorplan database above, with
+``equiv``, which proves the final netlist equal to the synthesized one.

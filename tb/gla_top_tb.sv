@@ -118,6 +118,9 @@ module gla_top_tb;
     int sink_stall_permille = 0;
     int sink_stall_max = 0;
     int sink_stall_left = 0;
+    int sink_spaced_left = 0;                    // single ready cycles still to give, sink_spaced_gap cycles apart
+    int sink_spaced_gap = 1;
+    int sink_spaced_wait = 0;
     bit previous_out_waiting = 1'b0;
     logic [256:0] previous_out_beat = '0;
 
@@ -419,6 +422,15 @@ module gla_top_tb;
         end else if (sink_stall_left > 0) begin
             sink_stall_left--;
             out_ready <= 1'b0;
+        end else if (sink_spaced_left > 0) begin
+            if (sink_spaced_wait > 0) begin
+                sink_spaced_wait--;
+                out_ready <= 1'b0;
+            end else begin
+                sink_spaced_wait = sink_spaced_gap - 1;
+                sink_spaced_left--;
+                out_ready <= 1'b1;
+            end
         end else if (sink_stall_permille > 0 && int'(next_random() % 1000) < sink_stall_permille) begin
             sink_stall_left = random_range(1, sink_stall_max);
             out_ready <= 1'b0;
@@ -1291,6 +1303,18 @@ module gla_top_tb;
         sink_ready_percent = 95;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
+
+        // Lanes out of step
+        // A long stall holds every lane, and four ready cycles 20 apart then release the lanes one at a time, so
+        // that lane 3 offers the chunk's final beat only after the merge has turned to it. In step, every lane 3
+        // beat waits three cycles at the merge, which would hide a last flag that settles a cycle late.
+        wait_outputs(CHUNK_OUT_BEATS - 32);
+        sink_ready_percent = 100;
+        sink_stall_left = 400;
+        sink_spaced_gap = 20;
+        sink_spaced_left = 4;
+        wait_outputs(CHUNK_OUT_BEATS);
+        sink_ready_percent = 95;
 
         // The reset falls once the second sequence, started with no reset, has shown that no state leaked into it
         wait_outputs(CHUNK_OUT_BEATS + 64);

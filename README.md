@@ -45,7 +45,7 @@ are placement estimates with ideal clocks.
 | function against the model | bit for bit | all bench runs pass; both partitions' netlists pass every gate-level run (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_gate_signoff |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
 | coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (top bench) | runs, top_merge |
-| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 18 of 20; gate and lane pass | runs, top_merge and gla_gate_signoff |
+| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; gate and lane pass | runs, bench_and_mutants and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 6,673 at synthesis | runs, top_merge |
