@@ -157,24 +157,39 @@ signoff: eco-gla_lane eco-gla_gate eco-gla_top
 # TIMING ECO
 # The last setup, hold and slew misses of a routed level are mended by threshold swaps on its final database,
 # which need no routing, in the flow variant eco. Its final report and GDS then stand for the level. The stage
-# runs again only when the routed database has changed.
+# runs again only when the routed database has changed: the flow merges the base GDS again on every call of
+# its finish target, so the stage follows the database, not that GDS.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 3
+ECO_CLOCK_SLEW := 60
+eco_settings = ECO_PARASITICS=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
-$(WORK_HOME)/results/asap7/%/eco/6_final.gds: $(WORK_HOME)/results/asap7/%/base/6_final.gds
-	rm -f $(call signed,$*)/6_1_fill.odb $(call signed,$*)/6_final.*
+$(WORK_HOME)/results/asap7/%/eco/6_final.gds: $(WORK_HOME)/results/asap7/%/base/6_final.odb
+	rm -f $(@D)/6_1_fill.odb $(@D)/6_final.*
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco FLOW_VARIANT=eco \
-		ECO_SOURCE=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
-	test -s $(call signed,$*)/6_1_fill.odb
+		$(eco_settings) ECO_SOURCE=../base/6_final ECO_RESULT=6_1_fill)
+	test -s $(@D)/6_1_fill.odb
 	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco)
-	cp $(call signed,$*)/6_1_fill.sdc $(call signed,$*)/6_final.sdc
-	cp $(call results,$*)/scan_chains.txt $(call signed,$*)/
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	cp $(call results,$*)/scan_chains.txt $(@D)/
 	test -s $@
 
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(MAKE) $(call signed,$*)/6_final.gds
 
-.PHONY: $(addprefix eco-,$(LEVELS))
+# What the swaps leave (hold on a path with no slower flavour, slew on a long net, a clock pin over its
+# slew limit) takes new cells and a routing of their nets, in the flow variant eco_route. On the gate the
+# router stopped twice on scan-enable pins without access (DRT-1231) and did not converge within 75
+# minutes (runs, partition_eco), so this step is not yet part of sign-off.
+$(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
+	mkdir -p $(WORK_HOME)/results/asap7/$*/eco_route
+	cp $(call signed,$*)/6_1_fill.odb $(WORK_HOME)/results/asap7/$*/eco_route/6_eco_vt.odb
+	cp $(call signed,$*)/6_1_fill.sdc $(WORK_HOME)/results/asap7/$*/eco_route/6_eco_vt.sdc
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco_route \
+		$(eco_settings) ECO_SOURCE=6_eco_vt ECO_RESULT=6_1_fill)
+
+.PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-route-,$(LEVELS))
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

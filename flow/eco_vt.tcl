@@ -1,15 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_SOURCE).odb $::env(ECO_SOURCE).sdc
-if { [env_var_exists_and_non_empty PRE_FINAL_REPORT_TCL] } {
-  source $::env(PRE_FINAL_REPORT_TCL)
-}
-# The stage's SDC holds port delays from the clock arrivals of the tree step, so the project's SDC is read
-# again on the routed clock, as sign-off reads it.
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
-}
+source $::env(PROJECT)/flow/eco_load.tcl
 
 # The flavours of one cell share their layout but the threshold implant, so a swap leaves every pin and
 # wire in place and needs no routing. Faster flavours are taken for setup and slew, slower ones for hold.
@@ -51,17 +40,6 @@ proc path_cells { path_end { sequential 0 } } {
     }
   }
   return $cells
-}
-
-proc slew_violators {} {
-  with_output_to_variable text { report_check_types -max_slew -violators }
-  set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
 }
 
 # SLEW
@@ -141,5 +119,5 @@ report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -violators
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb
+file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc

@@ -38,6 +38,17 @@ foreach inst [$block getInsts] {
     fill_box [$inst getBBox] [binary format c3 {220 30 30}]
   }
 }
+# Global-route overflow from a congestion report, when one is given
+if { [info exists ::env(CONGESTION)] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set file [open $::env(CONGESTION)]
+  foreach {line x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $file]] {
+    set box [odb::Rect]
+    $box init [expr { int($x0 * $dbu) }] [expr { int($y0 * $dbu) }] [expr { int($x1 * $dbu) }] [expr { int($y1 * $dbu) }]
+    fill_box $box [binary format c3 {200 0 200}]
+  }
+  close $file
+}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] ne "SIGNAL" } {
     continue
