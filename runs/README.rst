@@ -75,6 +75,15 @@ final gla_gate, nofsm    GDS              +0.34    0        n/a     0        0  
 eco gla_gate             GDS              +7.9     0        -4.8    0        n/a     n/a          `gla_gate_signoff`_
 signoff gla_gate, nofsm  full sign-off    -3.0     -3.0     -4.8    0        0       6,889 um2    `gla_gate_signoff`_
 mutant survivors         mutants          n/a      n/a      n/a     n/a      n/a     n/a          `bench_and_mutants`_
+tree gla_top, merge     clock tree       -447.7   n/a      -17.8   n/a      n/a     n/a          `gla_top_tree`_
+tree gla_top, queue     clock tree       -420.3   n/a      -18.9   n/a      n/a     7,244 cells  `gla_top_tree`_
+grt gla_top, queue      global, stopped  n/a      n/a      n/a     33,770   n/a     n/a          `gla_top_tree`_
+place gla_top, keep-out detailed place   -2,651.2 -634,533 n/a     n/a      n/a     n/a          `gla_top_tree`_
+grt gla_top, queue east global, stopped  -344.7   n/a      -24.3   99,515+  n/a     n/a          `gla_top_tree`_
+eco gla_gate, SDC last  GDS              +11.6    0        -4.8    0        n/a     n/a          `partition_eco`_
+eco gla_lane, SDC last  GDS              +25.9    0        +3.8    0        n/a     n/a          `partition_eco`_
+eco-route gla_gate      detailed, halted n/a      n/a      n/a     n/a      539     n/a          `partition_eco`_
+signoff gla_gate, eco 2 full sign-off    +15.3    0        -4.8    0        0       6,889 um2    `gla_gate_signoff`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -91,6 +100,8 @@ mutant survivors         mutants          n/a      n/a      n/a     n/a      n/a
 .. _gla_gate_signoff: gla_gate_signoff.rst
 .. _gla_top_route: gla_top_route.rst
 .. _top_merge: top_merge.rst
+.. _gla_top_tree: gla_top_tree.rst
+.. _partition_eco: partition_eco.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

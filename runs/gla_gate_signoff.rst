@@ -277,3 +277,26 @@ follows the SI wiring, which has no effect in the mode that the check
 compares, so we list the row as a fault of the tool. The check that stands
 in is the same ``rtl`` check on the floorplan database above, with
 ``equiv``, which proves the final netlist equal to the synthesized one.
+
+Fourth run: ECO with the SDC read last
+--------------------------------------
+
+The threshold ECO was run again on the same routed database with the SDC
+read after the routed clock and parasitics (runs, partition_eco). It swapped
+2 cells, among them the AND3 on the ``feed_valid`` path. The full sign-off
+run on the new ECO database (``signoff run signoff/gla_gate.toml -j 4``)::
+
+    PASS  electrical   13 of 13 items passed, 694 s
+    OPEN  slack        37 of 39 items passed, 695 s
+      fail hold/func/FF: -0.004827 ns (at least 0), g_lanes[1].u_port.op_data[122]$_DFF_P_/QN to u_log.sum_high_b[18]$_DFF_P_/SI; 1 of 17772 endpoints miss
+      fail hold/shift/FF: -0.004827 ns (same link)
+    OPEN  clocks       8 of 10 items passed, 1124 s
+      fail slew/func/TT: 70.991 ps (at most 60), g_lanes[1].u_port.last$_DFF_P_/CLK; 1 of 8541 pins over
+    PASS  drc          3 of 3 items passed, 1921 s
+    OPEN  rtl          4 of 6 items passed, 2135 s
+    figures: ... setup_slack_ns=0.015265 hold_slack_ns=-0.004827 ...
+    SIGNOFF OPEN gla_gate (not signed off): 25 passed; open: rtl, slack, clocks
+
+Setup is met at every corner and mode (+15.3 ps at SS). What is left is the
+hold link and the clock pin, both of which need a new cell and routing
+(runs, partition_eco), and the rtl check's fault (above).

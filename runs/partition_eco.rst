@@ -31,6 +31,18 @@ The lane's pin ``wire12937/A`` stays at 328.2 ps in the flow, and the
 gate's scan link at -4.83 ps, since neither has a faster or slower flavour
 left.
 
+Both partitions' full sign-off runs on the new ECO databases
+(``signoff run signoff/LEVEL.toml -j 4``)::
+
+    SIGNOFF OPEN gla_gate (not signed off): 25 passed; open: rtl, slack, clocks
+    figures: ... setup_slack_ns=0.015265 hold_slack_ns=-0.004827 ...
+    SIGNOFF OPEN gla_lane (not signed off): 27 passed; open: electrical
+    figures: ... setup_slack_ns=0.025893 hold_slack_ns=0.003782 ...
+
+The gate's setup miss is gone. Its open items are the hold link and the
+clock pin below and the rtl check (runs, gla_gate_signoff); the lane's only
+open item is the slew at ``wire12937/A``.
+
 Routing ECO
 -----------
 

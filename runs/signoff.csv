@@ -9,7 +9,7 @@ gla_gate,hold_slack_ns,-0.004827
 gla_gate,max_delays_ns,1.111
 gla_gate,period_ns,1.111
 gla_gate,power_mw,44.1914
-gla_gate,setup_slack_ns,-0.003027
+gla_gate,setup_slack_ns,0.015265
 gla_gate,synth_cells,40296
 gla_gate,timed_endpoints,36742
 gla_gate,wire_length_um,365452

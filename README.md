@@ -8,36 +8,36 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_top after placement](runs/gla_top_merge_place.png)
+![gla_top after its clock tree](runs/gla_top_congestion.png)
 
-*`gla_top` after placement with the pipelined merge (668 x 334 um, a 2:1
-outline): the four lanes in the quadrants, mirrored so that their pins face
-the gate in the centre column, the top's own cells (blue) in the channels,
-the merge registers in columns north and south of the gate, the output
-queue's buffer in the east row channel, and spare groups in red (runs,
-top_merge, run H).*
+*`gla_top` after its clock tree (668 x 334 um, a 2:1 outline): the four
+lanes in the quadrants, mirrored so that their pins face the gate in the
+centre column, the top's own cells (blue) in the channels, spare groups in
+red, and in magenta the gcells that global routing left overflowed, in and
+over the row channel between the east lanes (runs, gla_top_tree).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and flow are complete at full size. Both partitions are routed clean, through
-the threshold-swap ECO stage, streamed to GDS and through full `signoff`
-runs. `gla_gate` passes 23 checks and misses setup by 3.0 ps at one
-endpoint, hold by 4.8 ps on one scan link, clock slew at one pin (71 ps at
-TT against 60), and the rtl check on its routed database (not traced; it
-passes on the floorplan database). `gla_lane` passes 26 checks, slack, rtl, DRC and LVS
-among them, and misses only the slew limit at one pin (328 ps against 320). `gla_top`
-has the pipelined output merge and is placed 40.4 ps short at SS on the
-partitions' earlier views; it has not been routed with this RTL. RTL freeze
-has not been declared.
+and flow are complete at full size. Both partitions are routed clean,
+through the threshold-swap ECO stage, streamed to GDS and through full
+`signoff` runs. `gla_lane` passes 27 checks (slack, rtl, DRC, LVS among
+them) and misses only the slew limit at one pin (328 ps against 320).
+`gla_gate` passes 25 checks, setup among them, and misses hold by 4.8 ps on
+one scan link and clock slew at one pin (71 ps at TT against 60); its rtl
+check is listed as a fault of the tool (it passes on the floorplan database
+and fails from the chain stitching on, where only scan wiring changes).
+`gla_top` was taken through its clock tree with the pipelined merge: it
+misses setup by 420 ps after the tree, and its global route overflows in the
+row channel between the east lanes, so it has no routed database yet. RTL
+freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `cc5948f` (partition flow, RTL of `1a46975` for
-the partitions) with the ECO script of `7210933`, and `c9ed607` (the top's
-merge), each recorded in the run
-named in the last column. The partitions' timing, DRC, IR drop and power are
-sign-off figures from their recorded runs (`runs/signoff.csv`; power 66.9 mW
-a lane and 44.2 mW the gate at the bench's activity); the top's
-are placement estimates with ideal clocks.
+Figures are from commit `639ca8a` (partition flow of `cc5948f`, RTL of
+`1a46975` for the partitions, ECO script of `639ca8a`) and `f757e0d` (the
+top's RTL), each recorded in the run named in the last column. The
+partitions' timing, DRC, IR drop and power are sign-off figures from their
+recorded runs (`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW the gate
+at the bench's activity); the top's are the flow's own after its clock tree.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -48,9 +48,9 @@ are placement estimates with ideal clocks.
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; gate and lane pass | runs, bench_and_mutants and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 6,673 at synthesis | runs, top_merge |
+| top logic cells | about 10,000 | 7,244 at synthesis | runs, gla_top_tree |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate -3.0 ps at one endpoint (sign-off); lane +25.9 ps (sign-off, met); top -40.4 ps at placement (queue control fed by `out_ready`) | runs, gla_gate_signoff, partition_route and top_merge |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.9 ps (sign-off, met); top -420.3 ps after the clock tree (`feed_ready` and the input stream) | runs, gla_gate_signoff, partition_route and gla_top_tree |
 | hold at SS and FF | clean | gate -4.8 ps on one scan link at FF (sign-off); lane +3.8 ps (sign-off, met) | same |
 | slew, capacitance, fanout | within limits | gate clean, lane one pin at 328 ps against 320; gate clock slew 71 ps at one pin at TT (60 ps limit) | runs, gla_gate_signoff |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
@@ -115,23 +115,21 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- The gate misses setup by 3.0 ps at `feed_valid` to a clock-gate enable
-  (the flow's own timing reads positive there) and hold by 4.8 ps at FF on
-  one scan link whose cells have no slower flavour left; that needs a delay
-  cell and an incremental route, which diverged when tried before.
-- One gate clock pin has 71 ps of slew at TT against 60 ps.
-- The rtl check passes on the gate's scan-inserted floorplan database with
-  `synth -nofsm`, but fails on its routed database (3,135 registers, 4 SRAM
-  address inputs), while equivalence proves the routed netlist equal to the
-  synthesized one. Not traced.
-- The top has not been taken past placement with the pipelined merge. Its
-  previous build's global route read -1,345 ps on scan paths into the
-  register clock (since timed from `reg_clk`) and missed hold at the input
-  stream by 130 to 171 ps; its detailed route needs more than 10 GB at four
-  threads, and the partitions' routers need 27.5 GB (lane) and 18.5 GB
-  (gate) beside it.
-- The routed ECO with new cells (hold buffers and an incremental route) did
-  not converge, so only threshold swaps are scripted.
+- The gate misses hold by 4.8 ps at FF on one scan link whose cells have no
+  slower flavour left, and one gate clock pin has 71 ps of slew at TT
+  against 60 ps; the lane has one pin at 328 ps of slew against 320. Each
+  needs a new cell and an incremental route. `make eco-route-LEVEL` places
+  them, but its detailed route did not converge on the gate (DRT-1231 on
+  scan-enable pins; runs, partition_eco), so sign-off uses the swap-only ECO.
+- The gate's rtl check fails from the chain stitching on, a fault of the
+  tool (`tool:` row); the check on the floorplan database and equivalence
+  of the routed netlist to the synthesized one stand in.
+- The top: the two merge buses (512 wires) and the output queue meet in the
+  8.7 um row channel between lanes 1 and 3, where global routing overflows
+  (33,770 after 20 extra iterations); soft keep-outs on the row channels
+  and the queue flops at the east pins were both worse. After the tree it
+  misses setup by 420 ps on `feed_ready` and the input stream, and 4,036
+  hold buffers fill the channels (runs, gla_top_tree).
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
 - Flat timing, the top's sign-off run and RTL freeze wait for the routed
