@@ -80,6 +80,7 @@ tree gla_top, queue     clock tree       -420.3   n/a      -18.9   n/a      n/a 
 grt gla_top, queue      global, stopped  n/a      n/a      n/a     33,770   n/a     n/a          `gla_top_tree`_
 place gla_top, keep-out detailed place   -2,651.2 -634,533 n/a     n/a      n/a     n/a          `gla_top_tree`_
 grt gla_top, queue east global, stopped  -344.7   n/a      -24.3   99,515+  n/a     n/a          `gla_top_tree`_
+place gla_top, join     detailed place   -2,688.3 -907,582 n/a     n/a      n/a     n/a          `gla_top_tree`_
 eco gla_gate, SDC last  GDS              +11.6    0        -4.8    0        n/a     n/a          `partition_eco`_
 eco gla_lane, SDC last  GDS              +25.9    0        +3.8    0        n/a     n/a          `partition_eco`_
 eco-route gla_gate      detailed, halted n/a      n/a      n/a     n/a      539     n/a          `partition_eco`_

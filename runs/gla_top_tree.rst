@@ -122,6 +122,22 @@ The change was taken back.
 
 .. image:: gla_top_congestion_queue_east.png
 
+Merge joined at the gate's east face
+------------------------------------
+
+A fourth run placed each bit's join gate (the NAND2 of the two merge
+registers' outputs) in the column channel at the gate's east face, by the
+middle row channel, before global placement, so that one 256-bit bus would
+cross to the queue::
+
+    [INFO FLW-0969] Placed 256 join gates at the east face of u_gate
+
+Placement read -2,688.3 ps (TNS -907,582 ps). As with the soft keep-outs,
+the queue's control left the east edge, and ``out_ready`` reached
+``out_data`` through repeater chains with 72 to 94 ps segments. The run was
+stopped before the tree and the change taken back. Holding the join gates
+in place needs the queue's control held at the east edge as well.
+
 ================================= ============ ========== =============== ============
 run                               stage        WNS (ps)   hold (ps)       overflow
 ================================= ============ ========== =============== ============
@@ -130,6 +146,7 @@ tree, queue of ``f757e0d``        clock tree   -420.3     -18.9 (4,036)   n/a
 global route of the above         global route n/a        n/a             33,770, stopped
 soft keep-outs on row channels    placement    -2,651.2   n/a             n/a
 queue flops at the east pins      clock tree   -344.7     -24.3 (3,255)   99,515+ at 10
+merge joined at the east face     placement    -2,688.3   n/a             n/a
 ================================= ============ ========== =============== ============
 
 Hold figures give the worst slack and, in parentheses, the hold buffers
@@ -138,15 +155,14 @@ that the tree step inserted.
 What is left
 ------------
 
-Three arrangements of the queue have now failed global routing or
-placement, so the row channels' capacity for the east-bound traffic is the
-limit, not only where the placer puts the cells. The two merge registers'
-buses (512 wires) now join only at the queue. Joined at the gate's east
-face, where the column channel meets the middle row channel, they would
-leave one 256-bit bus to cross, but the column channel there already
-carries lane 1's and lane 3's results and operands, so that arrangement
-needs a global route of its own before it is taken. The east pins could
-also be spread over the east edge's height.
+Four arrangements have now failed global routing or placement. The row
+channels' capacity for the east-bound traffic is the limit, and every
+arrangement that pins part of the merge or queue elsewhere lets the
+placer pull the queue's control, which ``out_ready`` drives, away from the
+east edge. The next build should hold the whole output stage (queue
+control, output register and buffer) at the east edge as the port stages
+are held, spread the east pins over the edge's height, and join the merge
+buses before the row channel, then judge it at global route.
 
 - The east-bound traffic through the 8.7 um row channels: the two merge
   buses and the queue's cells.

@@ -126,8 +126,9 @@ Every open miss with its figure is in `signoff/pending`.
   of the routed netlist to the synthesized one stand in.
 - The top: the two merge buses (512 wires) and the output queue meet in the
   8.7 um row channel between lanes 1 and 3, where global routing overflows
-  (33,770 after 20 extra iterations); soft keep-outs on the row channels
-  and the queue flops at the east pins were both worse. After the tree it
+  (33,770 after 20 extra iterations); soft keep-outs on the row channels,
+  the queue flops at the east pins and the merge joined at the gate's east
+  face were all worse. After the tree it
   misses setup by 420 ps on `feed_ready` and the input stream, and 4,036
   hold buffers fill the channels (runs, gla_top_tree).
 - The top's spare groups cannot be both about 2% of its cell area and
