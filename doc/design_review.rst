@@ -8,7 +8,8 @@ are decisions of the specification, each listed with the case in the plan
 that it answers. Rows 24 and 25 come from the first clock trees and timing
 of the lane, which changed the state pass and an interface detail, rows 26
 and 27 from the top's placement and clock tree, which changed the output
-merge and its queue. The fix is given as the specification now states it, and
+merge and its queue, and rows 28 and 29 from the top's clock tree and
+global route, which moved the queue and added the feed stage. The fix is given as the specification now states it, and
 where this differs from the fix first agreed, the row says so.
 
 Severity is high where results or the chunk-time target fail in normal
@@ -357,3 +358,32 @@ check (``python3 -m model.check_accuracy``).
      - All bench runs pass with the change (``FIGURE chunk_cycles``
        48,855, unchanged); the top's next tree stage is in runs,
        top_route.
+   * - 28
+     - The queue's buffer (1,024 flops) stood at the east edge with the
+       output register, so both merge registers' 256-bit buses and the
+       buffer's cells met in the 8.7 um row channel between lanes 1 and 3.
+       The channel has no horizontal track over the lanes, and global
+       routing overflowed (33,770 after 20 extra iterations, 88% there).
+     - high
+     - The queue's data path, output register included, moves to the
+       centre column beside the merge registers, bits 0 to 127 south of the
+       gate and 128 to 255 north of it, each half with its own clock gates.
+       Only ``out_data`` crosses east, half through each edge row channel,
+       to pins spread along the east edge; the queue's pointers and counters
+       stay at ``out_ready`` (specification, Sequencing; floorplan).
+     - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
+       top's global route is in runs, gla_top_route.
+   * - 29
+     - ``feed_ready`` leaves the gate 647 ps into the cycle (734 ps on the
+       routed gate's view at SS) and ran to the input stage at the west
+       edge, about 250 um away, where it reached the beat register's clock
+       gate and ``in_ready``. The top's tree stage missed setup by 434 ps
+       there.
+     - medium
+     - A two-entry feed stage at the gate's west face: ``feed_ready`` moves
+       only its head entry and counts, and the input stage pushes a word
+       when a registered room flag allows it. One word a cycle still passes,
+       and a word that finds the stage empty is not delayed (specification,
+       Feed).
+     - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
+       top's tree stage is in runs, gla_top_route.

@@ -137,26 +137,39 @@ a mirrored copy stays on track too. With pins on M4 and on M6 (pitch 64 nm,
 offset 16 nm) the two sets of a copy mirrored in y (MX and R180) landed
 8 nm apart modulo 16 nm, and no position put both on track.
 
-The stream pins take 40 um of the west and east edges, centred on the
-middle channel, so that the feed and the merged results run straight along
-it. The input budget leaves 1111 - 722 - 33 = 356 ps inside the block and the
-output budget 1111 - 500 - 33 = 578 ps, so the flops at the stream pins
-must stand next to them. ``flow/gla_top/port_stages.tcl`` finds by
-connectivity every flop whose data input is a stream pin or one gate from
-it, every flop that drives a stream pin, and a gate between such a flop and
-its pin. It places each in the free row span nearest to the edge at the
-mean height of its pins, within 10 um of the edge, and holds it there
-through global placement. ``flow/gla_top/port_release.tcl`` frees the cells
-again before repair. With the present netlist this puts 272 cells on the
-west edge and 516 on the east. Placed for wirelength alone, the output
-flops had gathered next to the gate, and ``out_data[0]`` had 477 ps of wire
-to its pin.
+The input stream pins take 40 um of the west edge, centred on the middle
+channel, so that the feed runs straight along it. The output word's pins
+spread along the east edge, bits 0 to 127 on its southern half and bits 128
+to 255 on its northern half, with ``out_valid``, ``out_last`` and
+``out_ready`` between them at mid height. The input budget leaves 1111 - 722
+- 33 = 356 ps inside the block and the output budget 1111 - 500 - 33 =
+578 ps, so the flops at the stream pins must stand next to them.
+``flow/gla_top/port_stages.tcl`` finds by connectivity every flop whose data
+input is a stream pin or one gate from it, every flop that drives a stream
+pin with the gates ahead of its data input, and a gate between such a flop
+and its pin. It also finds every flop that ``out_ready`` reaches before a
+clock edge, the output queue's pointers and counters, and puts them at that
+pin. The output register is the exception: it stands with the queue in the
+centre column, and its 1111 - 500 - 33 = 578 ps cover the wire to the pin. It places each in the free
+row span nearest to the edge at the mean height of its pins, within 10 um
+of the edge, and holds it there through global placement.
+``flow/gla_top/port_release.tcl`` frees the cells again before repair.
+Placed for wirelength alone, the output flops had gathered next to the gate,
+and ``out_data[0]`` had 477 ps of wire to its pin.
 
-The global router treats each partition as blocked on every layer, M7
-included, so no top wire crosses a partition. East-west wires use the row
-channels and the open ends of the centre column, and north-south wires use
-the column and edge channels. Each of the four mouths where a column channel
-meets an open end already carries the 256 result wires of the lane beside it.
+The global router blocks every routing layer over an instance whose master
+is a block, whatever the block's obstructions say, although the partitions
+obstruct only M1 to M6. With the partitions so typed, 20 test nets from the
+north edge channel to the south edge channel across lane 1 went round the
+lane through the channels (9,663 um, none on M7); typed as core cells, they
+went straight over it on M7 (6,520 um). ``flow/grt_blocks.tcl`` therefore
+wraps ``global_route`` so that it sees the partitions as core cells, and
+every other step, pin access and detailed routing among them, as blocks
+with their obstructions on M1 to M6. North-south wires may then cross the
+gate and the lanes on M7, while east-west wires still use the row channels
+and the open ends of the centre column, since M7 is the only top layer over
+a partition. Each of the four mouths where a column channel meets an open end
+carries the 256 result wires of the lane beside it.
 
 The output merge has a merge register for each pair of lanes (specification,
 Sequencing): lanes 0 and 1 share one, north of the gate, and lanes 2 and 3
@@ -169,13 +182,14 @@ reach it:
 - the AND-OR and merge flop that read lanes 0 and 1, north of the gate
 - the AND-OR and merge flop that read lanes 2 and 3, south of the gate
 
-Bits 0 to 127 stand in the two 12 um columns at the west end of the open
-ends and bits 128 to 255 in the two at the east end. No wire joins the two
-sides of a bit: each merge register runs to the five-entry output queue at
-the east edge, whose first entry, the output register, is held at the output
-pins with the other port stages, while the placer puts the four-entry buffer
-behind it for wirelength. The east edge is at the same distance from both merge
-registers, since the output pins are centred on the middle channel.
+The output queue's cells of each bit, those reached from its two merge
+flops through its four buffer flops up to its output register flop, join
+the bit's slot on the side of its half: south of the gate for bits 0 to 127,
+north for bits 128 to 255. The half whose queue stands on a side takes the
+two 12 um columns at the east end of the open end, nearest the edge row
+channel that leads to its pins, and the other half the two at the west end.
+The other side's merge flop reaches the queue over the gate on M7. Only
+``out_data`` then runs east, half through each edge row channel.
 
 The merge took six placements to reach this form (runs, top_merge): a single
 head register selecting all four lanes missed by 169 ps on its 1,024-gate
@@ -184,7 +198,7 @@ merge registers missed by 296 ps on its own fan-out; and a queue whose
 counters also set the lane readies pulled those counters to the middle of
 the die, 373 um west of the ``out_ready`` pin.
 
-The placer's routability mode is off at the top. Its estimate also takes the
+The placer's routability mode is off at the top. Its estimate takes the
 partitions as blocked, so three quarters of its tiles read as overflowed and
 inflating cells cannot relieve them.
 

@@ -297,6 +297,13 @@ Feed
 
 The input stage forwards each accepted beat to the gate as two 128-bit words
 on a valid/ready feed, elements 0 to 15 first, each with the beat's scale.
+The words pass through a feed stage at the gate's west face, a two-entry
+buffer whose head entry drives the feed. ``feed_ready`` moves only that
+buffer; the input stage at the west edge pushes a word when a registered
+room flag, set while an entry would stay free with no word leaving, allows
+it. A word that finds the buffer empty reaches the feed in the cycle after
+its push, as from the earlier feed register, and one word can be pushed
+and taken in every cycle.
 The gate steers words by their position in the chunk. The input stage checks
 each beat's tag against its position and records a mismatch in the status
 register.
@@ -361,10 +368,14 @@ merge takes one beat from each lane in head order. Each pair of lanes has a
 merge register between its two lanes (lanes 0 and 1, lanes 2 and 3), and
 both load on every beat taken, the pair that was not selected with zero, so
 the beat is the OR of the two. From there the beat enters a five-entry
-queue at the east edge: the output register, which takes the beat straight
-when nothing is waiting, and a four-entry buffer behind it, written and read
-in turn. A copy of ``out_valid`` serves the queue's own logic, so that the
-flop at the pin drives only the pin. The merge registers never stall: a lane
+queue: the output register, which takes the beat straight when nothing is
+waiting, and a four-entry buffer behind it, written and read in turn. The
+queue's data path stands in the centre column beside the merge registers,
+bits 0 to 127 south of the gate and bits 128 to 255 north of it, each half
+with its own four clock gates, and only ``out_data`` runs to the east edge.
+The queue's pointers and counters stand at the east edge with ``out_ready``.
+A copy of ``out_valid`` serves the queue's own logic, so that the flop at
+the pin drives only the pin. The merge registers never stall: a lane
 is offered ``res_ready`` only while a registered occupancy (the queue's beats
 and the beat entering it at the last edge, which misses only the last beat
 to leave and so never reads low) leaves room for the beat in the merge

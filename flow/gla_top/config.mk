@@ -41,9 +41,10 @@ export PLACE_DENSITY = 0.60
 # its target (GPL-0089) and took more than twice as long.
 export GPL_ROUTABILITY_DRIVEN = 0
 export IO_PLACER_V = M5 M7
-# The output merge is placed north and south of the gate and at the east edge before the first global
-# placement, so that the scan chains are ordered with it in place, and held there through global placement.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/gla_top/merge_place.tcl
+# The output merge and queue are placed north and south of the gate before the first global placement, so
+# that the scan chains are ordered with them in place, and held there through global placement. The scan
+# output pins are placed before them, since each chain ends on the flop nearest its pin.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/gla_top/place_skip_io.tcl
 # The flops at the stream pins are placed there by script and held through global placement.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/gla_top/port_stages.tcl
 export PRE_RESIZE_TCL = $(PROJECT)/flow/gla_top/port_release.tcl
@@ -55,6 +56,9 @@ export POST_CTS_TCL = $(PROJECT)/flow/gla_top/cts_finish.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
+# The global router blocks every layer over a block's outline; the partitions obstruct M1 to M6 only, so
+# global routing sees them as core cells and routes over them on M7 (flow/grt_blocks.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grt_blocks.tcl
 # The layer adjustment is set at the floorplan and kept in the database, so that placement reads the top's
 # own values as well as the global router.
 export FASTROUTE_TCL = $(PROJECT)/flow/gla_top/fastroute.tcl

@@ -4,9 +4,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # OUTPUT MERGE
-# The global router takes every partition as blocked on all layers, M7 too, and each mouth of a column
-# channel already carries one lane's 256 result wires. Each bit of the merge is therefore split, placed
-# by script and held through global placement. The cells and the merge register of the north lanes go
+# Each mouth of a column channel already carries one lane's 256 result wires, so each bit of the merge is
+# split, placed by script and held through global placement. The cells and the merge register of the north lanes go
 # north of the gate, those of the south lanes south of it.
 # A region fence cannot be used, because the global placer counts every partition as fixed area
 # inside the region (GPL-0304).
@@ -102,6 +101,68 @@ foreach bit [lsort -integer [dict keys $result_nets]] {
   dict set south_cells $bit $south
 }
 
+# OUTPUT QUEUE
+# The queue stands beside the merge, each bit on the side of its half: bits 0 to 127 south of the gate and
+# bits 128 to 255 north of it, as its buffer clock gates are split. A bit's queue cells are those reached
+# from its two merge flops, through its four buffer flops, up to its output register flop. The other
+# side's merge flop reaches them over the gate on M7, and only out_data runs on to the east edge.
+set placed_queue 0
+foreach bit [lsort -integer [dict keys $result_nets]] {
+  set frontier {}
+  foreach inst [concat [dict get $north_cells $bit] [dict get $south_cells $bit]] {
+    if { [[$inst getMaster] isSequential] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          lappend frontier [$iterm getNet]
+        }
+      }
+    }
+  }
+  set queue {}
+  set buffers 0
+  set outputs 0
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { ![$iterm isInputSignal] || [$master isBlock] || [dict exists $seen $inst] } {
+          continue
+        }
+        dict set seen $inst 1
+        lappend queue $inst
+        if { [$master isSequential] } {
+          if { [string match u_output.out_data* [$inst getName]] } {
+            incr outputs
+            continue
+          } elseif { [string match u_output.buffer_*_data* [$inst getName]] } {
+            incr buffers
+          } else {
+            utl::error FLW 978 "Bit $bit of the output queue reaches [$inst getName]"
+          }
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if { $buffers != 4 || $outputs != 1 } {
+    utl::error FLW 979 "Bit $bit of the output queue has $buffers buffer flops and $outputs output flops, expected four and one"
+  }
+  if { $bit >= 128 } {
+    dict lappend north_cells $bit {*}$queue
+  } else {
+    dict lappend south_cells $bit {*}$queue
+  }
+  incr placed_queue [llength $queue]
+}
+utl::info FLW 972 "Found $placed_queue output queue cells, placed with the merge"
+
 # ROW OCCUPANCY
 set core [$block getCoreArea]
 set x_min [expr { [$gate_box xMin] + 2 * $dbu }]
@@ -123,40 +184,49 @@ foreach inst [$block getInsts] {
 
 # SLOTS
 # On each side of the gate the bits stand in four columns of 64 slots, four rows a slot, counted away
-# from the gate. Bits 0 to 127 take the two columns at the west end, nearest the west channel, and
-# bits 128 to 255 the two at the east end, so that each bit's wire between the sides runs down the
-# channel next to it. A column is 12 um wide.
+# from the gate. A column is 12 um wide. The half of the word whose queue stands on a side takes the two
+# columns at the east end, nearest the edge row channel that leads to its pins: bits 128 to 255 north of
+# the gate, bits 0 to 127 south of it.
 set slot_rows 4
 set slots_per_column 64
 set slot_width [expr { 12 * $dbu }]
 set column_x [list $x_min [expr { $x_min + $slot_width }] [expr { $x_max - 2 * $slot_width }] [expr { $x_max - $slot_width }]]
-set column_of_quarter {0 1 3 2}
-set south_first [expr { [$core yMin] + (([$gate_box yMin] - $row_height - [$core yMin]) / $row_height - 1) * $row_height }]
-set north_first [expr { [$core yMin] + (([$gate_box yMax] + $row_height - [$core yMin]) / $row_height + 2) * $row_height }]
+set north_column_of_quarter {0 1 3 2}
+set south_column_of_quarter {3 2 0 1}
+# The first slot rows are the nearest full rows to the gate, beyond its halo
+set south_first ""
+set north_first ""
+foreach y [dict keys $rows_by_y] {
+  if { $y + $row_height <= [$gate_box yMin] && ($south_first eq "" || $y > $south_first) } {
+    set south_first $y
+  }
+  if { $y >= [$gate_box yMax] && ($north_first eq "" || $y < $north_first) } {
+    set north_first $y
+  }
+}
 set span [expr { $slots_per_column * $slot_rows * $row_height }]
 if { $south_first - $span < [[$block getDieArea] yMin] + 16 * $dbu || $north_first + $span > [[$block getDieArea] yMax] - 8 * $dbu } {
   utl::error FLW 974 "No room for the output merge north and south of [$gate getName]"
 }
 
-# Places the cells of one bit side by side from the slot's centre, in the first of its rows with room
+# Places the cells of one bit in the slot's rows in turn, each row filled from the slot's first site with
+# a margin of one micron at each end for the buffers that repair adds later
 proc place_bit { cells rows_by_y column_left slot_width first_row step slot_rows } {
-  upvar 1 taken taken site_width site_width core core
-  set width 0
-  foreach inst $cells {
-    incr width [[$inst getMaster] getWidth]
-  }
-  set x0 [expr { $column_left + ($slot_width - $width) / 2 }]
-  set x0 [expr { $x0 - ($x0 - [$core xMin]) % $site_width }]
-  set limit [expr { $column_left + $slot_width }]
-  for { set row_index 0 } { $row_index < $slot_rows } { incr row_index } {
+  upvar 1 taken taken site_width site_width core core dbu dbu
+  set left [expr { $column_left + $dbu }]
+  set left [expr { $left + ($site_width - ($left - [$core xMin]) % $site_width) % $site_width }]
+  set limit [expr { $column_left + $slot_width - $dbu }]
+  set locations {}
+  set index 0
+  for { set row_index 0 } { $row_index < $slot_rows && $index < [llength $cells] } { incr row_index } {
     set y [expr { $first_row + $step * $row_index }]
     if { ![dict exists $rows_by_y $y] } {
       continue
     }
     set spans [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
-    set x $x0
-    set locations {}
-    foreach inst $cells {
+    set x $left
+    while { $index < [llength $cells] } {
+      set inst [lindex $cells $index]
       set cell_width [[$inst getMaster] getWidth]
       set free 0
       while { $x + $cell_width <= $limit } {
@@ -176,36 +246,38 @@ proc place_bit { cells rows_by_y column_left slot_width first_row step slot_rows
       if { !$free } {
         break
       }
-      lappend locations [list $inst $x]
+      lappend locations [list $inst $x $y [[dict get $rows_by_y $y] getOrient]]
+      lappend spans [list $x [expr { $x + $cell_width }]]
       set x [expr { $x + $cell_width }]
+      incr index
     }
-    if { [llength $locations] != [llength $cells] } {
-      continue
-    }
-    set orient [[dict get $rows_by_y $y] getOrient]
-    foreach location $locations {
-      lassign $location inst x
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      odb::dbBoolProperty_create $inst merge_stage 1
-      dict lappend taken $y [list $x [expr { $x + [[$inst getMaster] getWidth] }]]
-    }
-    return [llength $locations]
   }
-  return 0
+  if { [llength $locations] != [llength $cells] } {
+    return 0
+  }
+  foreach location $locations {
+    lassign $location inst x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    odb::dbBoolProperty_create $inst merge_stage 1
+    dict lappend taken $y [list $x [expr { $x + [[$inst getMaster] getWidth] }]]
+  }
+  return [llength $locations]
 }
 
 # PLACEMENT
 set placed_north 0
 set placed_south 0
 foreach bit [lsort -integer [dict keys $result_nets]] {
-  set column_left [lindex $column_x [lindex $column_of_quarter [expr { $bit / $slots_per_column }]]]
+  set quarter [expr { $bit / $slots_per_column }]
+  set north_left [lindex $column_x [lindex $north_column_of_quarter $quarter]]
+  set south_left [lindex $column_x [lindex $south_column_of_quarter $quarter]]
   set slot [expr { $bit % $slots_per_column }]
   set north [dict get $north_cells $bit]
   set south [dict get $south_cells $bit]
-  set count_north [place_bit $north $rows_by_y $column_left $slot_width [expr { $north_first + $slot * $slot_rows * $row_height }] $row_height $slot_rows]
-  set count_south [place_bit $south $rows_by_y $column_left $slot_width [expr { $south_first - $slot * $slot_rows * $row_height }] -$row_height $slot_rows]
+  set count_north [place_bit $north $rows_by_y $north_left $slot_width [expr { $north_first + $slot * $slot_rows * $row_height }] $row_height $slot_rows]
+  set count_south [place_bit $south $rows_by_y $south_left $slot_width [expr { $south_first - $slot * $slot_rows * $row_height }] -$row_height $slot_rows]
   if { $count_north != [llength $north] || $count_south != [llength $south] } {
     utl::error FLW 975 "No room for bit $bit of the output merge"
   }

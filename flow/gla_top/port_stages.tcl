@@ -7,29 +7,69 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 # The stream budgets leave about 390 ps inside the block on the west and 580 ps on the east, so the flops
 # at the stream pins, and a gate between such a flop and its pin, are placed at the pins before global
 # placement and held there while it runs. The wirelength-driven placer otherwise pulls them to the gate.
-proc stage_members { bterm } {
-  set members {}
-  set net [$bterm getNet]
-  if { [$bterm getIoType] eq "INPUT" } {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [[$inst getMaster] isSequential] } {
-        if { [[$iterm getMTerm] getName] eq "D" } {
-          lappend members $inst
-        }
+# The gates ahead of a flop's data input, at most three deep, that are reached before a flop, a net of
+# more than eight pins, or the kept next output word that crosses from the queue in the centre column
+proc data_cone { flop } {
+  set cone {}
+  set frontier [list [[$flop findITerm D] getNet]]
+  for { set depth 0 } { $depth < 3 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      if { $net eq "NULL" || [llength [$net getITerms]] > 8 || [string match *next_data* [$net getName]] } {
         continue
       }
-      # One gate between the pin and the data input of its flops
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          foreach load [[$output getNet] getITerms] {
-            if { [[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential] } {
-              lappend members [$load getInst]
-            }
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        if { ![$driver isOutputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $inst in $cone } {
+          continue
+        }
+        lappend cone $inst
+        foreach input [$inst getITerms] {
+          if { [$input isInputSignal] } {
+            lappend next [$input getNet]
           }
         }
       }
     }
+    set frontier $next
+  }
+  return $cone
+}
+
+proc stage_members { bterm } {
+  set members {}
+  set net [$bterm getNet]
+  if { [$bterm getIoType] eq "INPUT" } {
+    # Up to two gates between the pin and the data input of its flops, which stand with them
+    set paths [list [list $net {}]]
+    for { set depth 0 } { $depth < 3 } { incr depth } {
+      set next {}
+      foreach path $paths {
+        lassign $path path_net gates
+        foreach iterm [$path_net getITerms] {
+          set inst [$iterm getInst]
+          if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] } {
+            continue
+          }
+          if { [[$inst getMaster] isSequential] } {
+            if { [[$iterm getMTerm] getName] eq "D" } {
+              lappend members $inst {*}$gates
+            }
+            continue
+          }
+          if { $depth == 2 } {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend next [list [$output getNet] [concat $gates [list $inst]]]
+            }
+          }
+        }
+      }
+      set paths $next
+    }
+    set members [lsort -unique $members]
   } else {
     foreach iterm [$net getITerms] {
       if { ![$iterm isOutputSignal] } {
@@ -38,6 +78,9 @@ proc stage_members { bterm } {
       set inst [$iterm getInst]
       lappend members $inst
       if { [[$inst getMaster] isSequential] } {
+        # The flop's load multiplexer stays with it: the gates ahead of its data input, up to the
+        # word it loads, a wide control net or another flop
+        lappend members {*}[data_cone $inst]
         continue
       }
       foreach input [$inst getITerms] {
@@ -84,6 +127,85 @@ if { [dict size $targets] == 0 } {
   utl::error FLW 985 "No flop found at the stream pins"
 }
 
+# QUEUE CONTROL
+# out_ready arrives late and reaches the output queue's pointers and counters through a few gates, so
+# every flop that it reaches before a clock edge, other than the flops at the output pins, stands at its
+# pin as well. The placer otherwise pulls them to the queue in the centre column, since their outputs
+# fan out there.
+set control 0
+foreach bterm [$block getBTerms] {
+  if { ![string match out_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set y [expr { [$core yMin] + ($y - [$core yMin]) / $row_height * $row_height }]
+  set frontier [list [$bterm getNet]]
+  set visited [dict create]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $visited $inst] } {
+          continue
+        }
+        dict set visited $inst 1
+        if { [[$inst getMaster] isSequential] } {
+          if { ![dict exists $targets $inst] && ![$inst isFixed] } {
+            dict set targets $inst [list east $y]
+            incr control
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+utl::info FLW 989 "$control flops behind out_ready stand at its pin"
+
+# FEED STAGE
+# The feed stage's flops and clock gate stand at the gate's feed pins on its west face, so that feed_ready,
+# which leaves the gate late, stays local (specification, Feed). They take the free spans nearest to that
+# face, in the rows at the mean height of the pins and above and below it. Its gates are left to the
+# placer, which puts them beside the flops that hold nearly all their pins.
+set gate ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "gla_gate" } {
+    set gate $inst
+  }
+}
+set feed_y {}
+foreach iterm [$gate getITerms] {
+  if { [string match feed_* [[$iterm getMTerm] getName]] } {
+    lassign [$iterm getAvgXY] found x y
+    lappend feed_y $y
+  }
+}
+if { [llength $feed_y] == 0 } {
+  utl::error FLW 990 "[$gate getName] has no feed pins"
+}
+set feed_y [expr { [tcl::mathop::+ {*}$feed_y] / [llength $feed_y] }]
+set feed_y [expr { [$core yMin] + ($feed_y - [$core yMin]) / $row_height * $row_height }]
+set feed_members {}
+foreach inst [$block getInsts] {
+  if { [string match u_feed.* [$inst getName]] && [[$inst getMaster] isSequential] && ![$inst isFixed] } {
+    lappend feed_members $inst
+  }
+}
+if { [llength $feed_members] == 0 } {
+  utl::error FLW 991 "No flop of the feed stage found"
+}
+foreach inst $feed_members {
+  dict set targets $inst [list [list face [[$gate getBBox] xMin]] $feed_y]
+}
+
 # ROW OCCUPANCY
 set rows_by_y [dict create]
 foreach row [$block getRows] {
@@ -98,31 +220,50 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEMENT
-# Each member takes the free span nearest to the edge in its row, or in the rows next to it.
-set placed [dict create west 0 east 0]
+# Each member takes the free span nearest to the edge in its row, or in the rows next to it: six rows
+# each way at the stream pins, and up to 60 at the gate's face, whose channel row holds six flops.
+set placed [dict create west 0 east 0 face 0]
 set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
+set near_rows {0}
+for { set offset 1 } { $offset <= 60 } { incr offset } {
+  lappend near_rows $offset -$offset
+}
 dict for {inst target} $targets {
   lassign $target side y0
   set width [[$inst getMaster] getWidth]
   set location ""
-  foreach rows_off {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+  set rows_tried [expr { [lindex $side 0] eq "face" ? 121 : 13 }]
+  foreach rows_off [lrange $near_rows 0 [expr { $rows_tried - 1 }]] {
     set y [expr { $y0 + $rows_off * $row_height }]
     if { ![dict exists $rows_by_y $y] } {
       continue
     }
     set row ""
     foreach candidate [dict get $rows_by_y $y] {
-      set edge [expr { $side eq "west" ? -[[$candidate getBBox] xMin] : [[$candidate getBBox] xMax] }]
+      if { [lindex $side 0] eq "face" } {
+        # The row that ends nearest to the face, west of it
+        set edge [expr { [[$candidate getBBox] xMax] <= [lindex $side 1] ? [[$candidate getBBox] xMax] - [lindex $side 1] : "" }]
+        if { $edge eq "" } {
+          continue
+        }
+      } else {
+        set edge [expr { $side eq "west" ? -[[$candidate getBBox] xMin] : [[$candidate getBBox] xMax] }]
+      }
       if { $row eq "" || $edge > $best_edge } {
         set row $candidate
         set best_edge $edge
       }
+    }
+    if { $row eq "" } {
+      continue
     }
     set box [$row getBBox]
     set spans [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
     for { set step 0 } { $step * $site_width + $width <= [$box dx] && $step * $site_width <= $reach } { incr step } {
       if { $side eq "west" } {
         set x [expr { [$box xMin] + $step * $site_width }]
+      } elseif { [lindex $side 0] eq "face" } {
+        set x [expr { [$box xMax] - $width - $step * $site_width }]
       } else {
         set x [expr { [$box xMax] - $width - $step * $site_width }]
       }
@@ -143,7 +284,7 @@ dict for {inst target} $targets {
     }
   }
   if { $location eq "" } {
-    utl::error FLW 986 "No room for [$inst getName] at the $side edge"
+    utl::error FLW 986 "No room for [$inst getName] at [lindex $side 0] ([lindex $side 1])"
   }
   lassign $location x y orient
   $inst setOrient $orient
@@ -151,6 +292,6 @@ dict for {inst target} $targets {
   $inst setPlacementStatus FIRM
   odb::dbBoolProperty_create $inst port_stage 1
   dict lappend taken $y [list $x [expr { $x + $width }]]
-  dict incr placed $side
+  dict incr placed [lindex $side 0]
 }
-utl::info FLW 987 "Placed [dict get $placed west] cells at the west stream pins and [dict get $placed east] at the east"
+utl::info FLW 987 "Placed [dict get $placed west] cells at the west stream pins, [dict get $placed east] at the east and [dict get $placed face] at the gate's feed pins"

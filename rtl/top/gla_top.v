@@ -37,6 +37,10 @@ module gla_top (
     wire         port_reset_n;
     wire         logic_reset_n;
 
+    wire         word_push;
+    wire [127:0] word_data;
+    wire [7:0]   word_scale;
+    wire         word_room;
     wire         feed_valid;
     wire         feed_ready;
     wire [127:0] feed_data;
@@ -104,10 +108,10 @@ module gla_top (
         .in_tag           (in_tag),
         .in_last          (in_last),
         .in_ready         (in_ready),
-        .feed_valid       (feed_valid),
-        .feed_ready       (feed_ready),
-        .feed_data        (feed_data),
-        .feed_scale       (feed_scale),
+        .word_push        (word_push),
+        .word_data        (word_data),
+        .word_scale       (word_scale),
+        .word_room        (word_room),
         .descriptor_push  (descriptor_push),
         .descriptor_first (descriptor_first),
         .descriptor_last  (descriptor_last),
@@ -115,6 +119,21 @@ module gla_top (
         .chunk_started    (chunk_started),
         .order_error      (order_error),
         .syncing          (syncing)
+    );
+
+    // FEED STAGE
+    top_feed u_feed (
+        .clk           (clk),
+        .logic_reset_n (logic_reset_n),
+        .scan_en       (scan_en),
+        .push          (word_push),
+        .push_data     (word_data),
+        .push_scale    (word_scale),
+        .room          (word_room),
+        .feed_valid    (feed_valid),
+        .feed_ready    (feed_ready),
+        .feed_data     (feed_data),
+        .feed_scale    (feed_scale)
     );
 
     // SEQUENCER

@@ -1,4 +1,5 @@
-// Input stage: pin registers, beat buffer, word split and order checks.
+// Input stage: pin registers, beat buffer, word split and order checks. The words go to the feed stage at
+// the gate unit.
 module top_input (
     input  wire         clk,
     input  wire         port_reset_n,
@@ -13,11 +14,11 @@ module top_input (
     input  wire         in_last,
     output reg          in_ready,
 
-    // FEED
-    output reg          feed_valid,
-    input  wire         feed_ready,
-    output reg  [127:0] feed_data,
-    output reg  [7:0]   feed_scale,
+    // WORDS TO THE FEED STAGE
+    output wire         word_push,
+    output wire [127:0] word_data,
+    output wire [7:0]   word_scale,
+    input  wire         word_room,
 
     // DESCRIPTORS
     output wire         descriptor_push,
@@ -49,7 +50,6 @@ module top_input (
 
     wire         pin_clk;
     wire         beat_clk;
-    wire         feed_clk;
 
     // PIN REGISTERS
     // The data flops load whenever in_ready is high, valid or not, so that no pin
@@ -152,32 +152,17 @@ module top_input (
     end
 
     // FEED WORDS
-    // A sub-chunk's first word waits for room in the sequencer's descriptor queue.
+    // A word goes to the feed stage at the gate when that offers room. A sub-chunk's first word also waits
+    // for room in the sequencer's descriptor queue.
     wire descriptor_wait = beat_push & !beat_half & descriptor_full;
-    assign word_load = beat_valid & (!feed_valid | feed_ready) & !descriptor_wait;
+    assign word_load = beat_valid & word_room & !descriptor_wait;
 
     assign descriptor_push = word_load & beat_push & !beat_half;
     assign descriptor_first = beat_first;
     assign descriptor_last = beat_last;
 
-    clock_gate u_feed_gate (
-        .clk         (clk),
-        .enable      (word_load),
-        .test_enable (scan_en),
-        .gated_clk   (feed_clk)
-    );
-
-    always @(posedge feed_clk) begin
-        feed_data <= beat_half ? beat_data[255:128] : beat_data[127:0];
-        feed_scale <= beat_scale;
-    end
-
-    always @(posedge clk) begin
-        if (!logic_reset_n) begin
-            feed_valid <= 1'b0;
-        end else begin
-            feed_valid <= word_load | (feed_valid & !feed_ready);
-        end
-    end
+    assign word_push = word_load;
+    assign word_data = beat_half ? beat_data[255:128] : beat_data[127:0];
+    assign word_scale = beat_scale;
 
 endmodule

@@ -2,12 +2,14 @@
 //
 // Each pair of lanes has its merge register between its two lanes: lanes 0 and 1 (the north row of the
 // floorplan) and lanes 2 and 3 (the south row). Both load on every beat taken, the pair that was not
-// selected with zero, so that the output queue at the east edge joins them with an OR and needs no select
-// from the middle of the die. The merge registers never stall: a lane beat is taken only when the queue
+// selected with zero, so that the output queue joins them with an OR and needs no select from the
+// merge's own control. The queue, output register included, stands in the centre column beside the merge
+// registers, its low half south of the gate unit and its high half north of it, and only out_data runs
+// to the east edge. The merge registers never stall: a lane beat is taken only when the queue
 // has room for it and for the beat already in the merge registers, counted from a registered occupancy that
 // takes no account of the last beat to leave. Every ready stays a register output, and out_ready, which
 // arrives late at the east edge, reaches only the output register's load enable and the queue's pointers
-// and counters there, never a clock gate.
+// and counters, never a clock gate.
 module top_output (
     input  wire         clk,
     input  wire         port_reset_n,
@@ -59,7 +61,8 @@ module top_output (
 
     wire         merge_0_clk;
     wire         merge_1_clk;
-    wire [3:0]   buffer_clk;
+    wire [3:0]   buffer_low_clk;
+    wire [3:0]   buffer_high_clk;
 
     // MERGE
     wire [3:0] taken = res_valid & res_ready;
@@ -89,7 +92,7 @@ module top_output (
         merge_1_last <= select[3] & lane3_last;
     end
 
-    // The beat in the merge registers, at the east edge: the register of the other pair holds zero
+    // The beat in the merge registers: the register of the other pair holds zero
     wire push = merge_valid;
     wire [255:0] merge_data = merge_0_data | merge_1_data;
     wire merge_last = merge_1_last;
@@ -118,52 +121,97 @@ module top_output (
     // were, and the next beat overwrites it.
     wire [3:0] buffer_load = {4{push}} & write_select;
 
-    clock_gate u_buffer_0_gate (
+    // One gate for each half of an entry, since the halves stand on either side of the gate unit
+    clock_gate u_buffer_0_low_gate (
         .clk         (clk),
         .enable      (buffer_load[0]),
         .test_enable (scan_en),
-        .gated_clk   (buffer_clk[0])
+        .gated_clk   (buffer_low_clk[0])
     );
 
-    clock_gate u_buffer_1_gate (
+    clock_gate u_buffer_1_low_gate (
         .clk         (clk),
         .enable      (buffer_load[1]),
         .test_enable (scan_en),
-        .gated_clk   (buffer_clk[1])
+        .gated_clk   (buffer_low_clk[1])
     );
 
-    clock_gate u_buffer_2_gate (
+    clock_gate u_buffer_2_low_gate (
         .clk         (clk),
         .enable      (buffer_load[2]),
         .test_enable (scan_en),
-        .gated_clk   (buffer_clk[2])
+        .gated_clk   (buffer_low_clk[2])
     );
 
-    clock_gate u_buffer_3_gate (
+    clock_gate u_buffer_3_low_gate (
         .clk         (clk),
         .enable      (buffer_load[3]),
         .test_enable (scan_en),
-        .gated_clk   (buffer_clk[3])
+        .gated_clk   (buffer_low_clk[3])
     );
 
-    always @(posedge buffer_clk[0]) begin
-        buffer_0_data <= merge_data;
+    clock_gate u_buffer_0_high_gate (
+        .clk         (clk),
+        .enable      (buffer_load[0]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk[0])
+    );
+
+    clock_gate u_buffer_1_high_gate (
+        .clk         (clk),
+        .enable      (buffer_load[1]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk[1])
+    );
+
+    clock_gate u_buffer_2_high_gate (
+        .clk         (clk),
+        .enable      (buffer_load[2]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk[2])
+    );
+
+    clock_gate u_buffer_3_high_gate (
+        .clk         (clk),
+        .enable      (buffer_load[3]),
+        .test_enable (scan_en),
+        .gated_clk   (buffer_high_clk[3])
+    );
+
+    always @(posedge buffer_low_clk[0]) begin
+        buffer_0_data[127:0] <= merge_data[127:0];
         buffer_last[0] <= merge_last;
     end
 
-    always @(posedge buffer_clk[1]) begin
-        buffer_1_data <= merge_data;
+    always @(posedge buffer_low_clk[1]) begin
+        buffer_1_data[127:0] <= merge_data[127:0];
         buffer_last[1] <= merge_last;
     end
 
-    always @(posedge buffer_clk[2]) begin
-        buffer_2_data <= merge_data;
+    always @(posedge buffer_low_clk[2]) begin
+        buffer_2_data[127:0] <= merge_data[127:0];
         buffer_last[2] <= merge_last;
     end
 
-    always @(posedge buffer_clk[3]) begin
-        buffer_3_data <= merge_data;
+    always @(posedge buffer_low_clk[3]) begin
+        buffer_3_data[127:0] <= merge_data[127:0];
         buffer_last[3] <= merge_last;
+    end
+
+    always @(posedge buffer_high_clk[0]) begin
+        buffer_0_data[255:128] <= merge_data[255:128];
+    end
+
+    always @(posedge buffer_high_clk[1]) begin
+        buffer_1_data[255:128] <= merge_data[255:128];
+    end
+
+    always @(posedge buffer_high_clk[2]) begin
+        buffer_2_data[255:128] <= merge_data[255:128];
+    end
+
+    always @(posedge buffer_high_clk[3]) begin
+        buffer_3_data[255:128] <= merge_data[255:128];
     end
 
     wire [255:0] buffer_head = ({256{read_select[0]}} & buffer_0_data)
@@ -172,10 +220,14 @@ module top_output (
                              | ({256{read_select[3]}} & buffer_3_data);
     wire buffer_head_last = |(read_select & buffer_last);
 
+    // The next word is kept as a net of its own, so that out_load, which comes late from out_ready, meets
+    // it in a single multiplexer at each output flop.
+    (* keep *) wire [255:0] next_data = buffer_any ? buffer_head : merge_data;
+
     // A load enable rather than a clock gate, whose enable would be due a whole subtree ahead of the register
     always @(posedge clk) begin
         if (out_load) begin
-            out_data <= buffer_any ? buffer_head : merge_data;
+            out_data <= next_data;
         end
     end
 
