@@ -97,6 +97,13 @@ proc stage_members { bterm } {
         }
       }
     }
+    # A pin whose flop is already held elsewhere (the output word's, with the queue) keeps its gate
+    # beside the flop, since the flop's load multiplexer reads the gate's output too.
+    foreach member $members {
+      if { [$member isFixed] && [[$member getMaster] isSequential] } {
+        return {}
+      }
+    }
   }
   return $members
 }
