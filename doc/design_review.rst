@@ -372,7 +372,7 @@ check (``python3 -m model.check_accuracy``).
        to pins spread along the east edge; the queue's pointers and counters
        stay at ``out_ready`` (specification, Sequencing; floorplan).
      - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
-       top's global route is in runs, gla_top_route.
+       top's global route is in runs, gla_top_queue.
    * - 29
      - ``feed_ready`` leaves the gate 647 ps into the cycle (734 ps on the
        routed gate's view at SS) and ran to the input stage at the west
@@ -386,4 +386,4 @@ check (``python3 -m model.check_accuracy``).
        and a word that finds the stage empty is not delayed (specification,
        Feed).
      - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
-       top's tree stage is in runs, gla_top_route.
+       top's tree stage is in runs, gla_top_queue.

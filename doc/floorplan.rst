@@ -153,6 +153,12 @@ pin. The output register is the exception: it stands with the queue in the
 centre column, and its 1111 - 500 - 33 = 578 ps cover the wire to the pin. It places each in the free
 row span nearest to the edge at the mean height of its pins, within 10 um
 of the edge, and holds it there through global placement.
+The feed stage's flops (specification, Feed) stand at the east end of the
+middle row channel between the west lanes, at half density, about 100 um
+long, next to the mouth of the column channel that leads to the gate's feed
+pins. Placed in that column channel beside the feed pins, they met the west
+lanes' operand buses, which climb from the lanes' pins to the gate's, and
+global routing overflowed there (runs, gla_top_queue).
 ``flow/gla_top/port_release.tcl`` frees the cells again before repair.
 Placed for wirelength alone, the output flops had gathered next to the gate,
 and ``out_data[0]`` had 477 ps of wire to its pin.

@@ -297,7 +297,7 @@ Feed
 
 The input stage forwards each accepted beat to the gate as two 128-bit words
 on a valid/ready feed, elements 0 to 15 first, each with the beat's scale.
-The words pass through a feed stage at the gate's west face, a two-entry
+The words pass through a feed stage near the gate's west face, a two-entry
 buffer whose head entry drives the feed. ``feed_ready`` moves only that
 buffer; the input stage at the west edge pushes a word when a registered
 room flag, set while an entry would stay free with no word leaving, allows
@@ -467,8 +467,10 @@ Every level has full scan: ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are declared in the RTL (outputs tied low) and stitched after
 placement. Each partition has four chains. At the top, chains 0 to 3 run
 through the top's own ``clk`` flops, then the same chain of lane 0 to 3 and
-the gate, and end at the chain's top flop nearest its scan output pin, so
-that the gate's scan output does not drive the pin across the die; chain 4
+the gate, and end at the top's ``clk`` flop nearest the chain's scan output
+pin, so that the gate's scan output does not drive the pin across the die.
+The top's flops are chained in north-south bands, since M7, the only top
+layer over a partition, runs north-south; chain 4
 holds the ``reg_clk`` flops, since a chain stays in one clock domain. Clock
 gates sit behind the wrapper ``clock_gate`` (the kit's ICG, test enable on
 ``scan_en``). In

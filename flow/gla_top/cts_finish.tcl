@@ -193,6 +193,13 @@ utl::info FLW 994 "Top registers at [format %.1f [register_latency $block]] ps f
 global_connect
 detailed_placement
 
+# HOLD DELAY CELLS
+# Every stream port needs about 80 ps of hold delay at the fast corner, where the budgets' reference
+# register is timed early and the port flop late, so hold repair may use the HB delay cells, which the
+# platform's xp pattern bars. They stay barred before the tree, where the port buffers and synthesis
+# would take them as plain buffers.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # The common hook repairs timing at both corners. A hold repair that runs out of buffers (RSZ-0060)
 # leaves its misses to the routing stages and the run record instead of stopping the tree. Any other
 # error stops it.

@@ -178,27 +178,30 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 989 "$control flops behind out_ready stand at its pin"
 
 # FEED STAGE
-# The feed stage's flops and clock gate stand at the gate's feed pins on its west face, so that feed_ready,
-# which leaves the gate late, stays local (specification, Feed). They take the free spans nearest to that
-# face, in the rows at the mean height of the pins and above and below it. Its gates are left to the
-# placer, which puts them beside the flops that hold nearly all their pins.
+# The feed stage's flops and clock gate stand at the east end of the middle row channel between the west
+# lanes, next to the mouth of the column channel that leads to the gate's feed pins, so that feed_ready,
+# which leaves the gate late, stays local (specification, Feed). Placed in that column channel, beside the
+# gate's feed pins, they met the west lanes' operand buses, and global routing overflowed there. The
+# flops take the free spans nearest to the lanes' east faces, across the channel's rows, at half density.
+# Its gates are left to the placer, which puts them beside the flops that hold nearly all their pins.
 set gate ""
+set west_lanes {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "gla_gate" } {
     set gate $inst
   }
 }
-set feed_y {}
-foreach iterm [$gate getITerms] {
-  if { [string match feed_* [[$iterm getMTerm] getName]] } {
-    lassign [$iterm getAvgXY] found x y
-    lappend feed_y $y
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] xMax] <= [[$gate getBBox] xMin] } {
+    lappend west_lanes [$inst getBBox]
   }
 }
-if { [llength $feed_y] == 0 } {
-  utl::error FLW 990 "[$gate getName] has no feed pins"
+if { [llength $west_lanes] != 2 } {
+  utl::error FLW 990 "Expected two partitions west of [$gate getName], found [llength $west_lanes]"
 }
-set feed_y [expr { [tcl::mathop::+ {*}$feed_y] / [llength $feed_y] }]
+lassign [lsort -command { apply { { a b } { expr { [$a yMin] - [$b yMin] } } } } $west_lanes] lower upper
+set feed_face [expr { min([$lower xMax], [$upper xMax]) }]
+set feed_y [expr { ([$lower yMax] + [$upper yMin]) / 2 }]
 set feed_y [expr { [$core yMin] + ($feed_y - [$core yMin]) / $row_height * $row_height }]
 set feed_members {}
 foreach inst [$block getInsts] {
@@ -210,7 +213,7 @@ if { [llength $feed_members] == 0 } {
   utl::error FLW 991 "No flop of the feed stage found"
 }
 foreach inst $feed_members {
-  dict set targets $inst [list [list face [[$gate getBBox] xMin]] $feed_y]
+  dict set targets $inst [list [list face $feed_face] $feed_y]
 }
 
 # ROW OCCUPANCY
@@ -228,18 +231,19 @@ foreach inst [$block getInsts] {
 
 # PLACEMENT
 # Each member takes the free span nearest to the edge in its row, or in the rows next to it: six rows
-# each way at the stream pins, and up to 60 at the gate's face, whose channel row holds six flops.
+# each way at the stream pins, and the whole middle channel, up to 100 um from the lanes' faces, for the
+# feed stage.
 set placed [dict create west 0 east 0 face 0]
 set reach [expr { 10 * [$block getDbUnitsPerMicron] }]
 set near_rows {0}
-for { set offset 1 } { $offset <= 60 } { incr offset } {
+for { set offset 1 } { $offset <= 16 } { incr offset } {
   lappend near_rows $offset -$offset
 }
 dict for {inst target} $targets {
   lassign $target side y0
   set width [[$inst getMaster] getWidth]
   set location ""
-  set rows_tried [expr { [lindex $side 0] eq "face" ? 121 : 13 }]
+  set rows_tried [expr { [lindex $side 0] eq "face" ? 33 : 13 }]
   foreach rows_off [lrange $near_rows 0 [expr { $rows_tried - 1 }]] {
     set y [expr { $y0 + $rows_off * $row_height }]
     if { ![dict exists $rows_by_y $y] } {
@@ -248,11 +252,11 @@ dict for {inst target} $targets {
     set row ""
     foreach candidate [dict get $rows_by_y $y] {
       if { [lindex $side 0] eq "face" } {
-        # The row that ends nearest to the face, west of it
-        set edge [expr { [[$candidate getBBox] xMax] <= [lindex $side 1] ? [[$candidate getBBox] xMax] - [lindex $side 1] : "" }]
-        if { $edge eq "" } {
+        # A row that starts west of the face
+        if { [[$candidate getBBox] xMin] >= [lindex $side 1] } {
           continue
         }
+        set edge 0
       } else {
         set edge [expr { $side eq "west" ? -[[$candidate getBBox] xMin] : [[$candidate getBBox] xMax] }]
       }
@@ -266,11 +270,18 @@ dict for {inst target} $targets {
     }
     set box [$row getBBox]
     set spans [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }]
-    for { set step 0 } { $step * $site_width + $width <= [$box dx] && $step * $site_width <= $reach } { incr step } {
+    set row_end [$box xMax]
+    set row_reach $reach
+    if { [lindex $side 0] eq "face" } {
+      set row_end [expr { min([$box xMax], [lindex $side 1]) }]
+      set row_end [expr { $row_end - ($row_end - [$box xMin]) % $site_width }]
+      set row_reach [expr { 10 * $reach }]
+    }
+    for { set step 0 } { $step * $site_width + $width <= [$box dx] && $step * $site_width <= $row_reach } { incr step } {
       if { $side eq "west" } {
         set x [expr { [$box xMin] + $step * $site_width }]
       } elseif { [lindex $side 0] eq "face" } {
-        set x [expr { [$box xMax] - $width - $step * $site_width }]
+        set x [expr { $row_end - $width - $step * $site_width }]
       } else {
         set x [expr { [$box xMax] - $width - $step * $site_width }]
       }
@@ -298,7 +309,9 @@ dict for {inst target} $targets {
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   odb::dbBoolProperty_create $inst port_stage 1
-  dict lappend taken $y [list $x [expr { $x + $width }]]
+  # The feed stage leaves a flop's width free west of each flop, for the channel's repeaters and its own gates
+  set gap [expr { [lindex $side 0] eq "face" ? $width : 0 }]
+  dict lappend taken $y [list [expr { $x - $gap }] [expr { $x + $width }]]
   dict incr placed [lindex $side 0]
 }
-utl::info FLW 987 "Placed [dict get $placed west] cells at the west stream pins, [dict get $placed east] at the east and [dict get $placed face] at the gate's feed pins"
+utl::info FLW 987 "Placed [dict get $placed west] cells at the west stream pins, [dict get $placed east] at the east and [dict get $placed face] in the feed stage"

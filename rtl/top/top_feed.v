@@ -1,4 +1,4 @@
-// Feed stage: a two-entry buffer at the gate unit's west face.
+// Feed stage: a two-entry buffer near the gate unit's west face.
 module top_feed (
     input  wire         clk,
     input  wire         logic_reset_n,

@@ -71,6 +71,16 @@ foreach inst [$block getInsts] {
 # A serpentine walks points in bands across the core. A band height of sqrt(3 area / points)
 # roughly balances the vertical and horizontal steps between neighbours.
 proc scan_serpentine { points } {
+  # Bands run north-south where the level has partitions: M7, the only top layer over a partition, is
+  # vertical, so a link across a partition can cross it only in y.
+  if { $::scan_columns } {
+    set swapped {}
+    foreach point $points {
+      lassign $point item x y
+      lappend swapped [list $item $y $x]
+    }
+    set points $swapped
+  }
   set x_min 1e18
   set y_min 1e18
   set x_max -1e18
@@ -101,6 +111,18 @@ proc scan_serpentine { points } {
 # Each clock's flops are taken one clock branch at a time (the net on their clock pins, behind
 # its clock gate), the branches in serpentine order of their centres, so that most links join
 # flops of one branch. Links across branches met skews of up to 300 ps and needed hold buffers.
+# A partition is a block with scan ports of its own, unlike an SRAM
+set ::scan_columns 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    foreach mterm [$master getMTerms] {
+      if { [string match scan_* [$mterm getName]] } {
+        set ::scan_columns 1
+      }
+    }
+  }
+}
 set order_of_clock [dict create]
 dict for {clock flops} $flops_of_clock {
   set members [dict create]
@@ -166,8 +188,37 @@ proc scan_remove_dead_drivers { net } {
 # loads at its far end, so the top's own flops come first, but for one: the chain's flop
 # nearest its scan output pin takes the last partition's scan output and drives the pin,
 # so that the partitions' wire to the pin is not timed against the port's budget.
+# Each such chain's terminal flop is the nearest of the clock's flops to its pin, not only of its own
+# members, since a chain's share of the serpentine can lie far from the pins.
 dict for {clock chains} $chains_of_clock {
   set order [dict get $order_of_clock $clock]
+  set terminals [dict create]
+  foreach chain $chains {
+    set passes 0
+    foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set passes 1
+      }
+    }
+    if { !$passes || [llength $order] < 2 * [llength $chains] } {
+      continue
+    }
+    set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set nearest ""
+    foreach inst $order {
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        set terminal $inst
+      }
+    }
+    dict set terminals $chain $terminal
+    set order [lsearch -all -inline -not -exact $order $terminal]
+  }
+
   set count [llength $order]
   set chain_total [llength $chains]
   for { set j 0 } { $j < $chain_total } { incr j } {
@@ -187,22 +238,7 @@ dict for {clock chains} $chains_of_clock {
     }
 
     set members [lrange $order $first $last]
-    set terminal ""
-    if { [llength $onward] > 0 && [llength $members] > 1 } {
-      set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-      set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-      set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-      set nearest 1e18
-      foreach inst $members {
-        lassign [$inst getLocation] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $distance < $nearest } {
-          set nearest $distance
-          set terminal $inst
-        }
-      }
-      set members [lsearch -all -inline -not -exact $members $terminal]
-    }
+    set terminal [expr { [dict exists $terminals $chain] ? [dict get $terminals $chain] : "" }]
 
     set previous $input_net
     set wire 0
@@ -248,7 +284,7 @@ dict for {clock chains} $chains_of_clock {
       $port connect $previous
       scan_remove_dead_drivers $tied
     }
-    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them[expr { $terminal ne "" ? ", [$terminal getName] last" : "" }]"
+    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 + ($terminal ne "" ? 1 : 0) }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them[expr { $terminal ne "" ? ", [$terminal getName] last" : "" }]"
   }
 }
 
