@@ -16,9 +16,13 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" $(2)
 
 results = $(WORK_HOME)/results/asap7/$(1)/base
-# A level's result is its routed database after the threshold-swap ECO (make eco-LEVEL): sign-off, the views,
+# A level's result is its routed database after the threshold-swap ECO (make eco-LEVEL, flow variant eco), and
+# on the gate after the routed ECO as well (make eco-route-LEVEL, flow variant eco_route): sign-off, the views,
 # the scan simulation and the hand-off read it.
-signed = $(WORK_HOME)/results/asap7/$(1)/eco
+ROUTED_ECO := gla_gate
+result_stage = $(if $(filter $(1),$(ROUTED_ECO)),eco-route,eco)
+result_variant = $(if $(filter $(1),$(ROUTED_ECO)),eco_route,eco)
+signed = $(WORK_HOME)/results/asap7/$(1)/$(call result_variant,$(1))
 
 .PHONY: all $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
 	$(addprefix place-,$(LEVELS)) $(addprefix check-floorplan-,$(LEVELS)) \
@@ -53,18 +57,18 @@ synth-gla_top floorplan-gla_top place-gla_top: views-gla_lane views-gla_gate
 # PARTITION VIEWS
 # One session a corner, because a second loaded corner gives every view the slow clock-to-output.
 # VIEW_SOURCE=3_place gives estimated views of a placed partition in the base variant, for an early start of
-# the top, which then needs PARTITION_VARIANT=base.
+# the top, which then needs LANE_VARIANT=base GATE_VARIANT=base.
 VIEW_SOURCE ?= 6_final
-view_stage_6_final := eco
-view_stage_3_place := place
-view_variant_6_final := eco
-view_variant_3_place := base
-view_results = $(WORK_HOME)/results/asap7/$(1)/$(view_variant_$(VIEW_SOURCE))
+view_stage_6_final = $(call result_stage,$(1))
+view_stage_3_place = place
+view_variant_6_final = $(call result_variant,$(1))
+view_variant_3_place = base
+view_results = $(WORK_HOME)/results/asap7/$(1)/$(call view_variant_$(VIEW_SOURCE),$(1))
 
 $(addprefix views-,$(PARTITIONS)): views-%:
-	$(MAKE) $(view_stage_$(VIEW_SOURCE))-$*
+	$(MAKE) $(call view_stage_$(VIEW_SOURCE),$*)-$*
 	for corner in WC TC BC; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VARIANT=$(view_variant_$(VIEW_SOURCE))) || exit 1; \
+		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VARIANT=$(call view_variant_$(VIEW_SOURCE),$*)) || exit 1; \
 		test -s $(call view_results,$*)/$*_$$corner.lib || exit 1; \
 	done
 	test -s $(call view_results,$*)/$*.lef
@@ -147,7 +151,7 @@ scan-selftest:
 # A level whose misses all stand in signoff/pending ends OPEN, with exit 0.
 final-gla_top cts-gla_top route-gla_top: views-gla_lane views-gla_gate
 
-signoff: eco-gla_lane eco-gla_gate eco-gla_top
+signoff: eco-gla_lane eco-route-gla_gate eco-gla_top
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call signed,$$level)/6_final.odb || status=1; done; \
@@ -179,22 +183,37 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(MAKE) $(call signed,$*)/6_final.gds
 
 # What the swaps leave (hold on a path with no slower flavour, slew on a long net, a clock pin over its
-# slew limit) takes new cells and a routing of their nets, in the flow variant eco_route. On the gate the
-# router stopped twice on scan-enable pins without access (DRT-1231) and did not converge within 75
-# minutes (runs, partition_eco), so this step is not yet part of sign-off.
-$(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
-	mkdir -p $(WORK_HOME)/results/asap7/$*/eco_route
-	cp $(call signed,$*)/6_1_fill.odb $(WORK_HOME)/results/asap7/$*/eco_route/6_eco_vt.odb
-	cp $(call signed,$*)/6_1_fill.sdc $(WORK_HOME)/results/asap7/$*/eco_route/6_eco_vt.sdc
-	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route FLOW_VARIANT=eco_route \
-		$(eco_settings) ECO_SOURCE=6_eco_vt ECO_RESULT=6_1_fill)
+# slew limit) takes new cells and a routing of their nets, in the flow variant eco_route. The step starts from
+# the eco variant's files, because the base's finish target merges its GDS again on every call. Each routing
+# attempt runs in a session of its own, and one that stops on pins without access (DRT-1231) has saved the
+# database with those nets unrouted for the next. The edit step also loads the typical corner, at which
+# sign-off judges clock slew. This step is not yet part of sign-off.
+route_results = $(WORK_HOME)/results/asap7/$(1)/eco_route
+route_logs = $(WORK_HOME)/logs/asap7/$(1)/eco_route
+route_settings = $(eco_settings) FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
+
+$(addprefix eco-route-,$(LEVELS)): eco-route-%: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
+	mkdir -p $(call route_results,$*)
+	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
+	cp $(call signed,$*)/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
+	cp $(call signed,$*)/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(route_settings))
+	test -s $(call route_results,$*)/6_1_fill.odb || for attempt in 1 2 3; do \
+		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(route_settings)) && break; \
+		grep -q DRT-1231 $(call route_logs,$*)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
+	done
+	test -s $(call route_results,$*)/6_1_fill.odb
+	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco_route)
+	cp $(call route_results,$*)/6_1_fill.sdc $(call route_results,$*)/6_final.sdc
+	cp $(call results,$*)/scan_chains.txt $(call route_results,$*)/
+	test -s $(call route_results,$*)/6_final.gds
 
 .PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-route-,$(LEVELS))
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
-handoff: eco-gla_lane eco-gla_gate eco-gla_top views-gla_lane views-gla_gate
+handoff: eco-gla_lane eco-route-gla_gate eco-gla_top views-gla_lane views-gla_gate
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 		for kind in gds v spef sdc; do cp $(call signed,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \

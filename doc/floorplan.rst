@@ -169,13 +169,16 @@ obstruct only M1 to M6. With the partitions so typed, 20 test nets from the
 north edge channel to the south edge channel across lane 1 went round the
 lane through the channels (9,663 um, none on M7); typed as core cells, they
 went straight over it on M7 (6,520 um). ``flow/grt_blocks.tcl`` therefore
-wraps ``global_route`` so that it sees the partitions as core cells, and
-every other step, pin access and detailed routing among them, as blocks
-with their obstructions on M1 to M6. North-south wires may then cross the
-gate and the lanes on M7, while east-west wires still use the row channels
-and the open ends of the centre column, since M7 is the only top layer over
-a partition. Each of the four mouths where a column channel meets an open end
-carries the 256 result wires of the lane beside it.
+wraps ``global_route`` so that it sees the gate as a core cell, and every
+other step, pin access and detailed routing among them, as a block with its
+obstructions on M1 to M6. Half of each merge bus then crosses the gate on
+M7. The lanes stay blocks: typed as core cells, the pins of lanes 1 and 3,
+the copies mirrored in x, fell in gcells without horizontal capacity, and
+the overflow grew at their pin faces (runs, gla_top_queue). East-west wires
+use the row channels and the open ends of the centre column, since M7 is
+the only top layer over a partition. Each of the four mouths where a column
+channel meets an open end carries the 256 result wires of the lane beside
+it.
 
 The output merge has a merge register for each pair of lanes (specification,
 Sequencing): lanes 0 and 1 share one, north of the gate, and lanes 2 and 3

@@ -468,10 +468,8 @@ Every level has full scan: ``scan_en``, ``test_mode``, ``scan_in`` and
 placement. Each partition has four chains. At the top, chains 0 to 3 run
 through the top's own ``clk`` flops, then the same chain of lane 0 to 3 and
 the gate, and end at the top's ``clk`` flop nearest the chain's scan output
-pin, so that the gate's scan output does not drive the pin across the die.
-The top's flops are chained in north-south bands, since M7, the only top
-layer over a partition, runs north-south; chain 4
-holds the ``reg_clk`` flops, since a chain stays in one clock domain. Clock
+pin, so that the gate's scan output does not drive the pin across the die;
+chain 4 holds the ``reg_clk`` flops, since a chain stays in one clock domain. Clock
 gates sit behind the wrapper ``clock_gate`` (the kit's ICG, test enable on
 ``scan_en``). In
 ``shift`` mode ``scan_en`` and ``test_mode`` are 1.

@@ -85,6 +85,18 @@ eco gla_gate, SDC last  GDS              +11.6    0        -4.8    0        n/a 
 eco gla_lane, SDC last  GDS              +25.9    0        +3.8    0        n/a     n/a          `partition_eco`_
 eco-route gla_gate      detailed, halted n/a      n/a      n/a     n/a      539     n/a          `partition_eco`_
 signoff gla_gate, eco 2 full sign-off    +15.3    0        -4.8    0        0       6,889 um2    `gla_gate_signoff`_
+grt gla_top, M7 test    global, 5 iter.  n/a      n/a      n/a     34,956   n/a     n/a          `gla_top_queue`_
+place gla_top, A        detailed place   -543.3   n/a      n/a     n/a      n/a     7,996 cells  `gla_top_queue`_
+tree gla_top, B         clock tree       -84.0    n/a      -14.0   n/a      n/a     8,022 cells  `gla_top_queue`_
+place gla_top, C        detailed place   -409.3   n/a      n/a     n/a      n/a     7,996 cells  `gla_top_queue`_
+grt gla_top, D          global, stopped  -25.8    n/a      -131.3  3,772    n/a     n/a          `gla_top_queue`_
+grt gla_top, E          global, stopped  +0.1     n/a      -59.4   863      n/a     n/a          `gla_top_queue`_
+grt gla_top, F          global, stopped  +0.1     n/a      -84.8   2,321    n/a     7,996 cells  `gla_top_queue`_
+grt gla_top, G          global, stopped  +0.1     n/a      -84.8   6,373    n/a     n/a          `gla_top_queue`_
+grt gla_top, H          global, stopped  -16.2    n/a      -46.6   901      n/a     7,996 cells  `gla_top_queue`_
+eco-route gla_gate      GDS              +11.6    0        -1.7    0        0       n/a          `partition_eco`_
+eco-route gla_lane      GDS              +25.4    0        -0.6    0        0       n/a          `partition_eco`_
+signoff gla_gate, route full sign-off    +15.3    0        +4.4    0        0       n/a          `partition_eco`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -98,6 +110,7 @@ signoff gla_gate, eco 2 full sign-off    +15.3    0        -4.8    0        0   
 .. _gla_top_place: gla_top_place.rst
 .. _flat_timing: flat_timing.rst
 .. _partition_route: partition_route.rst
+.. _gla_top_queue: gla_top_queue.rst
 .. _gla_gate_signoff: gla_gate_signoff.rst
 .. _gla_top_route: gla_top_route.rst
 .. _top_merge: top_merge.rst

@@ -150,18 +150,103 @@ second run shared the machine, and the run was stopped at the 23rd.
 Chains in north-south bands
 ---------------------------
 
-The stitcher ordered each clock branch's flops in east-west bands of about
-31 um, so each band that spans the gate's height linked flops on its two
-sides straight over it, where the top has no east-west layer. At the top the
-bands now run north-south, so a link that crosses a partition does so on
-M7. On the floorplan of E, the number of links whose ends lie on either side
-of a partition in x fell from 21 to 3, and the chains' wire from 20,608 um to
-18,810 um.
+The stitcher orders each clock branch's flops in east-west bands of about
+31 um, so each band that spans the gate's height links flops on its two
+sides straight over it, where the top has no east-west layer. For run F the
+bands ran north-south at the top, so that a link across a partition would
+cross it on M7. On the floorplan of E, the number of links whose ends lie on
+either side of a partition in x fell from 21 to 3, and the chains' wire from
+20,608 um to 18,810 um. Run H went back to east-west bands (see below).
+
+Runs F and G
+------------
+
+Run F took the north-south chains through the tree with the HB cells freed
+only in the tree stage's hook::
+
+    placement     worst setup slack at WC: -113.8 ps  (u_output.out_data[196] to its pin)
+    tree stage    worst slack max 0.11
+                  worst slack min -84.84              (port registers)
+                  1,813 hold cells, 1,807 of them HB4xp67, none in the port buffers
+
+Its global route overflowed less early and then diverged::
+
+    congestion-5.rpt:  2,214 gcells, overflow 2,876
+    congestion-10.rpt:   766 gcells, overflow 1,427
+    congestion-15.rpt:   483 gcells, overflow 1,130
+    congestion-20.rpt:   185 gcells, overflow   842
+    congestion-25.rpt: 1,535 gcells, overflow 2,321
+
+At 25 iterations 96% of the overflow was horizontal, in the 25 um column at
+x 425 to 450 um, y 60 to 260 um: the pin faces of lanes 1 and 3, the copies
+mirrored in x, with their result buses (``u_output.lane1_data``,
+``lane3_data``) and operand buses named most. Lanes 0 and 2, whose pin faces
+mirror these across the gate, showed none. A first global route without
+extra iterations on F's tree database, in a scratch session, put 843 of its
+5,960 overflow in the single column of gcells at x 425.79 to 426.36 um
+(gcells of 0.57 um), whose east edge meets those lanes' faces at
+x 426.32 um, and 205 at the gate's west face; lanes 0 and 2's faces had
+none. Asking for the gcell grid moved by 0.28 um (``global_route
+-grid_origin``) gave an identical report, so either the option did not take
+or the grid is not the cause; the cause is not yet known.
+
+Run G typed only the gate as a core cell, so that the lanes' pins were
+handled as block pins again. With the north-south chains, which now had to
+go round the lanes, it was worse at once: 6,373 overflow after five
+iterations, 4,304 gcells of it vertical and 846 naming scan links. It was
+stopped and the change taken back.
+
+Run H: only the gate open to M7, and the port registers hung near the mean
+---------------------------------------------------------------------------
+
+Run H typed only the gate as a core cell for the global router, so that the
+lanes' pins were handled as block pins, went back to east-west chain bands,
+since the lanes block M7 again, and added a step to the tree hook that moves
+each register on a stream port's path that stands more than 40 ps off the
+registers' mean (early at FF or late at SS) to the register tree net that
+brings it nearest, of eight tried::
+
+    [INFO FLW-1010] u_input.in_ready$_SDFF_PP0_ from 135.6 to 54.2 ps off the mean, on clknet_leaf_8_clk_regs
+    [INFO FLW-1010] u_input.pin_valid$_SDFFE_PN0P_ from 135.1 to 59.1 ps off the mean, on clknet_leaf_8_clk_regs
+    [INFO FLW-1010] u_output.out_last$_SDFFE_PN0P_ from 65.2 to 26.8 ps off the mean, on net12044
+    [INFO FLW-1010] u_output.out_valid$_SDFF_PP0_ from 110.0 to 29.2 ps off the mean, on net12044
+    worst slack max -16.20
+    worst slack min -46.58
+
+A first version with a 30 ps threshold and sixteen nets tried also took
+output register flops 33 to 35 ps off the mean, at about a minute each (ten
+moved in the first ten minutes), and was stopped. Global
+routing::
+
+    congestion-5.rpt:  4,085 gcells, overflow 4,108
+    congestion-10.rpt: 2,095 gcells, overflow 2,096
+    congestion-15.rpt:   900 gcells, overflow   901
+
+All of it is horizontal. At 10 iterations 1,974 of the 2,096 belonged to
+seven nets that
+cross the gate straight in x at y 153 to 186 um, 282 gcells each: two scan
+links (to ``u_output.select[1]`` and ``u_output.res_ready[2]`` SI) and
+segments between repeaters that repair put at the gate's west and east
+faces for a straight wire; at 15, three of them still held 846 of the 901.
+The lanes' pin faces and the east row channel are clear.
 
 What is left
 ------------
 
-- Run F (``FLOW_VARIANT=cols``) takes the north-south chains through the
-  tree and global routing.
-- The port registers must be hung on the tree where they arrive at the mean
-  at both corners.
+- Global routing of the top (run H): keep nets from crossing the gate in x.
+  The scan links need an order that goes round the gate, and the
+  repeaters of long nets between the west and east column channels need
+  the wire round the gate, not across it, before repair places them.
+- Hold at the stream inputs (H: -46.6 ps at FF). In F, 3 of the 277
+  registers on stream port paths stood more than 50 ps from the registers'
+  mean (each pin's early arrival at FF and late arrival at SS against the
+  means of the same): ``u_input.in_ready`` +91.2 and +140.6 ps,
+  ``out_valid`` and ``out_last`` +57.9 and +91.4 ps; the input stage's data
+  flops stood within 4 ps. Against a reference register timed early and a
+  port flop timed late, 5% apart on about 600 ps of tree, every stream
+  input needs about 80 ps of delay at FF, and on ``pin_valid`` repair could
+  not add it without breaking setup. H's hook brought such flops to 27 to
+  59 ps off the mean, by the same measure.
+- ``out_data`` and ``out_ready`` paths at placement (-113.8 ps and
+  -61.4 ps in F, -126.4 ps on ``out_last`` in H) end near 0 ps after the
+  tree's repair; they have no margin.

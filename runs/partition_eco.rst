@@ -75,11 +75,63 @@ the same session evidently keeps the first attempt's partial wiring, and
 the source of the first pass's 279 markers on an untouched routed database
 was not traced. The step stays out of sign-off as ``make eco-route-LEVEL``.
 
+The markers on an untouched database
+------------------------------------
+
+A detailed route of an untouched copy of the gate's ECO database (fillers
+removed, nothing changed) reported the same markers: 249 after the first
+pass (M1 82, M2 166, M3 1, all metal spacing) and 249 after the second, with
+the wire length (365,452 um) and via count (472,124) of the base route
+unchanged. Every one of them involves one of the 79 clock nets that carry
+the tree's ``CTS_NDR_*`` rules, which double the spacing, and 214 of them
+lie against VDD or VSS. Read back from the database, those nets' wires are
+held to the doubled spacing; the sign-off routing check holds them to the
+LEF spacing and passes them. The DRT-1231 stops came from the router
+ripping up untouched nets around those markers, and the retry's doubled
+count from the same session setting up its region query again.
+
+``flow/eco_route.tcl`` now has two steps. The edit step chooses, inserts and
+legalizes the cells, destroys the touched wires, routes them globally and
+saves ``6_eco_edit.odb``. The routing step runs in a session of its own:
+nets that keep their wires lose their non-default rule for the route and
+get it back afterwards, and a DRT-1231 stop destroys the named nets' wires,
+saves the database and ends the session, so that the Makefile's next
+attempt starts from it. The step fails if the marker report is not empty.
+
+================ ==================================== =====================================
+                 gla_gate                             gla_lane
+================ ==================================== =====================================
+cells added      HB3xp67 before ``sum_high_b[18]``    BUFx6f before ``wire12937/A``;
+                 SI; BUFx24 before ``u_port.last``    BUFx24 before ``stored[225]`` CLK
+                 CLK
+legalization     1.4 um in all                        46.3 um in all
+markers by pass  30, 1, 0                             46, 0
+detailed route   36 min, 15.8 GB                      58 min, 23.1 GB
+================ ==================================== =====================================
+
+In the flow's own report the gate's scan link went from -10.75 to
++35.60 ps of hold at BC and the clock pin's slew from 74.9 to 32.8 ps; the
+lane's pin from 328.2 to 83.5 ps. A full sign-off run of the gate's routed
+ECO database (``signoff run`` with the configuration's files pointed at
+it)::
+
+    figures: setup_slack_ns=0.015257 hold_slack_ns=0.004375 clock_slew_ps=29.999
+    slack    pending/*  nothing fails under the pending row gla_gate:slack: remove the row
+    clocks   pending/*  nothing fails under the pending row gla_gate:clocks: remove the row
+
+Every timing, clock and electrical item passed. The gate's result is now
+its routed ECO database (the Makefile's ``ROUTED_ECO``), its views were
+written from it, the top reads them, and the two pending rows are gone.
+
+The lane's BUFx24 was chosen because its clock pin read 60.65 ps of slew at
+SS, while sign-off judges the 60 ps limit at TT, where the lane already
+passed. Its extra clock delay broke hold at FF by 2.86 ps
+(``query_read[106]`` to ``stored[225]`` SI) in that lane's sign-off run,
+which was stopped before drc, ir, gatesim, mutants and rtl had finished.
+The lane's result stays its threshold-swap ECO database.
+
 What is left
 ------------
 
-- Gate hold on the scan link (-4.8 ps at FF) and the clock pin's slew
-  (71 ps at TT), and the lane's slew at ``wire12937/A`` (328 ps): each
-  needs a new cell and routing.
-- The routed ECO: a fresh session for each retry, and the first pass's
-  markers on the untouched database.
+- The lane's routed ECO with clock pins judged at TT and hold checked behind
+  any new clock buffer.

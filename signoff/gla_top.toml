@@ -21,9 +21,9 @@ lib = { slow = "build/flow/results/asap7/gla_lane/eco/gla_lane_WC.lib", typical 
 
 [[macro]]
 name = "gla_gate"
-lef = "build/flow/results/asap7/gla_gate/eco/gla_gate.lef"
-gds = "build/flow/results/asap7/gla_gate/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/gla_gate/eco/gla_gate_WC.lib", typical = "build/flow/results/asap7/gla_gate/eco/gla_gate_TC.lib", fast = "build/flow/results/asap7/gla_gate/eco/gla_gate_BC.lib" }
+lef = "build/flow/results/asap7/gla_gate/eco_route/gla_gate.lef"
+gds = "build/flow/results/asap7/gla_gate/eco_route/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gla_gate/eco_route/gla_gate_WC.lib", typical = "build/flow/results/asap7/gla_gate/eco_route/gla_gate_TC.lib", fast = "build/flow/results/asap7/gla_gate/eco_route/gla_gate_BC.lib" }
 
 [files]
 synth = "build/flow/results/asap7/gla_top/base/1_2_yosys.v"

@@ -9,21 +9,23 @@ export SDC_FILE = $(PROJECT)/constraints/gla_top_func.sdc
 
 # PARTITIONS
 # Each partition enters as a macro with its placed abstract and its own timing view at each corner.
-# They come from each partition's ECO variant, or from its base variant for views of a placed partition.
+# They come from each partition's result (the lane's ECO variant, the gate's routed ECO variant), or from
+# its base variant for views of a placed partition.
 PARTITION_RESULTS = $(WORK_HOME)/results/asap7
-PARTITION_VARIANT ?= eco
+LANE_VARIANT ?= eco
+GATE_VARIANT ?= eco_route
 export SYNTH_BLACKBOXES = gla_lane gla_gate
-export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/gla_lane/$(PARTITION_VARIANT)/gla_lane.lef \
-                         $(PARTITION_RESULTS)/gla_gate/$(PARTITION_VARIANT)/gla_gate.lef
-export ADDITIONAL_LIBS = $(PARTITION_RESULTS)/gla_lane/$(PARTITION_VARIANT)/gla_lane_WC.lib \
-                         $(PARTITION_RESULTS)/gla_gate/$(PARTITION_VARIANT)/gla_gate_WC.lib
+export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane.lef \
+                         $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate.lef
+export ADDITIONAL_LIBS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane_WC.lib \
+                         $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate_WC.lib
 
 include $(PROJECT)/flow/common.mk
 
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-                      $(PARTITION_RESULTS)/gla_lane/$(PARTITION_VARIANT)/gla_lane_BC.lib \
-                      $(PARTITION_RESULTS)/gla_gate/$(PARTITION_VARIANT)/gla_gate_BC.lib
+                      $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane_BC.lib \
+                      $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate_BC.lib
 
 # FLOORPLAN
 # Four lanes and the gate with channels of at most 12 um, in an outline of exactly 2:1.

@@ -24,17 +24,23 @@ proc delay_branch { pins cell } {
   return [get_pins $name/A]
 }
 
-proc register_latency { block } {
-  set total 0.0
+proc register_means { } {
+  set early 0.0
+  set late 0.0
   set count 0
   foreach pin [all_registers -clock clk -clock_pins] {
     if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
-    set total [expr { $total + [get_property $pin arrival_min_rise] }]
+    set early [expr { $early + [get_property $pin arrival_min_rise] }]
+    set late [expr { $late + [get_property $pin arrival_max_rise] }]
     incr count
   }
-  return [expr { $total / $count }]
+  return [list [expr { $early / $count }] [expr { $late / $count }]]
+}
+
+proc register_latency { block } {
+  return [lindex [register_means] 0]
 }
 
 if { [$block findNet clk_regs] eq "NULL" } {
@@ -190,6 +196,102 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 994 "Top registers at [format %.1f [register_latency $block]] ps fast, $::delay_count clock buffers added"
+
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival of the top's registers, and sign-off holds every
+# register on a stream port's path to within 5% of the period (55.5 ps) of it at each corner. The register
+# tree spreads its leaves over the die, so a port register more than 40 ps off the mean, early at FF or
+# late at SS, is moved to the register tree net that brings it nearest, of eight tried one by one.
+proc port_registers { block } {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if { ![regexp {^(in|out)_} [$bterm getName]] } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set frontier [list [$bterm getNet]]
+    for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if { [$master isBlock] || ($input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]) } {
+            continue
+          }
+          if { [$master isSequential] } {
+            if { [[$iterm getMTerm] getName] ne "CLK" } {
+              dict set registers $inst 1
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if { ($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
+              && [llength [[$other getNet] getITerms]] < 20 } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+
+proc port_offset { inst means } {
+  set pin [get_pins [$inst getName]/CLK]
+  lassign $means early late
+  return [expr { max(abs([get_property $pin arrival_min_rise] - $early), abs([get_property $pin arrival_max_rise] - $late)) }]
+}
+
+set means [register_means]
+set tree_nets [register_tree_nets $block]
+set moved 0
+foreach inst [port_registers $block] {
+  set clock_pin [$inst findITerm CLK]
+  set home [$clock_pin getNet]
+  if { [lsearch -exact $tree_nets $home] < 0 || [port_offset $inst $means] <= 40.0 } {
+    continue
+  }
+  # The nets tried first are those whose driver, less the wire to the register, arrives nearest the mean
+  lassign [$clock_pin getAvgXY] found x y
+  lassign $means early late
+  set tried {}
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found net_x net_y
+    set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron]) }]
+    if { $net eq $home || $distance > 400 } {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_min_rise]
+    lappend tried [list [expr { abs($arrival + 0.1 * $distance + 10.0 - $early) }] $net]
+  }
+  set best $home
+  set best_offset [port_offset $inst $means]
+  set before $best_offset
+  foreach entry [lrange [lsort -real -index 0 $tried] 0 7] {
+    set net [lindex $entry 1]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set offset [port_offset $inst $means]
+    if { $offset < $best_offset } {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  estimate_parasitics -placement
+  if { $best ne $home } {
+    incr moved
+  }
+  utl::info FLW 1010 "[$inst getName] from [format %.1f $before] to [format %.1f $best_offset] ps off the mean, on [$best getName]"
+}
+utl::info FLW 1011 "$moved port registers moved on the register tree"
 global_connect
 detailed_placement
 

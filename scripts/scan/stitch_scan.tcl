@@ -71,16 +71,6 @@ foreach inst [$block getInsts] {
 # A serpentine walks points in bands across the core. A band height of sqrt(3 area / points)
 # roughly balances the vertical and horizontal steps between neighbours.
 proc scan_serpentine { points } {
-  # Bands run north-south where the level has partitions: M7, the only top layer over a partition, is
-  # vertical, so a link across a partition can cross it only in y.
-  if { $::scan_columns } {
-    set swapped {}
-    foreach point $points {
-      lassign $point item x y
-      lappend swapped [list $item $y $x]
-    }
-    set points $swapped
-  }
   set x_min 1e18
   set y_min 1e18
   set x_max -1e18
@@ -111,18 +101,6 @@ proc scan_serpentine { points } {
 # Each clock's flops are taken one clock branch at a time (the net on their clock pins, behind
 # its clock gate), the branches in serpentine order of their centres, so that most links join
 # flops of one branch. Links across branches met skews of up to 300 ps and needed hold buffers.
-# A partition is a block with scan ports of its own, unlike an SRAM
-set ::scan_columns 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] } {
-    foreach mterm [$master getMTerms] {
-      if { [string match scan_* [$mterm getName]] } {
-        set ::scan_columns 1
-      }
-    }
-  }
-}
 set order_of_clock [dict create]
 dict for {clock flops} $flops_of_clock {
   set members [dict create]

@@ -8,36 +8,37 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_top after its clock tree](runs/gla_top_congestion.png)
+![gla_top after placement](runs/gla_top_queue_place.png)
 
-*`gla_top` after its clock tree (668 x 334 um, a 2:1 outline): the four
-lanes in the quadrants, mirrored so that their pins face the gate in the
-centre column, the top's own cells (blue) in the channels, spare groups in
-red, and in magenta the gcells that global routing left overflowed, in and
-over the row channel between the east lanes (runs, gla_top_tree).*
+*`gla_top` after placement (668 x 334 um, a 2:1 outline): the four lanes in
+the quadrants, mirrored so that their pins face the gate in the centre
+column, the output merge and queue (blue) in the open ends north and south
+of the gate, the input and feed stages in the west middle channel, and the
+spare groups in red (runs, gla_top_queue).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and flow are complete at full size. Both partitions are routed clean,
-through the threshold-swap ECO stage, streamed to GDS and through full
-`signoff` runs. `gla_lane` passes 27 checks (slack, rtl, DRC, LVS among
-them) and misses only the slew limit at one pin (328 ps against 320).
-`gla_gate` passes 25 checks, setup among them, and misses hold by 4.8 ps on
-one scan link and clock slew at one pin (71 ps at TT against 60); its rtl
-check is listed as a fault of the tool (it passes on the floorplan database
-and fails from the chain stitching on, where only scan wiring changes).
-`gla_top` was taken through its clock tree with the pipelined merge: it
-misses setup by 420 ps after the tree, and its global route overflows in the
-row channel between the east lanes, so it has no routed database yet. RTL
-freeze has not been declared.
+and flow are complete at full size. Both partitions are routed clean and
+streamed to GDS. `gla_gate`'s result is now its routed ECO database, on
+which sign-off passes every timing, clock and electrical item; its only open
+item is the rtl check, a fault of the tool (it passes on the floorplan
+database and fails from the chain stitching on, where only scan wiring
+changes). `gla_lane` passes 27 checks and misses only the slew limit at one
+pin (328 ps against 320); the routed ECO mends that pin but its first run
+also added a clock buffer that broke hold by 2.9 ps. `gla_top` now places
+its output queue in the centre column and its feed stage near the gate; after
+its clock tree it misses setup by 16 ps and hold by 47 ps at its stream
+inputs, and its global route has not reached zero overflow, so it has no
+routed database yet. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `639ca8a` (partition flow of `cc5948f`, RTL of
-`1a46975` for the partitions, ECO script of `639ca8a`) and `f757e0d` (the
-top's RTL), each recorded in the run named in the last column. The
-partitions' timing, DRC, IR drop and power are sign-off figures from their
-recorded runs (`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW the gate
-at the bench's activity); the top's are the flow's own after its clock tree.
+Figures are from commit `639ca8a` for the lane (partition flow of
+`cc5948f`, RTL of `1a46975`), from the routed ECO of this commit for the
+gate, and from this commit for the top (run H of runs, gla_top_queue), each recorded in the run named in the last column.
+The partitions' timing, DRC, IR drop and power are sign-off figures from
+their recorded runs (`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW
+the gate at the bench's activity); the top's are the flow's own after its
+clock tree.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -48,11 +49,11 @@ at the bench's activity); the top's are the flow's own after its clock tree.
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; gate and lane pass | runs, bench_and_mutants and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 7,244 at synthesis | runs, gla_top_tree |
+| top logic cells | about 10,000 | 7,996 at synthesis | runs, gla_top_queue |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.9 ps (sign-off, met); top -420.3 ps after the clock tree (`feed_ready` and the input stream) | runs, gla_gate_signoff, partition_route and gla_top_tree |
-| hold at SS and FF | clean | gate -4.8 ps on one scan link at FF (sign-off); lane +3.8 ps (sign-off, met) | same |
-| slew, capacitance, fanout | within limits | gate clean, lane one pin at 328 ps against 320; gate clock slew 71 ps at one pin at TT (60 ps limit) | runs, gla_gate_signoff |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.9 ps (sign-off, met); top -16.2 ps after the clock tree (flow's own, run H) | runs, partition_eco, partition_route and gla_top_queue |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.8 ps (sign-off, met); top -46.6 ps at its stream inputs after the tree (flow's own, run H) | same |
+| slew, capacitance, fanout | within limits | gate clean, clock slew at most 30.0 ps at TT; lane one pin at 328 ps against 320 | runs, partition_eco |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
@@ -115,22 +116,25 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- The gate misses hold by 4.8 ps at FF on one scan link whose cells have no
-  slower flavour left, and one gate clock pin has 71 ps of slew at TT
-  against 60 ps; the lane has one pin at 328 ps of slew against 320. Each
-  needs a new cell and an incremental route. `make eco-route-LEVEL` places
-  them, but its detailed route did not converge on the gate (DRT-1231 on
-  scan-enable pins; runs, partition_eco), so sign-off uses the swap-only ECO.
+- The top's global route does not reach zero overflow. With the queue in
+  the centre column the east row channel is clear. With only the gate open
+  to M7 for the router (run H), 846 of the 901 overflow left after 15
+  iterations are three nets that cross the gate straight in x (a scan link
+  and repeater segments that repair placed for a straight wire); with the
+  lanes open to M7 too, the gcells along the pin faces of lanes 1 and 3
+  overflowed instead (runs, gla_top_queue).
+- The top misses hold at its stream inputs after the tree (-46.6 ps at FF
+  in H, setup -16.2 ps): every stream input needs about 80 ps of delay at
+  FF, since the budgets' reference register is timed early and the port
+  flop late, and setup leaves no room for it on `u_input.pin_valid`. The
+  tree hook now hangs port registers nearer the registers' mean.
+- The lane's slew miss at one pin (328 ps) is mended by the routed ECO, but
+  that run also added a clock buffer, chosen at SS where sign-off judges
+  clock slew at TT, which broke hold by 2.9 ps; the lane's result stays its
+  threshold-swap database.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row); the check on the floorplan database and equivalence
   of the routed netlist to the synthesized one stand in.
-- The top: the two merge buses (512 wires) and the output queue meet in the
-  8.7 um row channel between lanes 1 and 3, where global routing overflows
-  (33,770 after 20 extra iterations); soft keep-outs on the row channels,
-  the queue flops at the east pins and the merge joined at the gate's east
-  face were all worse. After the tree it
-  misses setup by 420 ps on `feed_ready` and the input stream, and 4,036
-  hold buffers fill the channels (runs, gla_top_tree).
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
 - Flat timing, the top's sign-off run and RTL freeze wait for the routed
