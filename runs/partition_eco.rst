@@ -119,9 +119,21 @@ it)::
     slack    pending/*  nothing fails under the pending row gla_gate:slack: remove the row
     clocks   pending/*  nothing fails under the pending row gla_gate:clocks: remove the row
 
+The same run with the committed configuration, once the gate's files
+pointed at its routed ECO database and the two rows were gone
+(``signoff run signoff/gla_gate.toml -j 3``, not recorded in
+``runs/signoff.csv``)::
+
+    figures: ... power_mw=44.192 period_ns=1.111 setup_slack_ns=0.015257 hold_slack_ns=0.004375 ...
+    SIGNOFF OPEN gla_gate (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Every timing, clock and electrical item passed. The gate's result is now
 its routed ECO database (the Makefile's ``ROUTED_ECO``), its views were
-written from it, the top reads them, and the two pending rows are gone.
+written from it, the top reads them, and the two pending rows are gone. The
+committed script differs from the one that made the gate's database in its
+clock pin choice (now at TT) and in checking hold behind a new clock
+buffer. The gate's clock pin read 71 ps at TT in the earlier sign-off run,
+so it would still be chosen; the new script was not run on the gate.
 
 The lane's BUFx24 was chosen because its clock pin read 60.65 ps of slew at
 SS, while sign-off judges the 60 ps limit at TT, where the lane already

@@ -33,10 +33,12 @@ routed database yet. RTL freeze has not been declared.
 ## Targets and measured results
 
 Figures are from commit `639ca8a` for the lane (partition flow of
-`cc5948f`, RTL of `1a46975`), from the routed ECO of this commit for the
-gate, and from this commit for the top (run H of runs, gla_top_queue), each recorded in the run named in the last column.
+`cc5948f`, RTL of `1a46975`), from the routed ECO of `acdef47` for the
+gate, and from `acdef47` for the top (run H of runs, gla_top_queue), each
+recorded in the run named in the last column.
 The partitions' timing, DRC, IR drop and power are sign-off figures from
-their recorded runs (`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW
+their recorded runs (`runs/signoff.csv`, where the gate's row is still its
+threshold-swap database's; power 66.9 mW a lane and 44.2 mW
 the gate at the bench's activity); the top's are the flow's own after its
 clock tree.
 
