@@ -10,6 +10,13 @@ threads and the partitions' views of their ECO databases. Timing is the
 flow's own at SS: placement parasitics with ideal clocks up to placement,
 and the built tree after it.
 
+.. image:: gla_top_queue_place.png
+
+Run F (below) after placement. Grey: partitions. Blue: the top's cells, the
+merge in the open ends north and south of the gate with the queue in their
+two eastern columns, and the feed stage in the west middle channel. Red:
+spare groups.
+
 Global routing over the partitions
 ----------------------------------
 
@@ -228,7 +235,9 @@ cross the gate straight in x at y 153 to 186 um, 282 gcells each: two scan
 links (to ``u_output.select[1]`` and ``u_output.res_ready[2]`` SI) and
 segments between repeaters that repair put at the gate's west and east
 faces for a straight wire; at 15, three of them still held 846 of the 901.
-The lanes' pin faces and the east row channel are clear.
+The lanes' pin faces and the east row channel are clear. The run was
+stopped in its 17th extra iteration, at about two minutes an iteration, to
+free the machine for the continuous-integration check.
 
 What is left
 ------------

@@ -10,7 +10,7 @@ SRAMs) and `gla_top`.
 
 ![gla_top after placement](runs/gla_top_queue_place.png)
 
-*`gla_top` after placement (668 x 334 um, a 2:1 outline): the four lanes in
+*`gla_top` after placement, run F (668 x 334 um, a 2:1 outline): the four lanes in
 the quadrants, mirrored so that their pins face the gate in the centre
 column, the output merge and queue (blue) in the open ends north and south
 of the gate, the input and feed stages in the west middle channel, and the
