@@ -17,9 +17,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 results = $(WORK_HOME)/results/asap7/$(1)/base
 # A level's result is its routed database after the threshold-swap ECO (make eco-LEVEL, flow variant eco), and
-# on the gate after the routed ECO as well (make eco-route-LEVEL, flow variant eco_route): sign-off, the views,
-# the scan simulation and the hand-off read it.
-ROUTED_ECO := gla_gate
+# on the partitions after the routed ECO as well (make eco-route-LEVEL, flow variant eco_route): sign-off, the
+# views, the scan simulation and the hand-off read it.
+ROUTED_ECO := gla_lane gla_gate
 result_stage = $(if $(filter $(1),$(ROUTED_ECO)),eco-route,eco)
 result_variant = $(if $(filter $(1),$(ROUTED_ECO)),eco_route,eco)
 signed = $(WORK_HOME)/results/asap7/$(1)/$(call result_variant,$(1))
@@ -151,7 +151,7 @@ scan-selftest:
 # A level whose misses all stand in signoff/pending ends OPEN, with exit 0.
 final-gla_top cts-gla_top route-gla_top: views-gla_lane views-gla_gate
 
-signoff: eco-gla_lane eco-route-gla_gate eco-gla_top
+signoff: eco-route-gla_lane eco-route-gla_gate eco-gla_top
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call signed,$$level)/6_final.odb || status=1; done; \
@@ -195,8 +195,8 @@ route_settings = $(eco_settings) FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_
 $(addprefix eco-route-,$(LEVELS)): eco-route-%: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
 	mkdir -p $(call route_results,$*)
 	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
-	cp $(call signed,$*)/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
-	cp $(call signed,$*)/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
+	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
+	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(route_settings))
 	test -s $(call route_results,$*)/6_1_fill.odb || for attempt in 1 2 3; do \
 		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(route_settings)) && break; \
@@ -213,7 +213,7 @@ $(addprefix eco-route-,$(LEVELS)): eco-route-%: $(WORK_HOME)/results/asap7/%/eco
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
-handoff: eco-gla_lane eco-route-gla_gate eco-gla_top views-gla_lane views-gla_gate
+handoff: eco-route-gla_lane eco-route-gla_gate eco-gla_top views-gla_lane views-gla_gate
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 		for kind in gds v spef sdc; do cp $(call signed,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \

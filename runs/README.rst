@@ -97,6 +97,8 @@ grt gla_top, H          global, stopped  -16.2    n/a      -46.6   901      n/a 
 eco-route gla_gate      GDS              +11.6    0        -1.7    0        0       n/a          `partition_eco`_
 eco-route gla_lane      GDS              +25.4    0        -0.6    0        0       n/a          `partition_eco`_
 signoff gla_gate, route full sign-off    +15.3    0        +4.4    0        0       n/a          `partition_eco`_
+eco-route gla_lane, TT  GDS              +25.4    0        -0.6    0        0       n/a          `partition_eco`_
+signoff gla_lane, route full sign-off    +25.4    0        +3.7    0        0       10,778 um2   `partition_eco`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

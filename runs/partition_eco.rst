@@ -142,8 +142,35 @@ passed. Its extra clock delay broke hold at FF by 2.86 ps
 which was stopped before drc, ir, gatesim, mutants and rtl had finished.
 The lane's result stays its threshold-swap ECO database.
 
+The lane, again
+---------------
+
+With clock pins read at TT the lane's edit step chose no clock buffer (its
+worst clock pin read 56.1 ps at TT, 60.65 ps at SS), only the repeater::
+
+    [INFO FLW-0960] Routing ECO: 0 hold endpoints, 1 slew pins, 0 clock pins
+    [INFO FLW-0961] BUFx6f_ASAP7_75t_SL repeater before wire12937/A
+
+Detailed routing took one attempt (markers 17, then 0; 65 minutes, 23.1 GB).
+The new hold check behind a clock buffer was tried on forced pins in
+scratch runs: it kept one buffer and refused another (-1.41 ps), and it
+would not have refused the first run's buffer, since placement estimates
+read +12.30 ps where sign-off read -2.86 ps; the choice at TT is what keeps
+that buffer out. A sign-off run of the lane's routed ECO database, with a
+copy of the configuration identical to the committed one but for the
+pending list, which still held ``gla_lane:electrical``::
+
+    figures: ... power_mw=66.909 period_ns=1.111 setup_slack_ns=0.025425 hold_slack_ns=0.003715 ...
+    SIGNOFF FAIL gla_lane (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    electrical  pending/*  nothing fails under the pending row gla_lane:electrical: remove the row
+
+The lane's result is now its routed ECO database as well, its views were
+written from it, and the row is gone. The committed configuration was not
+run again on it.
+
 What is left
 ------------
 
-- The lane's routed ECO with clock pins judged at TT and hold checked behind
-  any new clock buffer.
+- A sign-off run of each partition's routed ECO database with the
+  committed configuration and ``--record``, so that ``runs/signoff.csv``
+  holds their figures.

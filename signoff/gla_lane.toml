@@ -44,8 +44,8 @@ load_ff = 10
 
 [files]
 synth = "build/flow/results/asap7/gla_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gla_lane/eco/6_final.odb"
-gds = "build/flow/results/asap7/gla_lane/eco/6_final.gds"
+odb = "build/flow/results/asap7/gla_lane/eco_route/6_final.odb"
+gds = "build/flow/results/asap7/gla_lane/eco_route/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

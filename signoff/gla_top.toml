@@ -15,9 +15,9 @@ sdc = ["constraints/gla_top_shift.sdc"]
 
 [[macro]]
 name = "gla_lane"
-lef = "build/flow/results/asap7/gla_lane/eco/gla_lane.lef"
-gds = "build/flow/results/asap7/gla_lane/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/gla_lane/eco/gla_lane_WC.lib", typical = "build/flow/results/asap7/gla_lane/eco/gla_lane_TC.lib", fast = "build/flow/results/asap7/gla_lane/eco/gla_lane_BC.lib" }
+lef = "build/flow/results/asap7/gla_lane/eco_route/gla_lane.lef"
+gds = "build/flow/results/asap7/gla_lane/eco_route/6_final.gds"
+lib = { slow = "build/flow/results/asap7/gla_lane/eco_route/gla_lane_WC.lib", typical = "build/flow/results/asap7/gla_lane/eco_route/gla_lane_TC.lib", fast = "build/flow/results/asap7/gla_lane/eco_route/gla_lane_BC.lib" }
 
 [[macro]]
 name = "gla_gate"

@@ -9,10 +9,10 @@ export SDC_FILE = $(PROJECT)/constraints/gla_top_func.sdc
 
 # PARTITIONS
 # Each partition enters as a macro with its placed abstract and its own timing view at each corner.
-# They come from each partition's result (the lane's ECO variant, the gate's routed ECO variant), or from
-# its base variant for views of a placed partition.
+# They come from each partition's result, its routed ECO variant, or from its base variant for views of a
+# placed partition.
 PARTITION_RESULTS = $(WORK_HOME)/results/asap7
-LANE_VARIANT ?= eco
+LANE_VARIANT ?= eco_route
 GATE_VARIANT ?= eco_route
 export SYNTH_BLACKBOXES = gla_lane gla_gate
 export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane.lef \

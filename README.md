@@ -22,9 +22,10 @@ streamed to GDS. `gla_gate`'s result is now its routed ECO database, on
 which sign-off passes every timing, clock and electrical item; its only open
 item is the rtl check, a fault of the tool (it passes on the floorplan
 database and fails from the chain stitching on, where only scan wiring
-changes). `gla_lane` passes 27 checks and misses only the slew limit at one
-pin (328 ps against 320); the routed ECO mends that pin but its first run
-also added a clock buffer that broke hold by 2.9 ps. `gla_top` now places
+changes). `gla_lane`'s result is also its routed ECO database, which mends
+its one slew miss; a sign-off run of it (with the pending list of the
+time) passed 27 checks and failed only on the pending row that the fix
+made stale, which is now gone. `gla_top` now places
 its output queue in the centre column and its feed stage near the gate; after
 its clock tree it misses setup by 16 ps and hold by 47 ps at its stream
 inputs, and its global route has not reached zero overflow, so it has no
@@ -32,15 +33,13 @@ routed database yet. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `639ca8a` for the lane (partition flow of
-`cc5948f`, RTL of `1a46975`), from the routed ECO of `acdef47` for the
-gate, and from `acdef47` for the top (run H of runs, gla_top_queue), each
-recorded in the run named in the last column.
-The partitions' timing, DRC, IR drop and power are sign-off figures from
-their recorded runs (`runs/signoff.csv`, where the gate's row is still its
-threshold-swap database's; power 66.9 mW a lane and 44.2 mW
-the gate at the bench's activity); the top's are the flow's own after its
-clock tree.
+Figures are from commit `acdef47`: the partitions' routed ECO databases
+(partition flow of `cc5948f`, RTL of `1a46975`) and the top's run H (runs,
+gla_top_queue), each recorded in the run named in the last column. The
+partitions' timing, DRC, IR drop and power are sign-off figures from the
+runs in runs, partition_eco (`runs/signoff.csv` still holds the rows of
+their threshold-swap databases; power 66.9 mW a lane and 44.2 mW the gate at
+the bench's activity); the top's are the flow's own after its clock tree.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -53,9 +52,9 @@ clock tree.
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 7,996 at synthesis | runs, gla_top_queue |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.9 ps (sign-off, met); top -16.2 ps after the clock tree (flow's own, run H) | runs, partition_eco, partition_route and gla_top_queue |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.8 ps (sign-off, met); top -46.6 ps at its stream inputs after the tree (flow's own, run H) | same |
-| slew, capacitance, fanout | within limits | gate clean, clock slew at most 30.0 ps at TT; lane one pin at 328 ps against 320 | runs, partition_eco |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -16.2 ps after the clock tree (flow's own, run H) | runs, partition_eco, partition_route and gla_top_queue |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -46.6 ps at its stream inputs after the tree (flow's own, run H) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT | runs, partition_eco |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
@@ -130,10 +129,6 @@ Every open miss with its figure is in `signoff/pending`.
   FF, since the budgets' reference register is timed early and the port
   flop late, and setup leaves no room for it on `u_input.pin_valid`. The
   tree hook now hangs port registers nearer the registers' mean.
-- The lane's slew miss at one pin (328 ps) is mended by the routed ECO, but
-  that run also added a clock buffer, chosen at SS where sign-off judges
-  clock slew at TT, which broke hold by 2.9 ps; the lane's result stays its
-  threshold-swap database.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row); the check on the floorplan database and equivalence
   of the routed netlist to the synthesized one stand in.
