@@ -387,3 +387,17 @@ check (``python3 -m model.check_accuracy``).
        Feed).
      - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
        top's tree stage is in runs, gla_top_queue.
+   * - 30
+     - The top's scan chains ran through lane 0, 1, 2 and 3 in turn, so
+       three of each chain's links between partitions joined a west lane's
+       scan output to an east lane's scan input straight across the gate,
+       where the top has no east-west routing layer (12 nets; runs,
+       gla_top_queue, run H).
+     - low
+     - The chains run through lane 0, lane 2, the gate, lane 3 and lane 1:
+       down the west lanes, through the gate's north face and up the east
+       lanes (specification, Clocks, resets and modes). Scan content and
+       length are unchanged.
+     - All bench runs pass (``FIGURE chunk_cycles`` 48,855, unchanged); the
+       scan shift simulation of the routed top and the global route are in
+       runs, gla_top_detour.

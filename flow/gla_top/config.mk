@@ -19,6 +19,9 @@ export ADDITIONAL_LEFS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane.
                          $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate.lef
 export ADDITIONAL_LIBS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane_WC.lib \
                          $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate_WC.lib
+# The top's GDS holds the partitions' own, so that it is the whole chip.
+export ADDITIONAL_GDS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/6_final.gds \
+                        $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/6_final.gds
 
 include $(PROJECT)/flow/common.mk
 
@@ -49,6 +52,7 @@ export IO_PLACER_V = M5 M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/gla_top/place_skip_io.tcl
 # The flops at the stream pins are placed there by script and held through global placement.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/gla_top/port_stages.tcl
+# The same hook releases them before repair and gives nets across the gate their detour.
 export PRE_RESIZE_TCL = $(PROJECT)/flow/gla_top/port_release.tcl
 
 # CLOCK TREE
@@ -58,11 +62,13 @@ export POST_CTS_TCL = $(PROJECT)/flow/gla_top/cts_finish.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
-# The global router blocks every layer over a block's outline; the partitions obstruct M1 to M6 only, so
-# global routing sees them as core cells and routes over them on M7 (flow/grt_blocks.tcl).
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/grt_blocks.tcl
+# The global router blocks every layer over a block's outline; the gate obstructs M1 to M6 only, so
+# global routing sees it as a core cell and routes over it on M7 (flow/grt_blocks.tcl). Nets that would
+# cross the gate east-west, where the top has no layer, go round it behind buffers at its corners, placed
+# before the first repair and again before global routing (flow/gla_top/detour.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/gla_top/grt_prepare.tcl
 # The layer adjustment is set at the floorplan and kept in the database, so that placement reads the top's
-# own values as well as the global router.
+# own values as well as the global router; the hook before global routing lowers M5's and M7's.
 export FASTROUTE_TCL = $(PROJECT)/flow/gla_top/fastroute.tcl
 
 # FINISH

@@ -161,8 +161,8 @@ module gla_top (
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .test_mode        (test_mode),
-        .scan_in          (chain[4]),
-        .scan_out         (chain[5]),
+        .scan_in          (chain[2]),
+        .scan_out         (chain[3]),
         .feed_valid       (feed_valid),
         .feed_ready       (feed_ready),
         .feed_data        (feed_data),
@@ -228,8 +228,8 @@ module gla_top (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (chain[1]),
-        .scan_out    (chain[2]),
+        .scan_in     (chain[4]),
+        .scan_out    (chain[5]),
         .op_valid    (op_valid[1]),
         .op_ready    (op_ready[1]),
         .op_kind     (op_kind[1]),
@@ -253,8 +253,8 @@ module gla_top (
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
-        .scan_in     (chain[2]),
-        .scan_out    (chain[3]),
+        .scan_in     (chain[1]),
+        .scan_out    (chain[2]),
         .op_valid    (op_valid[2]),
         .op_ready    (op_ready[2]),
         .op_kind     (op_kind[2]),
@@ -356,8 +356,10 @@ module gla_top (
     );
 
     // SCAN CHAINS
-    // Chains 0 to 3 run through lane 0, 1, 2, 3 and the gate. The top's own flops
-    // are stitched onto them and onto the reg_clk chain 4 after placement.
+    // Chains 0 to 3 run through lane 0, lane 2, the gate, lane 3 and lane 1: down the
+    // west lanes, through the gate's north face and up the east lanes, so that no link
+    // between partitions crosses the gate, where the top has no east-west routing layer.
+    // The top's own flops are stitched onto them and onto the reg_clk chain 4 after placement.
     assign chain[0] = scan_in[3:0];
     assign scan_out[3:0] = chain[5];
     assign scan_out[4] = 1'b0;

@@ -218,6 +218,28 @@ dict for {clock chains} $chains_of_clock {
     set members [lrange $order $first $last]
     set terminal [expr { [dict exists $terminals $chain] ? [dict get $terminals $chain] : "" }]
 
+    # A chain that passes the partitions runs its share of the serpentine in the direction that
+    # brings its last flop nearer the first partition's scan input (counting the link from the scan
+    # input pin as well), since that link otherwise can cross the die. Chains without partitions keep
+    # the serpentine's direction.
+    if { [llength $onward] > 0 && [llength $members] > 1 } {
+      set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      set pin [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+      lassign [[lindex $onward 0] getAvgXY] found onward_x onward_y
+      if { !$found } {
+        utl::error FLW 968 "Scan input of [[[lindex $onward 0] getInst] getName] has no location"
+      }
+      set head [[lindex $members 0] getLocation]
+      set tail [[lindex $members end] getLocation]
+      set forward [expr { abs([lindex $pin 0] - [lindex $head 0]) + abs([lindex $pin 1] - [lindex $head 1]) \
+                          + abs($onward_x - [lindex $tail 0]) + abs($onward_y - [lindex $tail 1]) }]
+      set backward [expr { abs([lindex $pin 0] - [lindex $tail 0]) + abs([lindex $pin 1] - [lindex $tail 1]) \
+                           + abs($onward_x - [lindex $head 0]) + abs($onward_y - [lindex $head 1]) }]
+      if { $backward < $forward } {
+        set members [lreverse $members]
+      }
+    }
+
     set previous $input_net
     set wire 0
     set last_point {}
