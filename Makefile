@@ -65,13 +65,31 @@ view_variant_6_final = $(call result_variant,$(1))
 view_variant_3_place = base
 view_results = $(WORK_HOME)/results/asap7/$(1)/$(call view_variant_$(VIEW_SOURCE),$(1))
 
+# The views are written again only when the database that they come from is newer than the stamp of their
+# last writing. A view whose content comes out unchanged keeps its date, so that the top, whose flow stages
+# depend on the views' dates, is not rebuilt for nothing.
+view_source_6_final = $(WORK_HOME)/results/asap7/$(1)/$(call result_variant,$(1))/6_final.odb
+view_source_3_place = $(WORK_HOME)/results/asap7/$(1)/base/3_place.odb
+view_files = $(1).lef $(1)_WC.lib $(1)_TC.lib $(1)_BC.lib
+
 $(addprefix views-,$(PARTITIONS)): views-%:
 	$(MAKE) $(call view_stage_$(VIEW_SOURCE),$*)-$*
-	for corner in WC TC BC; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VARIANT=$(call view_variant_$(VIEW_SOURCE),$*)) || exit 1; \
-		test -s $(call view_results,$*)/$*_$$corner.lib || exit 1; \
+	$(MAKE) $(call view_results,$*)/views.stamp
+
+.SECONDEXPANSION:
+$(WORK_HOME)/results/asap7/%/views.stamp: $$(call view_source_$$(VIEW_SOURCE),$$(firstword $$(subst /, ,$$*)))
+	cd $(@D) && for file in $(call view_files,$(firstword $(subst /, ,$*))); do \
+		if [ -f $$file ]; then cp -p $$file $$file.previous; fi; \
 	done
-	test -s $(call view_results,$*)/$*.lef
+	for corner in WC TC BC; do \
+		$(call orfs,$(firstword $(subst /, ,$*)),run RUN_SCRIPT=$(PROJECT)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) FLOW_VARIANT=$(call view_variant_$(VIEW_SOURCE),$(firstword $(subst /, ,$*)))) || exit 1; \
+	done
+	cd $(@D) && for file in $(call view_files,$(firstword $(subst /, ,$*))); do \
+		test -s $$file || exit 1; \
+		if [ -f $$file.previous ] && cmp -s $$file $$file.previous; then touch -r $$file.previous $$file; fi; \
+		rm -f $$file.previous; \
+	done
+	touch $@
 
 # STATIC DROP ESTIMATE
 $(addprefix ir-,$(PARTITIONS)): ir-%:
@@ -192,7 +210,11 @@ route_results = $(WORK_HOME)/results/asap7/$(1)/eco_route
 route_logs = $(WORK_HOME)/logs/asap7/$(1)/eco_route
 route_settings = $(eco_settings) FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
 
-$(addprefix eco-route-,$(LEVELS)): eco-route-%: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
+# The step runs again only when the eco variant's result is newer than its own.
+$(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
+	$(MAKE) $(call route_results,$*)/6_final.gds
+
+$(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
 	mkdir -p $(call route_results,$*)
 	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
 	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb

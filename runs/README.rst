@@ -99,6 +99,12 @@ eco-route gla_lane      GDS              +25.4    0        -0.6    0        0   
 signoff gla_gate, route full sign-off    +15.3    0        +4.4    0        0       n/a          `partition_eco`_
 eco-route gla_lane, TT  GDS              +25.4    0        -0.6    0        0       n/a          `partition_eco`_
 signoff gla_lane, route full sign-off    +25.4    0        +3.7    0        0       10,778 um2   `partition_eco`_
+signoff gla_lane, rec.  full sign-off    +25.4    0        +3.7    0        0       10,778 um2   `partition_eco`_
+signoff gla_gate, rec.  full sign-off    +15.3    0        +4.4    0        0       6,889 um2    `partition_eco`_
+tree gla_top, s7        clock tree       -32.3    n/a      -42.6   n/a      n/a     n/a          `gla_top_detour`_
+grt gla_top, s7, 0.15   global, scratch  n/a      n/a      n/a     1,256    n/a     n/a          `gla_top_detour`_
+grt gla_top, s7         global route     -53.3    -1,435   -61.5   0        n/a     n/a          `gla_top_detour`_
+final gla_top, s7       GDS              -54.0    -3,537   -63.2   0        0       n/a          `gla_top_detour`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -118,6 +124,7 @@ signoff gla_lane, route full sign-off    +25.4    0        +3.7    0        0   
 .. _top_merge: top_merge.rst
 .. _gla_top_tree: gla_top_tree.rst
 .. _partition_eco: partition_eco.rst
+.. _gla_top_detour: gla_top_detour.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -168,9 +168,17 @@ The lane's result is now its routed ECO database as well, its views were
 written from it, and the row is gone. The committed configuration was not
 run again on it.
 
-What is left
-------------
+Recorded sign-off runs
+----------------------
 
-- A sign-off run of each partition's routed ECO database with the
-  committed configuration and ``--record``, so that ``runs/signoff.csv``
-  holds their figures.
+Both partitions' routed ECO databases were then run with the committed
+configurations (commit 146271f) and ``--record``, four and three cores, side
+by side; ``runs/signoff.csv`` holds their figures::
+
+    figures: ... power_mw=66.909 period_ns=1.111 setup_slack_ns=0.025425 hold_slack_ns=0.003715 ...
+    SIGNOFF PASS gla_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    figures: ... power_mw=44.192 period_ns=1.111 setup_slack_ns=0.015257 hold_slack_ns=0.004375 ...
+    SIGNOFF OPEN gla_gate (not signed off): 26 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The gate's one open item is its ``tool:`` row (runs, gla_gate_signoff).

@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
     fill_box [$inst getBBox] [binary format c3 {220 30 30}]
   }
 }
+# Cells whose names match HIGHLIGHT, when it is given, in green
+if { [info exists ::env(HIGHLIGHT)] } {
+  foreach inst [$block getInsts] {
+    if { [string match $::env(HIGHLIGHT) [$inst getName]] } {
+      fill_box [$inst getBBox] [binary format c3 {0 170 0}]
+    }
+  }
+}
 # Global-route overflow from a congestion report, when one is given
 if { [info exists ::env(CONGESTION)] } {
   set dbu [$block getDbUnitsPerMicron]

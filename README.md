@@ -18,28 +18,31 @@ spare groups in red (runs, gla_top_queue).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
 and flow are complete at full size. Both partitions are routed clean and
-streamed to GDS. `gla_gate`'s result is now its routed ECO database, on
-which sign-off passes every timing, clock and electrical item; its only open
-item is the rtl check, a fault of the tool (it passes on the floorplan
-database and fails from the chain stitching on, where only scan wiring
-changes). `gla_lane`'s result is also its routed ECO database, which mends
-its one slew miss; a sign-off run of it (with the pending list of the
-time) passed 27 checks and failed only on the pending row that the fix
-made stale, which is now gone. `gla_top` now places
-its output queue in the centre column and its feed stage near the gate; after
-its clock tree it misses setup by 16 ps and hold by 47 ps at its stream
-inputs, and its global route has not reached zero overflow, so it has no
-routed database yet. RTL freeze has not been declared.
+streamed to GDS, and their results are their routed ECO databases.
+`gla_lane` passes sign-off (SIGNOFF PASS). `gla_gate` passes every check but
+the rtl check, a fault of the tool (it passes on the floorplan database and
+fails from the chain stitching on, where only scan wiring changes), so it
+stays SIGNOFF OPEN. `gla_top` now routes no net across the gate (its scan
+chains run down the west lanes and up the east ones, and nets between the
+column channels go round the gate's corners) and its global route ends with
+no overflow. Its detailed route ends with no marker and the finish stage
+streams the whole chip's GDS with the partitions in it (runs,
+gla_top_detour). On its extracted parasitics the flow's own report misses
+setup by 54 ps and hold by 63 ps at the stream inputs, with 165 slew misses
+on the scan enable and `test_mode`; its threshold-swap ECO then met setup
+(+5.1 ps, the ECO's own estimate) but not hold (-63.6 ps). Its first
+sign-off run is still to come.
+RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `acdef47`: the partitions' routed ECO databases
-(partition flow of `cc5948f`, RTL of `1a46975`) and the top's run H (runs,
-gla_top_queue), each recorded in the run named in the last column. The
-partitions' timing, DRC, IR drop and power are sign-off figures from the
-runs in runs, partition_eco (`runs/signoff.csv` still holds the rows of
-their threshold-swap databases; power 66.9 mW a lane and 44.2 mW the gate at
-the bench's activity); the top's are the flow's own after its clock tree.
+Figures are from commit `34a461d`: the partitions' routed ECO databases
+(partition flow of `cc5948f`, RTL of `1a46975`) and the top's routed run s7
+(runs, gla_top_detour), each recorded in the run named in the last column.
+The partitions' timing, DRC, IR drop and power are sign-off figures from the
+recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW a
+lane and 44.2 mW the gate at the bench's activity); the top's are the flow's
+own final report on its extracted parasitics, not sign-off figures.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -50,17 +53,17 @@ the bench's activity); the top's are the flow's own after its clock tree.
 | mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; gate and lane pass | runs, bench_and_mutants and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 7,996 at synthesis | runs, gla_top_queue |
+| top logic cells | about 10,000 | 7,996 at synthesis (about 16,200 after repair, 7,005 of them repair buffers, routed) | runs, gla_top_queue and gla_top_detour |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -16.2 ps after the clock tree (flow's own, run H) | runs, partition_eco, partition_route and gla_top_queue |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -46.6 ps at its stream inputs after the tree (flow's own, run H) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT | runs, partition_eco |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -54.0 ps routed, at the stream inputs (flow's own, run s7) | runs, partition_eco and gla_top_detour |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -63.2 ps at its stream inputs, routed (flow's own, run s7) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 165 slew misses (scan enable, `test_mode`), no capacitance or fanout miss (flow's own) | runs, partition_eco and gla_top_detour |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; both partitions' routed chains shift without error | floorplan check, `make scan-LEVEL` |
-| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes | runs, gla_gate_signoff |
-| routing, DRC, LVS | clean | both partitions routed to zero markers; DRC and LVS pass on both | runs, partition_route and gla_gate_signoff |
+| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 0.78% on VDD in the flow's own report | runs, gla_gate_signoff and gla_top_detour |
+| routing, DRC, LVS | clean | both partitions routed to zero markers; DRC and LVS pass on both; the top routed to zero markers (router's own check; sign-off DRC and LVS not run) | runs, partition_route, gla_gate_signoff and gla_top_detour |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -117,24 +120,26 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- The top's global route does not reach zero overflow. With the queue in
-  the centre column the east row channel is clear. With only the gate open
-  to M7 for the router (run H), 846 of the 901 overflow left after 15
-  iterations are three nets that cross the gate straight in x (a scan link
-  and repeater segments that repair placed for a straight wire); with the
-  lanes open to M7 too, the gcells along the pin faces of lanes 1 and 3
-  overflowed instead (runs, gla_top_queue).
-- The top misses hold at its stream inputs after the tree (-46.6 ps at FF
-  in H, setup -16.2 ps): every stream input needs about 80 ps of delay at
-  FF, since the budgets' reference register is timed early and the port
-  flop late, and setup leaves no room for it on `u_input.pin_valid`. The
-  tree hook now hangs port registers nearer the registers' mean.
+- The top is routed and streamed, but its sign-off run has not been made.
+  On the flow's own final report it misses
+  setup by 54.0 ps and hold by 63.2 ps at the stream inputs: an input path
+  must stay under about 240 ps at SS and above about 80 ps at FF, and the
+  hold buffers put on it take it to 290 ps at SS. The tree hook's port
+  register step hangs `pin_valid` and `in_ready` on a far leaf through an
+  unbuffered wire (272 ps slew at the clock pin) and leaves `out_valid` and
+  `out_last` 135 ps off the registers' mean (runs, gla_top_detour).
+- The top has 165 slew misses on the scan enable's branches and
+  `test_mode` that the repair after global routing left.
+- The top's sign-off run is the next step (its ECO database exists in the
+  build folder); the partitions' routed ECO stages and views are now file
+  targets, so that `make eco-gla_top` no longer runs them again (runs,
+  gla_top_detour).
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row); the check on the floorplan database and equivalence
   of the routed netlist to the synthesized one stand in.
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
-- Flat timing, the top's sign-off run and RTL freeze wait for the routed
-  top.
+- Flat timing, the top's sign-off run and RTL freeze wait for the top's
+  ECO database.
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
