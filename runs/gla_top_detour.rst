@@ -185,13 +185,24 @@ up to date). Its own session, on the routed parasitics::
     worst slack min -63.59
 
 Setup is met by the swaps on that estimate; hold at the stream inputs is
-not, since no slower flavour is left on those paths. No sign-off run of the
-top has been made on it yet.
+not, since no slower flavour is left on those paths. A partial sign-off run
+on the ECO database (``signoff run signoff/gla_top.toml --only
+slack,clocks,electrical -j 8``, every miss on a pending row)::
+
+    fail hold/func/FF: -0.06591 ns (at least 0), in_valid to u_input.pin_valid$_SDFFE_PN0P_/D; 457 of 6775 endpoints miss
+    fail slew/func/SS: 149 pins over; worst _11582_/A 0.6507 ns (at most 0.32)
+    fail port_skew/func/SS/clk: 0.13255 ns (at most 0.05555), u_output.read_select[2]$_SDFFE_PN0P_/CLK at 1.008, mean 0.8751; 17 of 551 port registers over
+    fail slew/func/TT: 304.45 ps (at most 60), u_input.pin_valid$_SDFFE_PN0P_/CLK; 16 of 3117 pins over
+    figures: period_ns=1.111 setup_slack_ns=0.003906 hold_slack_ns=-0.06591
+    SIGNOFF PARTIAL gla_top (not signed off): 0 passed; open: slack, clocks, electrical
+
+Setup is met at sign-off (+3.9 ps).
 
 What is left
 ------------
 
-- The top's first full sign-off run. Before the ECO above, a dry run of
+- The top's first full sign-off run (only slack, clocks and electrical
+  were run). Before the ECO above, a dry run of
   ``make eco-gla_top`` showed that through ``final-gla_top`` it
   remade the partitions' views, whose phony target ran each partition's
   routed ECO stage again, and that stage deleted its result first. The

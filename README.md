@@ -30,8 +30,10 @@ streams the whole chip's GDS with the partitions in it (runs,
 gla_top_detour). On its extracted parasitics the flow's own report misses
 setup by 54 ps and hold by 63 ps at the stream inputs, with 165 slew misses
 on the scan enable and `test_mode`; its threshold-swap ECO then met setup
-(+5.1 ps, the ECO's own estimate) but not hold (-63.6 ps). Its first
-sign-off run is still to come.
+(+5.1 ps, the ECO's own estimate), and a partial sign-off run of the ECO
+database (slack, clocks, electrical) reads setup +3.9 ps, hold -65.9 ps at
+FF, port skew 132.6 ps and a clock-pin slew of 304 ps, all on pending rows.
+Its first full sign-off run is still to come.
 RTL freeze has not been declared.
 
 ## Targets and measured results
@@ -55,8 +57,8 @@ own final report on its extracted parasitics, not sign-off figures.
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 7,996 at synthesis (about 16,200 after repair, 7,005 of them repair buffers, routed) | runs, gla_top_queue and gla_top_detour |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -54.0 ps routed, at the stream inputs (flow's own, run s7) | runs, partition_eco and gla_top_detour |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -63.2 ps at its stream inputs, routed (flow's own, run s7) | same |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top +3.9 ps on its threshold-swap ECO database (partial sign-off run, met) | runs, partition_eco and gla_top_detour |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -65.9 ps at FF at its stream inputs (partial sign-off run, open) | same |
 | slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 165 slew misses (scan enable, `test_mode`), no capacitance or fanout miss (flow's own) | runs, partition_eco and gla_top_detour |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
