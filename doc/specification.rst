@@ -466,12 +466,14 @@ given in the interface document.
 Every level has full scan: ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are declared in the RTL (outputs tied low) and stitched after
 placement. Each partition has four chains. At the top, chains 0 to 3 run
-through the top's own ``clk`` flops, then the same chain of lane 0, lane 2,
-the gate, lane 3 and lane 1 (down the west lanes, through the gate's north
-face and up the east lanes, so that no link between partitions crosses the
-gate, over which the top has no east-west routing layer), and end at the
-top's ``clk`` flop nearest the chain's scan output pin, so that the last
-partition's scan output does not drive the pin across the die;
+from their scan input pins through the same chain of lane 0, lane 2, the
+gate, lane 3 and lane 1 (down the west lanes, through the gate's north face
+and up the east lanes, so that no link between partitions crosses the gate,
+over which the top has no east-west routing layer), as the RTL wires them,
+then through the top's own ``clk`` flops, and end at the top's ``clk`` flop
+nearest the chain's scan output pin, so that the last partition's scan
+output does not drive the pin across the die. The partitions come first so
+that each partition's scan inputs are driven as in the RTL;
 chain 4 holds the ``reg_clk`` flops, since a chain stays in one clock domain. Clock
 gates sit behind the wrapper ``clock_gate`` (the kit's ICG, test enable on
 ``scan_en``). In

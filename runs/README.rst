@@ -105,6 +105,11 @@ tree gla_top, s7        clock tree       -32.3    n/a      -42.6   n/a      n/a 
 grt gla_top, s7, 0.15   global, scratch  n/a      n/a      n/a     1,256    n/a     n/a          `gla_top_detour`_
 grt gla_top, s7         global route     -53.3    -1,435   -61.5   0        n/a     n/a          `gla_top_detour`_
 final gla_top, s7       GDS              -54.0    -3,537   -63.2   0        0       n/a          `gla_top_detour`_
+signoff gla_top, s7 eco full sign-off    +3.9     0        -65.9   0        0       2,832 um2    `gla_top_signoff`_
+flat, all levels, s7    flat timing      -30.3    -3,259   -41.4   n/a      n/a     n/a          `gla_top_signoff`_
+tree gla_top, s8        clock tree       -29.2    n/a      -36.4   n/a      n/a     n/a          `gla_top_signoff`_
+tree gla_top, s9        clock tree       -40.9    n/a      -52.7   n/a      n/a     n/a          `gla_top_signoff`_
+grt gla_top, s9         global, failed   n/a      n/a      n/a     886      n/a     n/a          `gla_top_signoff`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -125,6 +130,7 @@ final gla_top, s7       GDS              -54.0    -3,537   -63.2   0        0   
 .. _gla_top_tree: gla_top_tree.rst
 .. _partition_eco: partition_eco.rst
 .. _gla_top_detour: gla_top_detour.rst
+.. _gla_top_signoff: gla_top_signoff.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

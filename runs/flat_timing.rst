@@ -137,13 +137,43 @@ directly, and the gate's shift SDC bounds the reset to 1,111 ps while
 ``feed_ready`` has a 4 ns output delay. In the flat run that output is
 internal and the path passes.
 
+Final data
+----------
+
+The first run on final data read the partitions' recorded sign-off runs
+(their routed ECO databases) and the top's first full sign-off run (run s7's
+threshold-swap ECO database), with their netlists and their ``SS.spef`` and
+``FF.spef`` (the names hold). ``make flat-timing FLAT_RUNS=...`` on folders
+linking those runs:
+
+============ ============ ============ =====================================
+case         setup (ps)   hold (ps)    worst
+============ ============ ============ =====================================
+slow, func   -30.3        -5.1         in_data to u_input.pin_data (setup)
+slow, shift  +688.3       -5.1         u_output.buffer_2_data[211] (hold)
+fast, func   +149.5       -41.4        in_valid to u_input.pin_valid (hold)
+fast, shift  +879.6       -37.5        stream inputs, output queue (hold)
+============ ============ ============ =====================================
+
+Every case also failed the annotation::
+
+    FAIL  parasitics on every loaded net (2029 drivers bare, 9319 more without loads) test_mode u_gate/_65112_/B ...
+
+The 2,029 are the nets that cross a partition's edge. Each has its top part
+in the top's SPEF and its inside part in the partition's, and OpenSTA keeps
+them as two networks, so a driver sees only its own side's wire. The flat
+figures therefore leave out the far side's wire on those nets. Joining the
+two parts (or extracting the engine flat) is open.
+
+The hold misses are the top's own (stream inputs, output queue). The setup
+miss at the stream inputs, where the top's sign-off run met setup, is not
+traced yet. Flat, the constraints' mean runs over every register of the
+engine, the partitions' included, which moves the budgets' reference.
+
 Not checked
 -----------
 
-- No level has a final netlist or extracted SPEF yet, so ``make
-  flat-timing`` has not passed. The names ``SS.spef`` and ``FF.spef`` under
-  ``parasitics`` are assumed from sign-off's corner names and must be
-  confirmed on the first routed sign-off run.
+- ``make flat-timing`` has not passed on final data (above).
 - In ``sta`` the mean clock arrival of the SDC counts the SRAM clock pins,
   which sign-off in OpenROAD leaves out. At 34 SRAMs among over 55,000
   registers the effect is small.

@@ -36,6 +36,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
+# The register port's crossing (specification, Clocks, resets and modes; interface, Register port).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_file.acknowledge"]
+modes = ["func"]
+reason = "the request crosses into clk and the acknowledge back into reg_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_wdata", "u_reg_port.request_address"]
+modes = ["func"]
+reason = "the register port holds the request fields from before the request rises until the acknowledge is seen, and the register file uses them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+to = ["u_reg_port.reg_rdata"]
+modes = ["func"]
+reason = "the register file holds the read data from before the acknowledge rises, and the register port takes it only when the synchronized acknowledge is first seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1_n", "u_reset.u_sync.stage2_n", "u_reg_port.u_core_reset_sync.stage1_n", "u_reg_port.u_core_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer in clk and another in reg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_reset_sync.stage1_n", "u_reg_port.u_reg_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the register-port reset is asserted asynchronously and released through a two-stage reset synchronizer in reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_gate.rst_n", "u_lane*.rst_n"]
+modes = ["func"]
+reason = "each partition releases the core reset through its own two-stage reset synchronizer, which its own sign-off run checks as a reset crossing"
+
+[[allow]]
+what = "drivers"
+names = ["SPARE_G*_TIE"]
+reason = "each spare group has a tie-low cell in its gate row and one in its flop row on one tie net, so both drivers always pull low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address whose bits 1:0 are ignored (interface, Register port)"
+
 # Scan ports in functional mode carry no data, and the SDC gives them the partition budget.
 [[timing.port]]
 name = "scan_*"

@@ -67,6 +67,9 @@ export MAX_ROUTING_LAYER = M7
 # cross the gate east-west, where the top has no layer, go round it behind buffers at its corners, placed
 # before the first repair and again before global routing (flow/gla_top/detour.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/gla_top/grt_prepare.tcl
+# After the flow's timing repair, test_mode gets a buffer at its pin and the slew repair runs once more
+# with test_mode's case analysis lifted (flow/gla_top/grt_finish.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/gla_top/grt_finish.tcl
 # The layer adjustment is set at the floorplan and kept in the database, so that placement reads the top's
 # own values as well as the global router; the hook before global routing lowers M5's and M7's.
 export FASTROUTE_TCL = $(PROJECT)/flow/gla_top/fastroute.tcl

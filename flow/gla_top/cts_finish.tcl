@@ -201,7 +201,9 @@ utl::info FLW 994 "Top registers at [format %.1f [register_latency $block]] ps f
 # The port budgets count from the mean clock arrival of the top's registers, and sign-off holds every
 # register on a stream port's path to within 5% of the period (55.5 ps) of it at each corner. The register
 # tree spreads its leaves over the die, so a port register more than 40 ps off the mean, early at FF or
-# late at SS, is moved to the register tree net that brings it nearest, of eight tried one by one.
+# late at SS, is moved to the register tree net that brings it nearest, of eight tried one by one. Only nets
+# whose driver is within 60 um are tried, and none that gives the clock pin more than 50 ps of slew: in run
+# s7 a net 400 um off hung two input registers on an unbuffered wire with 304 ps of slew at their pins.
 proc port_registers { block } {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -246,6 +248,15 @@ proc port_offset { inst means } {
   return [expr { max(abs([get_property $pin arrival_min_rise] - $early), abs([get_property $pin arrival_max_rise] - $late)) }]
 }
 
+# REGISTER TREE LEAVES (flow/gla_top/clock_leaves.tcl)
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set spread {}
+dict for {branch pins} $sinks {
+  set offset [expr { [dict exists $offsets $branch] ? [dict get $offsets $branch] : 0.0 }]
+  lappend spread [branch_latency $pins $offset]
+}
+utl::info FLW 1033 "After the leaves, branches at [format %.1f [tcl::mathfunc::min {*}$spread]] to [format %.1f [tcl::mathfunc::max {*}$spread]] ps at the fast corner"
+
 set means [register_means]
 set tree_nets [register_tree_nets $block]
 set moved 0
@@ -263,7 +274,7 @@ foreach inst [port_registers $block] {
     set driver [$net getFirstOutput]
     lassign [$driver getAvgXY] found net_x net_y
     set distance [expr { (abs($net_x - $x) + abs($net_y - $y)) / double([$block getDbUnitsPerMicron]) }]
-    if { $net eq $home || $distance > 400 } {
+    if { $net eq $home || $distance > 60 } {
       continue
     }
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_min_rise]
@@ -278,7 +289,7 @@ foreach inst [port_registers $block] {
     $clock_pin connect $net
     estimate_parasitics -placement
     set offset [port_offset $inst $means]
-    if { $offset < $best_offset } {
+    if { $offset < $best_offset && [get_property [get_pins [$inst getName]/CLK] slew_max_rise] <= 50.0 } {
       set best $net
       set best_offset $offset
     }

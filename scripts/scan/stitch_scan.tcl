@@ -162,12 +162,21 @@ proc scan_remove_dead_drivers { net } {
 }
 
 # STITCHING
-# At the top, a chain that the RTL already passes through the partitions keeps those
-# loads at its far end, so the top's own flops come first, but for one: the chain's flop
-# nearest its scan output pin takes the last partition's scan output and drives the pin,
-# so that the partitions' wire to the pin is not timed against the port's budget.
+# At the top, a chain that the RTL already passes through the partitions keeps the RTL's wiring from
+# its scan input pin through the partitions, so that every partition's scan input is driven as in the
+# RTL: sign-off's equivalence checks compare the partitions' inputs, and with the top's flops ahead of
+# lane 0 (run s7) lane 0's scan inputs differed. The top's own flops follow the last partition's scan
+# output, in the direction of the serpentine that starts nearer that output, and the chain's flop
+# nearest its scan output pin comes last and drives the pin, so that no wire from the partitions to
+# the pin is timed against the port's budget. The net from the last partition is renamed, since it
+# keeps the port's name once the port has left it, and a netlist written from the database would join
+# the two (run s7: scan_out[0] to [3] had two drivers).
 # Each such chain's terminal flop is the nearest of the clock's flops to its pin, not only of its own
 # members, since a chain's share of the serpentine can lie far from the pins.
+proc scan_point_distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
 dict for {clock chains} $chains_of_clock {
   set order [dict get $order_of_clock $clock]
   set terminals [dict create]
@@ -204,49 +213,57 @@ dict for {clock chains} $chains_of_clock {
     set first [expr { $j * $count / $chain_total }]
     set last [expr { ($j + 1) * $count / $chain_total - 1 }]
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
 
-    set onward {}
+    set passes 0
     foreach iterm [$input_net getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend onward $iterm
+        set passes 1
       }
-    }
-    foreach iterm $onward {
-      $iterm disconnect
     }
 
     set members [lrange $order $first $last]
     set terminal [expr { [dict exists $terminals $chain] ? [dict get $terminals $chain] : "" }]
 
-    # A chain that passes the partitions runs its share of the serpentine in the direction that
-    # brings its last flop nearer the first partition's scan input (counting the link from the scan
-    # input pin as well), since that link otherwise can cross the die. Chains without partitions keep
-    # the serpentine's direction.
-    if { [llength $onward] > 0 && [llength $members] > 1 } {
-      set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-      set pin [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
-      lassign [[lindex $onward 0] getAvgXY] found onward_x onward_y
+    if { $passes } {
+      # The partitions first, as the RTL wires them; the top's flops from the last partition's output
+      set previous [$port getNet]
+      $port disconnect
+      $previous rename "scan_link_partitions_$chain"
+      set source [$previous getFirstOutput]
+      if { $source eq "NULL" } {
+        utl::error FLW 969 "Chain $chain: the net to scan_out\[$chain\] has no driver in the partitions"
+      }
+      lassign [$source getAvgXY] found source_x source_y
       if { !$found } {
-        utl::error FLW 968 "Scan input of [[[lindex $onward 0] getInst] getName] has no location"
+        utl::error FLW 968 "Scan output of [[$source getInst] getName] has no location"
       }
-      set head [[lindex $members 0] getLocation]
-      set tail [[lindex $members end] getLocation]
-      set forward [expr { abs([lindex $pin 0] - [lindex $head 0]) + abs([lindex $pin 1] - [lindex $head 1]) \
-                          + abs($onward_x - [lindex $tail 0]) + abs($onward_y - [lindex $tail 1]) }]
-      set backward [expr { abs([lindex $pin 0] - [lindex $tail 0]) + abs([lindex $pin 1] - [lindex $tail 1]) \
-                           + abs($onward_x - [lindex $head 0]) + abs($onward_y - [lindex $head 1]) }]
-      if { $backward < $forward } {
-        set members [lreverse $members]
+      if { [llength $members] > 1 } {
+        if { $terminal ne "" } {
+          set end [$terminal getLocation]
+        } else {
+          set pin_box [$port getBBox]
+          set end [list [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+        }
+        set start [list $source_x $source_y]
+        set head [[lindex $members 0] getLocation]
+        set tail [[lindex $members end] getLocation]
+        set forward [expr { [scan_point_distance $start $head] + [scan_point_distance $tail $end] }]
+        set backward [expr { [scan_point_distance $start $tail] + [scan_point_distance $head $end] }]
+        if { $backward < $forward } {
+          set members [lreverse $members]
+        }
       }
+    } else {
+      set previous $input_net
     }
 
-    set previous $input_net
     set wire 0
     set last_point {}
-    foreach inst $members {
+    foreach inst [concat $members [expr { $terminal ne "" ? [list $terminal] : {} }]] {
       set point [$inst getLocation]
       if { $last_point ne {} } {
-        set wire [expr { $wire + abs([lindex $point 0] - [lindex $last_point 0]) + abs([lindex $point 1] - [lindex $last_point 1]) }]
+        set wire [expr { $wire + [scan_point_distance $point $last_point] }]
       }
       set last_point $point
       set scan_input [$inst findITerm SI]
@@ -260,31 +277,15 @@ dict for {clock chains} $chains_of_clock {
       }
     }
 
-    if { [llength $onward] > 0 } {
-      foreach iterm $onward {
-        $iterm connect $previous
-      }
-      if { $terminal ne "" } {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set partitions_out [$port getNet]
-        set scan_input [$terminal findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $partitions_out
-        set output [$terminal findITerm QN]
-        if { [$output getNet] eq "NULL" } {
-          $output connect [odb::dbNet_create $block "scan_link_[$terminal getId]"]
-        }
-        $port disconnect
-        $port connect [$output getNet]
-      }
+    if { $passes } {
+      $port connect $previous
     } else {
-      set port [$block findBTerm "scan_out\[$chain\]"]
       set tied [$port getNet]
       $port disconnect
       $port connect $previous
       scan_remove_dead_drivers $tied
     }
-    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 + ($terminal ne "" ? 1 : 0) }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them[expr { $terminal ne "" ? ", [$terminal getName] last" : "" }]"
+    utl::info FLW 965 "Chain $chain ($clock): [expr { $last - $first + 1 + ($terminal ne "" ? 1 : 0) }] flops, [format %.0f [expr { $wire / double($dbu) }]] um between them[expr { $terminal ne "" ? ", [$terminal getName] last" : "" }][expr { $passes ? ", after the partitions" : "" }]"
   }
 }
 

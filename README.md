@@ -22,29 +22,29 @@ streamed to GDS, and their results are their routed ECO databases.
 `gla_lane` passes sign-off (SIGNOFF PASS). `gla_gate` passes every check but
 the rtl check, a fault of the tool (it passes on the floorplan database and
 fails from the chain stitching on, where only scan wiring changes), so it
-stays SIGNOFF OPEN. `gla_top` now routes no net across the gate (its scan
-chains run down the west lanes and up the east ones, and nets between the
-column channels go round the gate's corners) and its global route ends with
-no overflow. Its detailed route ends with no marker and the finish stage
-streams the whole chip's GDS with the partitions in it (runs,
-gla_top_detour). On its extracted parasitics the flow's own report misses
-setup by 54 ps and hold by 63 ps at the stream inputs, with 165 slew misses
-on the scan enable and `test_mode`; its threshold-swap ECO then met setup
-(+5.1 ps, the ECO's own estimate), and a partial sign-off run of the ECO
-database (slack, clocks, electrical) reads setup +3.9 ps, hold -65.9 ps at
-FF, port skew 132.6 ps and a clock-pin slew of 304 ps, all on pending rows.
-Its first full sign-off run is still to come.
+stays SIGNOFF OPEN. `gla_top` is routed without a detailed-routing marker
+and streamed with the partitions (runs, gla_top_detour), and its first full
+sign-off run (runs, gla_top_signoff) passed lock, size, design, placement,
+routing, grid, macros, sdc, bench, gate simulation, coverage, mutants, power
+and LVS, and missed hold at its stream inputs and output queue (-65.9 ps at
+FF), port skew (132.6 ps against 55.5) and clock-pin slew, slew on
+`test_mode` and a scan-enable branch, static drop (3.23% against 2%), and
+equivalence on lane 0's scan inputs. Its configuration now lists the
+register port's crossings. The flow has fixes for the clock, slew, scan and
+netlist causes, which a new top build has still to carry to GDS.
 RTL freeze has not been declared.
 
 ## Targets and measured results
 
-Figures are from commit `34a461d`: the partitions' routed ECO databases
-(partition flow of `cc5948f`, RTL of `1a46975`) and the top's routed run s7
-(runs, gla_top_detour), each recorded in the run named in the last column.
-The partitions' timing, DRC, IR drop and power are sign-off figures from the
+Figures are from the partitions' routed ECO databases (partition flow of
+`cc5948f`, RTL of `1a46975`) and the top's routed run s7 (flow of
+`34a461d`), each recorded in the run named in the last column. The
+partitions' timing, DRC, IR drop and power are sign-off figures from the
 recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW a
-lane and 44.2 mW the gate at the bench's activity); the top's are the flow's
-own final report on its extracted parasitics, not sign-off figures.
+lane and 44.2 mW the gate at the bench's activity); the top's are from its
+first full sign-off run of run s7's threshold-swap ECO database (runs,
+gla_top_signoff; 317.6 mW for the whole engine), which is not recorded in
+`runs/signoff.csv` yet.
 
 | target | requirement | measured | where |
 |---|---|---|---|
@@ -57,15 +57,15 @@ own final report on its extracted parasitics, not sign-off figures.
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 7,996 at synthesis (about 16,200 after repair, 7,005 of them repair buffers, routed) | runs, gla_top_queue and gla_top_detour |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top +3.9 ps on its threshold-swap ECO database (partial sign-off run, met) | runs, partition_eco and gla_top_detour |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -65.9 ps at FF at its stream inputs (partial sign-off run, open) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 165 slew misses (scan enable, `test_mode`), no capacitance or fanout miss (flow's own) | runs, partition_eco and gla_top_detour |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top +3.9 ps on run s7's threshold-swap ECO database (full sign-off run, met) | runs, partition_eco and gla_top_signoff |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -65.9 ps at FF at its stream inputs and output queue (full sign-off run, open) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 149 slew misses at SS (`test_mode` 651 ps, a scan-enable branch), clock-pin slew 304 ps at TT, port skew 132.6 ps against 55.5 (full sign-off run) | runs, partition_eco and gla_top_signoff |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
-| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; both partitions' routed chains shift without error | floorplan check, `make scan-LEVEL` |
-| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 0.78% on VDD in the flow's own report | runs, gla_gate_signoff and gla_top_detour |
-| routing, DRC, LVS | clean | both partitions routed to zero markers; DRC and LVS pass on both; the top routed to zero markers (router's own check; sign-off DRC and LVS not run) | runs, partition_route, gla_gate_signoff and gla_top_detour |
+| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; both partitions' routed chains shift without error; the top's chain 4 shifts clean, chains 0 to 3 fail on run s7's netlist (two drivers on each scan output) | floorplan check, `make scan-LEVEL` |
+| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 3.23% on VDD with the partitions' power at their centre lines (full sign-off run, open) | runs, gla_gate_signoff and gla_top_signoff |
+| routing, DRC, LVS | clean | both partitions routed to zero markers; DRC and LVS pass on both; the top routed to zero markers, routing, DRC and LVS pass (full sign-off run) | runs, partition_route, gla_gate_signoff and gla_top_signoff |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -122,26 +122,37 @@ Python 3 with NumPy and mpmath.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- The top is routed and streamed, but its sign-off run has not been made.
-  On the flow's own final report it misses
-  setup by 54.0 ps and hold by 63.2 ps at the stream inputs: an input path
-  must stay under about 240 ps at SS and above about 80 ps at FF, and the
-  hold buffers put on it take it to 290 ps at SS. The tree hook's port
-  register step hangs `pin_valid` and `in_ready` on a far leaf through an
-  unbuffered wire (272 ps slew at the clock pin) and leaves `out_valid` and
-  `out_last` 135 ps off the registers' mean (runs, gla_top_detour).
-- The top has 165 slew misses on the scan enable's branches and
-  `test_mode` that the repair after global routing left.
-- The top's sign-off run is the next step (its ECO database exists in the
-  build folder); the partitions' routed ECO stages and views are now file
-  targets, so that `make eco-gla_top` no longer runs them again (runs,
-  gla_top_detour).
+- The top's first full sign-off run (runs, gla_top_signoff) read run s7's
+  database. Its clock misses came from the register tree's leaves at the
+  die's edges (up to 215 ps after the median flop at SS) and from the tree
+  hook's port register step. The tree hook now gives each late leaf that
+  holds a port register a copy of its path fed from an earlier point of the
+  root's delay chain. At the tree stage of run s9b the two such leaves came
+  from 98 and 83 ps late to 19 ps late and 5 ps early at the fast corner,
+  but 48 and 56 ps early at the slow one. Copies for every late leaf (run
+  s9) added 13% to the vertical demand in the column channels, and global
+  routing failed with 886 overflow.
+- Slew on `test_mode` and a scan-enable branch: the tree hook and a hook
+  after global routing now repair slew with `test_mode`'s case analysis
+  lifted; not yet routed.
+- Equivalence and the rtl check differ on lane 0's scan inputs, which the
+  top's own flops drove. Stitching now keeps the partitions first, as the
+  RTL wires them (tried in a scratch placement); not yet routed.
+- Static drop at the top is 3.23% against 2%: sign-off adds each
+  partition's power at its centre line, through two M7 straps. A grid for
+  this load, or a check of the drop with the partitions' current spread
+  over their pins, is open.
+- Stream input hold: a port path is timed from one reference register
+  chosen at the registers' mean, and about 500 ps of the clock paths are
+  not shared, so the 5% derates alone cost about 55 ps at the fast corner.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row); the check on the floorplan database and equivalence
   of the routed netlist to the synthesized one stand in.
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
-- Flat timing, the top's sign-off run and RTL freeze wait for the top's
-  ECO database.
+- Flat timing ran on the final data of every level and misses the top's own
+  hold and the stream-input setup; OpenSTA does not join the two SPEFs of a
+  net across a partition's edge (2,029 drivers).
+- RTL freeze waits for a routed top of the current flow.
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
