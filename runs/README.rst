@@ -110,6 +110,14 @@ flat, all levels, s7    flat timing      -30.3    -3,259   -41.4   n/a      n/a 
 tree gla_top, s8        clock tree       -29.2    n/a      -36.4   n/a      n/a     n/a          `gla_top_signoff`_
 tree gla_top, s9        clock tree       -40.9    n/a      -52.7   n/a      n/a     n/a          `gla_top_signoff`_
 grt gla_top, s9         global, failed   n/a      n/a      n/a     886      n/a     n/a          `gla_top_signoff`_
+tree gla_top, s9b       clock tree       -48.7    n/a      -36.4   n/a      n/a     n/a          `gla_top_signoff`_
+grt gla_top, s9b        global, failed   n/a      n/a      n/a     601      n/a     n/a          `gla_top_signoff`_
+tree gla_top, s9c       clock tree       -25.7    n/a      -36.8   n/a      n/a     n/a          `gla_top_signoff`_
+grt gla_top, s9c        global, failed   n/a      n/a      n/a     465      n/a     n/a          `gla_top_signoff`_
+tree gla_top, s9d       clock tree       -41.4    n/a      -37.0   n/a      n/a     n/a          `gla_top_signoff`_
+grt gla_top, s9d        global route     -108.0   -1,451   -35.0   0        n/a     n/a          `gla_top_signoff`_
+tree gla_top, s11       clock tree       -7.6     n/a      -65.9   n/a      n/a     n/a          `gla_top_signoff`_
+grt gla_top, s11        global route     -50.0    -1,493   -53.5   0        n/a     n/a          `gla_top_signoff`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

@@ -5,8 +5,10 @@ The first full ``signoff run signoff/gla_top.toml -j 8`` of the top read the
 threshold-swap ECO database of routed run s7 (runs, gla_top_detour), with
 the partitions' routed ECO views. This record gives every miss that it
 found with its cause, the configuration entries and flow changes made for
-them, and the clock-tree and repair runs that followed (flow variants s8 and
-s9, from run s7's placement, eight threads).
+them, and the clock-tree and global-route runs that followed (s8 to s11,
+each from run s7's placement, eight threads). Runs s9 to s9d used the flow
+variant ``s9`` rebuilt from the tree stage; s11 used a scratch copy of the
+project with the copies switched off, which is the committed hook.
 
 The run
 -------
@@ -87,91 +89,80 @@ bring them nearer the mean: the unbuffered wire gave their clock pins
 budgets' reference register, which is the input hold miss (-65.9 ps,
 ``in_valid`` to ``pin_valid``).
 
-Fix (``flow/gla_top/clock_leaves.tcl``, from the tree hook after the branch
-balance): no net near the edge leaves arrives early enough, and a wire from
-the trunk is as long as the path it would replace. The register tree's root,
-though, sits behind about 230 ps (fast corner) of delay buffers that wait
-for the partitions. Each leaf more than 15 ps after the median flop gets a
-private copy of its path's buffers (the same cells at the same places, from
-the root net down to the leaf buffer's input), fed from the net of the root
-chain that is earlier by the leaf's offset, moved one net along the chain at
-a time while it is still off; a leaf more than 15 ps early gets delay
-buffers at its root. A change is kept only if the summed error of all
-leaves (flops times their offset beyond 15 ps, the larger of the fast and
-slow corners', against the medians of the moment) falls. The port register
-step now tries only nets whose driver is within 60 um and none that gives
-the clock pin over 50 ps of slew.
+Tries
+~~~~~
 
-Tree stage, placement estimate, run s9 (the hook as committed)::
+No net near the edge leaves arrives early enough, and a wire from the trunk
+is as long as the path it would replace. The register tree's root, though,
+sits behind about 230 ps (fast corner) of delay buffers that wait for the
+partitions, so the tries fed late leaves from earlier points of that chain.
+Each ran the tree stage and global routing from run s7's placement, in the
+tree hook after the branch balance, keeping a change only if the summed
+error of all leaves (flops times their offset beyond 15 ps, the larger of
+the two corners', against the medians of the moment) fell. Early leaves got
+delay buffers at their roots in every try.
 
-    FLW-1030 80 register tree leaves, median flop at 531.2 ps fast and 944.5 ps slow, error 16441
-    FLW-1031 Leaf clknet_leaf_78_clk_regs, 6 flops, from 180.6 to 41.9 ps off the median
-    FLW-1031 Leaf clknet_leaf_46_clk_regs, 14 flops, from 146.2 to 34.4 ps off the median
-    FLW-1032 34 leaf paths copied from the root chain on 11 taps, 9 leaf delay buffers, error 2322
-    FLW-1033 After the leaves, branches at 536.1 to 555.3 ps at the fast corner
-    FLW-1011 0 port registers moved on the register tree
+======= ========================================== ======================== ==============
+run     late leaves                                tree stage (setup, hold) global route
+======= ========================================== ======================== ==============
+s7      (before this work)                         -32.3, -42.6             0 overflow
+s8      a path buffer fed from a net higher up     -29.2, -36.4             not run
+s9      copy of the whole path for all 34          -40.9, -52.7             886 overflow
+s9b     copies for the 2 port-register leaves      -48.7, -36.4             601 overflow
+s9c     as s9b, no slew repair in the tree hook    -25.7, -36.8             465 overflow
+s9d     repeater spine for the 2 port leaves       -41.4, -37.0             0, -108.0 setup
+s11     none (early leaves only)                   -7.6, -65.9              0, -50.0 setup
+======= ========================================== ======================== ==============
 
-Mean arrival of each register-tree leaf's flops, the same script on each
-run's tree database (placement estimate, ps):
+- s8: moving a buffer of the late leaf's own path to a net higher up that
+  path brought some leaves in (``clknet_leaf_47``, 145 to 9 ps) but not
+  ``clknet_leaf_46`` (94 ps): the added wire slows the higher net's other
+  leaves too.
+- s9: a copy of each late leaf's path (the same cells at the same places,
+  from the root net down to the leaf buffer) fed from the chain net earlier
+  by the leaf's offset. At the tree stage the leaves' spread fell from 162
+  to 74 ps (fast) and from 227 to 73 ps (slow)::
 
-=========== ============== ============== ====================== ===========================
-run         fast, min-max  slow, min-max  clock gates' leaves,   flow's worst slack after
-                                          fast, min-max          the tree (setup, hold)
-=========== ============== ============== ====================== ===========================
-s7          501.7-663.5    900.8-1127.4   528.6-594.8            -32.3, -42.6
-s9          528.6-602.1    916.8-990.2    528.6-594.7            -40.9, -52.7
-=========== ============== ============== ====================== ===========================
+      FLW-1032 34 leaf paths copied from the root chain on 11 taps, 9 leaf delay buffers, error 2322
 
-The worst paths after the tree in s9 are the stream inputs' hold (``in_valid``
-to ``u_input.pin_valid`` -53.5 ps, ``in_data`` to ``u_input.pin_data``
--37 ps at the fast corner) and ``out_ready`` to ``u_output.out_last``
-(-37.5 ps). A port path is timed from one reference register that the
-constraints' helper picks at the registers' mean (here
-``u_output.buffer_2_data[145]`` in the output queue), whose clock path
-leaves the input stage's at ``wire12031``, so about 500 ps of each is not
-shared and the 5% derates alone put the input stage's clock 77 ps after the
-reference at the fast corner.
+  The copies repeat the tree's trunk, which runs up and down the column
+  channels, where about 450 wires already pass the east channel's middle;
+  the die's M5 and M7 demand rose by 13% and 12% and global routing failed::
 
-Global routing of that tree database (run s9) failed::
+      M5             1664322        107175            6.44%             1 /  3 / 537
+      M7             1711096         64521            3.77%             0 /  3 / 287
+      Total          9711995       1034638           10.65%             6 /  6 / 886
 
-    M5             1664322        107175            6.44%             1 /  3 / 537
-    M7             1711096         64521            3.77%             0 /  3 / 287
-    Total          9711995       1034638           10.65%             6 /  6 / 886
+  A first version hung every copy's first buffer on the chain: 17 BUFx24
+  inputs slowed the tree's root buffer for the clock gates by 75 ps at the
+  fast corner. The copies then hung on one BUFx12 tap for each chain net.
+- s9b and s9c: copies only for the two leaves that hold port registers
+  (``clknet_leaf_46_clk_regs`` with ``out_valid`` and ``out_last`` at the
+  east edge, ``clknet_leaf_14_clk_regs`` with ``pin_valid`` and
+  ``in_ready`` at the west edge), 149.9 and 132.5 ps off to 36.1 and 42.7 ps.
+  The east copy still climbs the east column channel to the north edge and
+  back down. In s9c one overflow stayed at the gate's east face from the
+  15th to the 30th iteration (a repair net from ``place9174`` north of the
+  gate to ``wire11468`` at the east face), and the run ended with 465.
+- s9d: a spine of BUFx24 repeaters every 60 um from a tap on the chain,
+  along the gate's south face, up the nearer column channel and along the
+  row channel to the leaf. It routed without overflow, but at the
+  global-route estimate the two leaves came 70 ps (fast) and 120 ps (slow)
+  before the median flop, although the tree stage had placed them within
+  72 ps, and setup fell to -108 ps: the tree stage's clock-wire estimate
+  (M5 resistance) and the router's differ too much on a 500 um spine.
+- s11: no copy. It routed without overflow, the port register step moved
+  nothing, and ``u_input.pin_valid``'s clock pin came at 25 ps of slew
+  instead of 275 ps (global-route estimate), but the two port leaves stay
+  late: 673.5 and 624.9 ps against a median flop of 562.4 ps (fast),
+  1,141.0 and 1,082.3 ps against 993.1 ps (slow).
 
-against 0 overflow in run s7 (M5 demand 94,737, M7 57,641). The 34 copies
-repeat the tree's trunk, which runs up and down the column channels, and
-added 13% and 12% to the vertical demand there, where about 450 wires
-already pass the east channel's middle. Copies are now made only for
-leaves that hold a port register (the port register step's own list),
-which sign-off's port skew needs, and the other late leaves (spare groups
-at the edges among them) are left to the repair. The tree stage again
-(run s9b, the same variant from run s7's placement)::
-
-    FLW-1031 Leaf clknet_leaf_46_clk_regs, 14 flops, from 149.9 to 36.1 ps off the median
-    FLW-1031 Leaf clknet_leaf_14_clk_regs, 6 flops, from 132.5 to 42.7 ps off the median
-    FLW-1032 2 leaf paths copied from the root chain on 2 taps, 13 leaf delay buffers, error 11485
-    FLW-1033 After the leaves, branches at 536.1 to 555.3 ps at the fast corner
-    worst slack max -48.67
-    worst slack min -36.35
-
-On the finished tree database the two port leaves came at 561.0 and
-536.7 ps at the fast corner against a median flop of 541.9 ps, and at 910.3
-and 901.7 ps at the slow corner against 957.9 ps (s7: 639.8 and 625.2 fast,
-1,096.7 and 1,078.1 slow). The copies skip cells of the delay chain, whose
-delay grows more from the fast to the slow corner than that of the wires
-they stand for, so a copy that is on time at the fast corner is early at
-the slow one; 48 and 56 ps early there is near sign-off's 55.5 ps.
-
-A first try copied each path's first buffer straight onto the chain: 17
-BUFx24 inputs on the chain's first nets slowed the clock gates' root buffer
-by 75 ps at the fast corner, and the input stage's branch came 195 ps after
-the mean. The copies now hang on one BUFx12 tap for each chain net in use.
-
-An earlier version (run s8) moved a buffer of the late leaf's own path to a
-net higher up that path; it brought some leaves in (``clknet_leaf_47``, 145
-to 9 ps) but left others, among them ``clknet_leaf_46`` (94 ps), since the
-added wire from the higher net slows that net's other leaves as well (error
-16,441 to 4,126 over fewer leaves).
+The tree hook as committed is run s11's: early leaves get delay buffers
+(``flow/gla_top/clock_leaves.tcl``), and the port register step tries only
+nets whose driver is within 60 um and none that gives the clock pin over
+50 ps of slew. The edge leaves' lateness, and with it the port skew, is
+open. A spine needs a delay estimate that holds from the tree stage to the
+router, or its feed chosen after global routing.
 
 Slew: test_mode and the scan enable
 -----------------------------------
@@ -188,10 +179,19 @@ lifted took ``_11582_/A`` from 1,414 ps to 59 ps and ``place10967/A`` from
 323 ps to 42 ps (placement estimate) and left two pins, both on clock nets
 that the repair does not touch.
 
-Fix: the tree hook runs the slew repair with ``test_mode``'s case analysis
-lifted before the timing repair, and ``flow/gla_top/grt_finish.tcl`` runs it
-again after the global-route stage's timing repair, then legalizes and
-routes the changed nets again, and reports the misses left.
+Fix: ``flow/gla_top/grt_finish.tcl`` runs the slew repair with
+``test_mode``'s case analysis lifted after the global-route stage's timing
+repair, then legalizes and routes the changed nets again, and reports the
+misses left. In run s11 it found 13 slew misses after the stage's own
+repairs and left none::
+
+    [INFO RSZ-0034] Found 13 slew violations.
+    [INFO RSZ-0038] Inserted 18 buffers in 13 nets.
+    [INFO FLW-1041] No slew miss left at the global-route estimate
+
+In the tree hook of run s9b the same repair had found 98 slew misses and
+inserted 137 buffers in 99 nets; it was taken out of the tree hook again
+for run s9c.
 
 Configuration and netlist
 -------------------------
@@ -209,7 +209,8 @@ Configuration and netlist
   stitching moved the port behind the top's last flop and left the net from
   lane 1 with the port's name, so the netlist joined them. Stitching now
   renames that net; ``grt_finish.tcl`` renames any such net on a database
-  stitched before (FLW 1043). The scan shift simulation on that netlist
+  stitched before (``FLW-1043 4 nets that carried a port's name without the
+  port renamed`` in run s11). The scan shift simulation on that netlist
   (``make scan-gla_top``) failed on exactly those four chains and passed on
   the fifth::
 

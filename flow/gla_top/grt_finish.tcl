@@ -8,10 +8,10 @@
 # On that database a slew repair with test_mode's case analysis lifted mended both (1,414 ps to 59 ps and
 # 323 ps to 42 ps, placement estimate) and left only two clock-net pins, which the repair does not touch.
 # So the slew repair runs once more here, after the timing repair, with the case analysis lifted, and the
-# nets that it changes are legalized and routed again. The same repair in the tree hook (run s9b) added
-# buffers to the column channels ahead of global routing, which then ended with 601 overflow. A repair
-# that stops with an error leaves the database as it was and is reported (FLW 1042); the misses left are
-# reported (FLW 1041).
+# nets that it changes are legalized and routed again. Run s9b made the same repair in the tree hook,
+# which put 137 buffers in ahead of global routing; it is made here only, after the router's own repairs.
+# A repair that stops with an error leaves the database as it was and is reported (FLW 1042); the misses
+# left are reported (FLW 1041).
 set test_mode_port [get_ports test_mode]
 estimate_parasitics -global_routing
 unset_case_analysis $test_mode_port

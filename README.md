@@ -30,8 +30,12 @@ and LVS, and missed hold at its stream inputs and output queue (-65.9 ps at
 FF), port skew (132.6 ps against 55.5) and clock-pin slew, slew on
 `test_mode` and a scan-enable branch, static drop (3.23% against 2%), and
 equivalence on lane 0's scan inputs. Its configuration now lists the
-register port's crossings. The flow has fixes for the clock, slew, scan and
-netlist causes, which a new top build has still to carry to GDS.
+register port's crossings. The flow now repairs the slew, scan and netlist causes
+and no longer hangs port registers on far clock nets; with it the top's
+tree stage and global routing (run s11) end without overflow and without a
+slew miss at the router's estimate. The register tree's leaves at the die's
+edges, and with them the port skew, are still late, and the current flow
+has not been carried to GDS.
 RTL freeze has not been declared.
 
 ## Targets and measured results
@@ -123,18 +127,18 @@ Python 3 with NumPy and mpmath.
 Every open miss with its figure is in `signoff/pending`.
 
 - The top's first full sign-off run (runs, gla_top_signoff) read run s7's
-  database. Its clock misses came from the register tree's leaves at the
-  die's edges (up to 215 ps after the median flop at SS) and from the tree
-  hook's port register step. The tree hook now gives each late leaf that
-  holds a port register a copy of its path fed from an earlier point of the
-  root's delay chain. At the tree stage of run s9b the two such leaves came
-  from 98 and 83 ps late to 19 ps late and 5 ps early at the fast corner,
-  but 48 and 56 ps early at the slow one. Copies for every late leaf (run
-  s9) added 13% to the vertical demand in the column channels, and global
-  routing failed with 886 overflow.
-- Slew on `test_mode` and a scan-enable branch: the tree hook and a hook
-  after global routing now repair slew with `test_mode`'s case analysis
-  lifted; not yet routed.
+  database. Its port skew and output-queue hold misses come from the
+  register tree's leaves at the die's edges, up to 215 ps after the median
+  flop at SS. Copies of their tree paths fed from the root's delay chain
+  brought them in at the tree stage but cost the column channels' routing
+  (global routing failed with 886, 601 and 465 overflow in runs s9 to s9c);
+  a repeater spine routed but overshot at the router's estimate (run s9d).
+  The committed tree hook (run s11) only delays early leaves and keeps the
+  port register step to near nets; the two port leaves stay 62 and 111 ps
+  late at the fast corner (global-route estimate).
+- Slew on `test_mode` and a scan-enable branch: a hook after global
+  routing repairs slew with `test_mode`'s case analysis lifted; in run s11
+  it left no slew miss at the global-route estimate.
 - Equivalence and the rtl check differ on lane 0's scan inputs, which the
   top's own flops drove. Stitching now keeps the partitions first, as the
   RTL wires them (tried in a scratch placement); not yet routed.
