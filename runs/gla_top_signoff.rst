@@ -157,7 +157,9 @@ s11     none (early leaves only)                   -7.6, -65.9              0, -
   late: 673.5 and 624.9 ps against a median flop of 562.4 ps (fast),
   1,141.0 and 1,082.3 ps against 993.1 ps (slow).
 
-The tree hook as committed is run s11's: early leaves get delay buffers
+The tree hook as committed is run s11's (on the same tree database it gave
+the same 12 leaves, ``FLW-1032 13 leaf delay buffers, error 13582``, as the
+scratch copy that run s11 used): early leaves get delay buffers
 (``flow/gla_top/clock_leaves.tcl``), and the port register step tries only
 nets whose driver is within 60 um and none that gives the clock pin over
 50 ps of slew. The edge leaves' lateness, and with it the port skew, is
