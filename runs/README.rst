@@ -118,6 +118,7 @@ tree gla_top, s9d       clock tree       -41.4    n/a      -37.0   n/a      n/a 
 grt gla_top, s9d        global route     -108.0   -1,451   -35.0   0        n/a     n/a          `gla_top_signoff`_
 tree gla_top, s11       clock tree       -7.6     n/a      -65.9   n/a      n/a     n/a          `gla_top_signoff`_
 grt gla_top, s11        global route     -50.0    -1,493   -53.5   0        n/a     n/a          `gla_top_signoff`_
+grid probe gla_top      floorplan        n/a      n/a      n/a     n/a      n/a     n/a          `gla_top_grid`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -139,6 +140,7 @@ grt gla_top, s11        global route     -50.0    -1,493   -53.5   0        n/a 
 .. _partition_eco: partition_eco.rst
 .. _gla_top_detour: gla_top_detour.rst
 .. _gla_top_signoff: gla_top_signoff.rst
+.. _gla_top_grid: gla_top_grid.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

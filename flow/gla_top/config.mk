@@ -24,6 +24,8 @@ export ADDITIONAL_GDS = $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/6_final.gd
                         $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/6_final.gds
 
 include $(PROJECT)/flow/common.mk
+# The top is run at eight threads, at which its results repeat.
+export NUM_CORES = 8
 
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) \
