@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
     fill_box [$inst getBBox] [binary format c3 {120 120 120}]
   } elseif { [regexp {^SPARE_G[0-9]+_} [$inst getName]] } {
     continue
-  } elseif { ![string match TAPCELL* [$master getName]] } {
+  } elseif { ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     fill_box [$inst getBBox] [binary format c3 {70 110 200}]
   }
 }

@@ -1,5 +1,11 @@
 source $::env(PROJECT)/flow/cts_prepare.tcl
 
+# DETOURS
+# The detour buffers round the gate are kept from the tree stage's timing repair, which could remove
+# them as buffers; the hook before global routing clears the marks (flow/gla_top/detour.tcl).
+source [file join [file dirname [info script]] detour.tcl]
+detour_protect
+
 # PARTITION INSERTION DELAY
 # The tree builder puts the partitions' clock pins on a macro tree and delays the top's register tree
 # to the mean arrival at those pins plus the clock tree path in their views. A view written before the

@@ -11,10 +11,11 @@
 # behind two buffers that stand at the gate's corners on the open end nearer to the pins (one at the
 # driver's side, one at the loads' side), so that every net left runs along a channel. A driver north or
 # south of the gate gets one buffer at each side's corner instead. The step runs before the first repair
-# (after global placement), whose buffers are kept from the repair's buffer removal through the clock
-# tree stage (dont_touch), and again before global routing, where the marks are cleared, since the repair
-# after global routing fails on a net whose load is marked (RSZ-3006), and what it added is legalized.
-# It fails if a crossing net is left.
+# (after global placement) and again before global routing, where what it added is legalized. Its buffers
+# are kept from the timing repair's buffer removal in the tree stage only (dont_touch, detour_protect),
+# and the marks are cleared before global routing: a repair that would buffer ahead of a marked load
+# stops (RSZ-3006), as the placement stage's slew repair did on a net from north of the gate to both
+# sides once the chains were stitched partitions first. It fails if a crossing net is left.
 
 proc detour_point { object } {
   if { [string match *dbBTerm $object] } {
@@ -219,6 +220,17 @@ proc detour_check { } {
   if { $left ne {} } {
     utl::error FLW 1024 "[llength $left] nets still cross the gate east-west: [lrange $left 0 9]"
   }
+}
+
+proc detour_protect { } {
+  set protected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match detour_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr protected
+    }
+  }
+  utl::info FLW 1026 "Kept $protected detour buffers from the tree stage's repair"
 }
 
 proc detour_release { } {

@@ -15,6 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 988 "Released $released cells at the stream pins and $merge_released merge cells"
 
-# Nets that cross the gate east-west get their detour before the first repair (flow/gla_top/detour.tcl).
+# Nets that cross the gate east-west get their detour before the first repair (flow/gla_top/detour.tcl),
+# unmarked, since the slew repair stops on a net with a marked load (RSZ-3006).
 source [file join [file dirname [info script]] detour.tcl]
-detour_gate_crossings place 1
+detour_gate_crossings place 0
