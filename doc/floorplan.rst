@@ -244,8 +244,12 @@ M5 straps (0.12 um wide, 5.4 um pitch) and M6 straps (0.288 um wide, 5.4 um
 pitch), and the M6 straps are the supply pins. SRAM supply pins on M4 are
 dropped onto the M5 straps above them. The top routes signals on M1 to M7 and
 carries the grid on M7 (0.288 um, 5.4 um pitch, so that every channel row
-meets a strap), M8 and M9 (1.6 um, 21.6 um pitch). M7 steps down onto the
-partitions' M6 pins. The static drop is shared as 1% in each partition and
+meets a strap), M8 (1.6 um, 5.4 um pitch) and M9 (1.6 um, 10.8 um pitch),
+which carry no signal at the top. M7 steps down onto the partitions' M6
+pins. M8 at the M6 pins' own pitch keeps every M6 pin within 2.7 um of M8
+along an M7 strap: with M8 and M9 every 21.6 um, a partition's current drawn
+at its centre line, as sign-off draws it, dropped 3.2% at the top (runs,
+gla_top_grid). The static drop is shared as 1% in each partition and
 2% at the top. A first estimate on the placed gate is in the runs.
 
 Spares

@@ -3,7 +3,8 @@ Runs
 
 Every run below is from a clean build folder with the installed ORFS,
 OpenROAD and yosys, at the thread count that flow/common.mk pins (four up to
-commit 8c4f535, six since). Timing is at the slow corner; up to detailed
+commit 8c4f535, six since; the top's flow at eight from commit ebb5f5b,
+and the top's scratch runs s7 to s11 at eight, s12 at four). Timing is at the slow corner; up to detailed
 placement it uses placement parasitics and ideal clocks, after the clock
 tree placement parasitics and the built tree, and after global routing the
 router's estimate, so none of it is a sign-off figure. Every figure that
@@ -119,6 +120,15 @@ grt gla_top, s9d        global route     -108.0   -1,451   -35.0   0        n/a 
 tree gla_top, s11       clock tree       -7.6     n/a      -65.9   n/a      n/a     n/a          `gla_top_signoff`_
 grt gla_top, s11        global route     -50.0    -1,493   -53.5   0        n/a     n/a          `gla_top_signoff`_
 grid probe gla_top      floorplan        n/a      n/a      n/a     n/a      n/a     n/a          `gla_top_grid`_
+place gla_top, base     detailed place   -63.1    -7,132   n/a     n/a      n/a     24,036 inst. `gla_top_base`_
+tree gla_top, base      clock tree       -34.7    n/a      -39.5   n/a      n/a     n/a          `gla_top_base`_
+grt gla_top, base       global route     -20.8    -241     -19.2   0        n/a     n/a          `gla_top_base`_
+final gla_top, base     GDS              -76.6    -2,159   -45.5   0        0       n/a          `gla_top_base`_
+eco gla_top, base       GDS              -36.2    -458     -43.6   0        0       n/a          `gla_top_base`_
+signoff gla_top, base   full sign-off    -36.2    -140     -29.9   0        0       2,860 um2    `gla_top_base`_
+flat, all levels, base  flat timing      -30.6    -1,862   -29.9   n/a      n/a     n/a          `gla_top_base`_
+tree gla_top, s12       clock tree       -34.2    n/a      -39.8   n/a      n/a     n/a          `gla_top_base`_
+grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a     n/a          `gla_top_base`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -141,6 +151,7 @@ grid probe gla_top      floorplan        n/a      n/a      n/a     n/a      n/a 
 .. _gla_top_detour: gla_top_detour.rst
 .. _gla_top_signoff: gla_top_signoff.rst
 .. _gla_top_grid: gla_top_grid.rst
+.. _gla_top_base: gla_top_base.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -170,10 +170,18 @@ miss at the stream inputs, where the top's sign-off run met setup, is not
 traced yet. Flat, the constraints' mean runs over every register of the
 engine, the partitions' included, which moves the budgets' reference.
 
+The second run on final data (runs, gla_top_base) read the top's full
+sign-off run of its base run's ECO database with the same partition runs:
+setup -30.6 ps at SS (func, in_data[168] to u_input.pin_data, 234
+endpoints), hold -26.3 ps at SS and -29.9 ps at FF (the output queue,
+as in the top's own sign-off run), and the annotation again failed on the
+2,019 nets across a partition's edge. Shift mode met setup (+630.5 and
++855.6 ps).
+
 Not checked
 -----------
 
-- ``make flat-timing`` has not passed on final data (above).
+- ``make flat-timing`` has not passed on final data (either run above).
 - In ``sta`` the mean clock arrival of the SDC counts the SRAM clock pins,
   which sign-off in OpenROAD leaves out. At 34 SRAMs among over 55,000
   registers the effect is small.

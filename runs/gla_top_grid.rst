@@ -34,6 +34,9 @@ On the old grid the probe gives sign-off's own figures for the routed
 database to two decimals, so the top's own cells (about 6 mW) do not set the
 worst node. The new grid (flow/pdn_top.tcl) changes only M8 and M9, which
 carry no signal at the top (routing stops at M7), so placement and routing
-see the same resources.
+see the same resources. The full sign-off run of the routed base run with
+this grid read the same: 1.36% on VDD and 1.06% on VSS, and the ir check
+passed (`gla_top_base`_).
 
 .. _gla_top_signoff: gla_top_signoff.rst
+.. _gla_top_base: gla_top_base.rst

@@ -8,13 +8,13 @@ in 64-token chunks. It is built from RTL to GDS on ASAP7 at 900 MHz as three
 levels: `gla_lane` (placed four times, seven SRAMs each), `gla_gate` (six
 SRAMs) and `gla_top`.
 
-![gla_top after placement](runs/gla_top_queue_place.png)
+![gla_top routed](runs/gla_top_base_route.png)
 
-*`gla_top` after placement, run F (668 x 334 um, a 2:1 outline): the four lanes in
-the quadrants, mirrored so that their pins face the gate in the centre
-column, the output merge and queue (blue) in the open ends north and south
-of the gate, the input and feed stages in the west middle channel, and the
-spare groups in red (runs, gla_top_queue).*
+*`gla_top` routed, the threshold-swap ECO database of its base run (668 x 334
+um, a 2:1 outline): the four lanes in the quadrants and the gate in the
+centre column (grey), the top's own cells (blue; fill, decap and tap cells
+left out) in the column channels beside the gate and the input stage in the
+west middle channel, and the spare groups in red (runs, gla_top_base).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
 and flow are complete at full size. Both partitions are routed clean and
@@ -22,54 +22,52 @@ streamed to GDS, and their results are their routed ECO databases.
 `gla_lane` passes sign-off (SIGNOFF PASS). `gla_gate` passes every check but
 the rtl check, a fault of the tool (it passes on the floorplan database and
 fails from the chain stitching on, where only scan wiring changes), so it
-stays SIGNOFF OPEN. `gla_top` is routed without a detailed-routing marker
-and streamed with the partitions (runs, gla_top_detour), and its first full
-sign-off run (runs, gla_top_signoff) passed lock, size, design, placement,
-routing, grid, macros, sdc, bench, gate simulation, coverage, mutants, power
-and LVS, and missed hold at its stream inputs and output queue (-65.9 ps at
-FF), port skew (132.6 ps against 55.5) and clock-pin slew, slew on
-`test_mode` and a scan-enable branch, static drop (3.23% against 2%), and
-equivalence on lane 0's scan inputs. Its configuration now lists the
-register port's crossings. The flow now repairs the slew, scan and netlist causes
-and no longer hangs port registers on far clock nets; with it the top's
-tree stage and global routing (run s11) end without overflow and without a
-slew miss at the router's estimate. The register tree's leaves at the die's
-edges, and with them the port skew, are still late, and the current flow
-has not been carried to GDS.
-RTL freeze has not been declared.
+stays SIGNOFF OPEN. `gla_top` of the current flow (commit `f8a98bb`) is routed without a
+detailed-routing marker, streamed with the partitions and put through the
+threshold-swap ECO, and its full sign-off run is recorded in
+`runs/signoff.csv` (runs, gla_top_base). That run passed every check of
+function, structure, equivalence, crossings, power, static drop (1.36%
+against 2%, after the new grid of runs, gla_top_grid), routing and layout
+that it made, DRC and LVS included; what stays open is timing at the top: hold at the output
+queue (-29.9 ps at FF), setup on the gate's `feed_ready` into the feed stage
+(-36.2 ps at SS), port skew (137.3 ps against 55.5) and clock-pin slew
+(89.6 ps against 60) from the register tree's leaves at the die's edges, and
+8 slew misses on long repeated wires. The run ended SIGNOFF FAIL only
+because five pending rows (structure, equiv, rtl, ir and record) had
+nothing left to hold; they are removed. The scan chains of the routed top shift clean.
+RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
 
 Figures are from the partitions' routed ECO databases (partition flow of
-`cc5948f`, RTL of `1a46975`) and the top's routed run s7 (flow of
-`34a461d`), each recorded in the run named in the last column. The
-partitions' timing, DRC, IR drop and power are sign-off figures from the
-recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW a
-lane and 44.2 mW the gate at the bench's activity); the top's are from its
-first full sign-off run of run s7's threshold-swap ECO database (runs,
-gla_top_signoff; 317.6 mW for the whole engine), which is not recorded in
-`runs/signoff.csv` yet.
+`cc5948f`, RTL of `1a46975`) and the top's threshold-swap ECO database of
+its base run (flow of `f8a98bb`, RTL of `34a461d`), each recorded in the run named in the last column.
+The partitions' timing, DRC, IR drop and power are sign-off figures from
+the recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW
+a lane and 44.2 mW the gate at the bench's activity); the top's are from
+its full sign-off run of that database (runs, gla_top_base), recorded in
+`runs/signoff.csv` too.
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | chunk time, four heads, load included | at most 60,000 cycles | 48,855 | bench run `workload` (`FIGURE chunk_cycles`) |
-| function against the model | bit for bit | all bench runs pass; both partitions' netlists pass every gate-level run (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_gate_signoff |
+| function against the model | bit for bit | all bench runs pass; the routed top's netlist passes every gate-level run (24 of 24), as do both partitions' (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_top_base and gla_gate_signoff |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
 | coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (top bench) | runs, top_merge |
-| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; gate and lane pass | runs, bench_and_mutants and gla_gate_signoff |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 (one more drawn mutant equivalent), 19 of 20 in the top's last sign-off run; gate and lane pass | runs, bench_and_mutants, gla_top_base and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 7,996 at synthesis (about 16,200 after repair, 7,005 of them repair buffers, routed) | runs, gla_top_queue and gla_top_detour |
+| top logic cells | about 10,000 | 7,996 at synthesis; 16,647 in the routed ECO database (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_base |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top +3.9 ps on run s7's threshold-swap ECO database (full sign-off run, met) | runs, partition_eco and gla_top_signoff |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -65.9 ps at FF at its stream inputs and output queue (full sign-off run, open) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 149 slew misses at SS (`test_mode` 651 ps, a scan-enable branch), clock-pin slew 304 ps at TT, port skew 132.6 ps against 55.5 (full sign-off run) | runs, partition_eco and gla_top_signoff |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -36.2 ps, 14 endpoints, the gate's `feed_ready` into the feed stage (full sign-off run, open) | runs, partition_eco and gla_top_base |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -26.3 ps at SS and -29.9 ps at FF (400 endpoints) in the output queue, whose gated launch branch comes about 108 ps before the capturing register-tree leaf (full sign-off run, open) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 8 slew misses at SS (worst 400 ps on a long repeated wire), clock-pin slew 89.6 ps at TT (5 pins), port skew 137.3 ps against 55.5 (24 of 547 port registers, the edge leaves) (full sign-off run, open) | runs, partition_eco and gla_top_base |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
-| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 20.7% (previous build's global route) | floorplan check |
-| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 9.09% with every site covered (open) | floorplan check |
-| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; both partitions' routed chains shift without error; the top's chain 4 shifts clean, chains 0 to 3 fail on run s7's netlist (two drivers on each scan output) | floorplan check, `make scan-LEVEL` |
-| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 3.23% on VDD with the partitions' power at their centre lines (full sign-off run, open) | runs, gla_gate_signoff and gla_top_signoff |
-| routing, DRC, LVS | clean | both partitions routed to zero markers; DRC and LVS pass on both; the top routed to zero markers, routing, DRC and LVS pass (full sign-off run) | runs, partition_route, gla_gate_signoff and gla_top_signoff |
+| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.8% (ECO database) | floorplan check |
+| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.66% of its cell area, with every site covered (open) | floorplan check |
+| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; every routed level's chains shift without error (the top's five through the partitions' netlists, 14,836 shift cycles) | floorplan check, `make scan-LEVEL` |
+| static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 1.36% on VDD and 1.06% on VSS with the partitions' power at their centre lines (full sign-off run, met) | runs, gla_gate_signoff, gla_top_grid and gla_top_base |
+| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's full sign-off run) | runs, partition_route, gla_gate_signoff and gla_top_base |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -122,41 +120,44 @@ Python 3 with NumPy and mpmath.
 | `doc/` | specification, interface, design review, floorplan, budgets, integration notes, model |
 | `runs/` | table of runs and their records |
 
+## RTL freeze
+
+RTL freeze is declared at the RTL of commit `34a461d` (no RTL file has
+changed since). Coverage is 100% of lines and 99.9% of branches on the top
+bench, and the top's full sign-off run on the current flow passed bench,
+coverage, mutants, gate simulation, equivalence and the rtl check (runs,
+gla_top_base). Its open items are in the clock tree, the ECO stage and
+the routing of the top, not in logic depth. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
+
 ## Open items
 
 Every open miss with its figure is in `signoff/pending`.
 
-- The top's first full sign-off run (runs, gla_top_signoff) read run s7's
-  database. Its port skew and output-queue hold misses come from the
-  register tree's leaves at the die's edges, up to 215 ps after the median
-  flop at SS. Copies of their tree paths fed from the root's delay chain
-  brought them in at the tree stage but cost the column channels' routing
-  (global routing failed with 886, 601 and 465 overflow in runs s9 to s9c);
-  a repeater spine routed but overshot at the router's estimate (run s9d).
-  The committed tree hook (run s11) only delays early leaves and keeps the
-  port register step to near nets; the two port leaves stay 62 and 111 ps
-  late at the fast corner (global-route estimate).
-- Slew on `test_mode` and a scan-enable branch: a hook after global
-  routing repairs slew with `test_mode`'s case analysis lifted; in run s11
-  it left no slew miss at the global-route estimate.
-- Equivalence and the rtl check differ on lane 0's scan inputs, which the
-  top's own flops drove. Stitching now keeps the partitions first, as the
-  RTL wires them (tried in a scratch placement); not yet routed.
-- Static drop at the top is 3.23% against 2%: sign-off adds each
-  partition's power at its centre line, through two M7 straps. A grid for
-  this load, or a check of the drop with the partitions' current spread
-  over their pins, is open.
+- Port skew and clock-pin slew at the top: the register tree's leaves at
+  the die's edges come up to 137 ps after the mean at SS. Copies of their
+  tree paths cost the column channels' routing (runs s9 to s9c); a repeater
+  spine routes, but on the router's parasitics it brings the east leaf 41 to
+  73 ps early even from the root chain's last net (scratch run s12, runs,
+  gla_top_base): a spine with delay at its end, sized after global routing,
+  is the next step.
+- Hold in the output queue (-29.9 ps at FF, 400 endpoints) and setup on the
+  gate's `feed_ready` into the feed stage (-36.2 ps): the threshold swaps
+  cannot mend them; the partitions' routed ECO stage (delay cells and
+  repeaters, incremental routing) has not been run on the top.
 - Stream input hold: a port path is timed from one reference register
   chosen at the registers' mean, and about 500 ps of the clock paths are
   not shared, so the 5% derates alone cost about 55 ps at the fast corner.
 - The gate's rtl check fails from the chain stitching on, a fault of the
-  tool (`tool:` row); the check on the floorplan database and equivalence
-  of the routed netlist to the synthesized one stand in.
+  tool (`tool:` row, tried again with signoff 1.6d); the check on the
+  floorplan database and equivalence of the routed netlist to the
+  synthesized one stand in.
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
-- Flat timing ran on the final data of every level and misses the top's own
-  hold and the stream-input setup; OpenSTA does not join the two SPEFs of a
-  net across a partition's edge (2,029 drivers).
-- RTL freeze waits for a routed top of the current flow.
+- Flat timing misses the top's own hold and the stream-input setup, and
+  OpenSTA does not join the two SPEFs of a net across a partition's edge
+  (2,019 drivers).
+- The bench's twelve runs took 48 s together in the top's last sign-off
+  run, against under 40 s.
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
