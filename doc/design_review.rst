@@ -73,9 +73,10 @@ check (``python3 -m model.check_accuracy``).
        Schedule and Sequencing). The chunk time is the larger of the
        isolated chunk's latency and the steady interval between chunks,
        both including the load.
-     - Run ``workload`` over three chunks (the interval between chunks is
-       steady from the second on), with ``FIGURE chunk_cycles`` held to
-       60,000. Passed, 48,854 cycles.
+     - Run ``workload`` over two chunks, which give the latency and one
+       interval, with ``FIGURE chunk_cycles`` held to 60,000. Over three
+       chunks both intervals were 46,496 cycles, so a third chunk changes
+       nothing. Passed, 48,855 cycles.
    * - 5
      - A 12-wide array needs two beats for each 16-element reduction, so a
        step takes 17,500 to 19,500 cycles against the 13,739 that inverse
@@ -154,7 +155,7 @@ check (``python3 -m model.check_accuracy``).
      - medium
      - d of two steps sits in spare words of the V tile and is read four
        values at a time (specification, Memories).
-     - Run ``workload`` with a different decay per dimension over several
+     - Run ``workload`` with a different decay per dimension over two
        chunks, against the model. Passed.
    * - 12
      - A 16-bit log gate over [-64, 0] has a step of 2^-10, so a gate logit
@@ -166,8 +167,10 @@ check (``python3 -m model.check_accuracy``).
        from the unrounded sum. Only the 16-bit value used for rescaling is
        rounded (specification, Log gates). A logit above about 12 still
        gives no decay and is listed as a known limit.
-     - Run ``slow_decay`` with g = 5 and g = 6 over many chunks.
-       ``model.check_accuracy``, d against FP64. Passed.
+     - Run ``slow_decay`` with g = 5 and g = 6, checked up to token 3 of
+       the second step, where the decay first acts on the state term.
+       ``model.check_accuracy``, d against FP64 over the case's four
+       chunks. Passed.
    * - 13
      - The block scale of K~ runs along tokens and is known only once a
        16-token slice is complete, and the input scales of the raw keys
@@ -298,7 +301,10 @@ check (``python3 -m model.check_accuracy``).
        operand write reaches a tile half or the K'' region that a running
        step still reads (``lane_operand_check``, beside the state row
        check). The runs passed with it. In scratch copies it fired on a
-       third tile-half credit and on a second K'' credit.
+       third tile-half credit and on a second K'' credit. Note that
+       ``backpressure`` stops at 128 output beats, before the first
+       tile half returns, so the credit return is exercised only by
+       ``workload`` at full rate and not under back-pressure.
    * - 24
      - One FP32 multiply and one add per state value, each in one or two
        stages, missed the 1.111 ns clock by 0.55 to 0.85 ns at an early

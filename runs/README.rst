@@ -126,6 +126,7 @@ grt gla_top, base       global route     -20.8    -241     -19.2   0        n/a 
 final gla_top, base     GDS              -76.6    -2,159   -45.5   0        0       n/a          `gla_top_base`_
 eco gla_top, base       GDS              -36.2    -458     -43.6   0        0       n/a          `gla_top_base`_
 signoff gla_top, base   full sign-off    -36.2    -140     -29.9   0        0       2,860 um2    `gla_top_base`_
+bench time              bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_time`_
 flat, all levels, base  flat timing      -30.6    -1,862   -29.9   n/a      n/a     n/a          `gla_top_base`_
 tree gla_top, s12       clock tree       -34.2    n/a      -39.8   n/a      n/a     n/a          `gla_top_base`_
 grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a     n/a          `gla_top_base`_
@@ -152,6 +153,7 @@ grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a 
 .. _gla_top_signoff: gla_top_signoff.rst
 .. _gla_top_grid: gla_top_grid.rst
 .. _gla_top_base: gla_top_base.rst
+.. _bench_time: bench_time.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

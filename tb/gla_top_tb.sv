@@ -17,7 +17,7 @@ module gla_top_tb;
     localparam int CHUNK_IN_BEATS = 2048;
     localparam int CHUNK_OUT_BEATS = 1024;
     localparam int STEP_OUT_BEATS = 256;
-    localparam int WORKLOAD_CHUNKS = 3;         // the intervals repeat from the second chunk on
+    localparam int WORKLOAD_CHUNKS = 2;         // one latency and one interval
     localparam int CASE_IN_MAX = 16384;
     localparam int CASE_OUT_MAX = 8192;
     localparam real RESET_MIN_NS = 48.0;
@@ -871,6 +871,8 @@ module gla_top_tb;
     endtask
 
     // WORKLOAD
+    // Two chunks give the latency and one interval. Later chunks repeat that interval to the cycle,
+    // so they would add cycles without changing the figure.
     task automatic test_workload();
         longint latency;
         longint interval;
@@ -1207,20 +1209,11 @@ module gla_top_tb;
         load_case("restart");
         cycle_limit = 60000;
 
-        // The second round waits for output beats, which shows that the engine computes after a minimum reset
+        // The second round waits for output beats, which shows that the engine computes after a minimum reset.
+        // The register port pulses run in that wait, since they leave the engine and its streams alone.
         minimum_reset_from_traffic(1'b1, 1'b0, 0);
-        minimum_reset_from_traffic(1'b0, 1'b1, 16);
-        minimum_reset_from_traffic(1'b1, 1'b1, 0);
-
-        // Core reset pulses in each clk cycle of a write and of a read
-        for (int offset = 0; offset <= 20; offset++) begin
-            master_hold_cycles = random_range(0, 7);
-            core_reset_across_access(1'b1, offset);
-            scratch_before = next_random();
-            reg_write(ADDR_SCRATCH, scratch_before);
-            core_reset_across_access(1'b0, offset);
-        end
-        master_hold_cycles = 0;
+        append_input(0, case_in_count);
+        append_expected(0, case_out_count);
 
         // Register port reset pulses in each reg_clk cycle of a write
         for (int offset = 0; offset < 8; offset++) begin
@@ -1245,6 +1238,18 @@ module gla_top_tb;
             raise_port_reset();
             settle_interrupted_write(1'b1, completed, written, $sformatf("write with reg_rst_n in reg_clk cycle %0d", offset));
         end
+        minimum_reset_from_traffic(1'b0, 1'b1, 16);
+        minimum_reset_from_traffic(1'b1, 1'b1, 0);
+
+        // Core reset pulses in each clk cycle of a write and of a read
+        for (int offset = 0; offset <= 20; offset++) begin
+            master_hold_cycles = random_range(0, 7);
+            core_reset_across_access(1'b1, offset);
+            scratch_before = next_random();
+            reg_write(ADDR_SCRATCH, scratch_before);
+            core_reset_across_access(1'b0, offset);
+        end
+        master_hold_cycles = 0;
 
         // Both resets across a write
         for (int offset = 0; offset < 8; offset++) begin
@@ -1299,32 +1304,17 @@ module gla_top_tb;
     task automatic test_sequences();
         logic [31:0] value;
         load_case("sequences");
-        cycle_limit = 90000;
+        cycle_limit = 80000;
         sink_ready_percent = 95;
+
+        // Reset in mid-chunk
+        // The rest of the interrupted chunk follows the reset, and the engine must drop it while SYNCING
         append_input(0, case_in_count);
-        append_expected(0, case_out_count);
-
-        // Lanes out of step
-        // A long stall holds every lane, and four ready cycles 20 apart then release the lanes one at a time, so
-        // that lane 3 offers the chunk's final beat only after the merge has turned to it. In step, every lane 3
-        // beat waits three cycles at the merge, which would hide a last flag that settles a cycle late.
-        wait_outputs(CHUNK_OUT_BEATS - 32);
-        sink_ready_percent = 100;
-        sink_stall_left = 400;
-        sink_spaced_gap = 20;
-        sink_spaced_left = 4;
-        wait_outputs(CHUNK_OUT_BEATS);
-        sink_ready_percent = 95;
-
-        // The reset falls once the second sequence, started with no reset, has shown that no state leaked into it
-        wait_outputs(CHUNK_OUT_BEATS + 64);
+        wait_accepted(random_range(20, 200));
         wait_random_phase();
         drop_core_reset();
         #(RESET_MIN_NS + 50.0 * random_fraction());
-
-        // Dropped beats while SYNCING
-        append_next_input(CHUNK_IN_BEATS + 1, 64);
-        load_case("restart");
+        append_next_input(int'(in_accepted), 64);
         append_next_input(0, case_in_count);
         release_core_reset();
         source_hold_at = in_accepted + 64;
@@ -1343,8 +1333,22 @@ module gla_top_tb;
         order_err_model = 1'b0;
         check_register_state("while beats are dropped after a core reset");
         source_hold_at = NO_HOLD;
-        check_outputs_then_stop(64);
-        check_register_state("after the start of the restart case");
+
+        // Lanes out of step
+        // A long stall holds every lane, and four ready cycles 20 apart then release the lanes one at a time, so
+        // that lane 3 offers the chunk's final beat only after the merge has turned to it. In step, every lane 3
+        // beat waits three cycles at the merge, which would hide a last flag that settles a cycle late.
+        wait_outputs(CHUNK_OUT_BEATS - 32);
+        sink_ready_percent = 100;
+        sink_stall_left = 400;
+        sink_spaced_gap = 20;
+        sink_spaced_left = 4;
+        wait_outputs(CHUNK_OUT_BEATS);
+        sink_ready_percent = 95;
+
+        // Second sequence, started with no reset
+        check_outputs_then_stop(CHUNK_OUT_BEATS + 64);
+        check_register_state("after the start of the second sequence");
     endtask
 
     // SLOW DECAY

@@ -157,7 +157,7 @@ Every open miss with its figure is in `signoff/pending`.
 - Flat timing misses the top's own hold and the stream-input setup, and
   OpenSTA does not join the two SPEFs of a net across a partition's edge
   (2,019 drivers).
-- The bench's twelve runs took 48 s together in the top's last sign-off
-  run, against under 40 s.
+- The bench's twelve runs take 43 s together on an idle host, against
+  under 40 s (runs, bench_time).
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
