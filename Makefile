@@ -261,23 +261,51 @@ ci:
 .PHONY: early-gla_lane early-gla_gate early-gla_top xcheck xcheck-selftest ci
 
 # FLAT TIMING
-# Every level's final netlist and extracted parasitics come from its own sign-off run. Each partition's SPEF is read once
-# for every copy, under the copy's instance path, and each corner and mode is timed in a session of its own.
+# Every level's final netlist and extracted parasitics come from its own sign-off run. The stitch joins each net
+# that crosses a partition's edge into one *D_NET of the top's SPEF and writes every copy's partition SPEF without
+# those nets. The copies read theirs under their instance paths, and each corner and mode is timed in a session of
+# its own.
 FLAT_RUNS := build/signoff
 FLAT_OUT := build/flat
 FLAT_CASES := slow-func slow-shift fast-func fast-shift
+FLAT_STITCHED := $(FLAT_OUT)/stitched/$(notdir $(FLAT_RUNS))
 flat_corner_slow := SS
 flat_corner_fast := FF
 flat_case = STAGE=$(1) CORNER=$(word 1,$(subst -, ,$(2))) MODE=$(word 2,$(subst -, ,$(2)))
+flat_spef = $(FLAT_RUNS)/$(1)/parasitics/$(2).spef
+flat_stitch = python3 scripts/stitch_spef.py --top gla_top=$(1) --partition gla_lane=$(2) --partition gla_gate=$(3) --out $(4)
+
+$(FLAT_STITCHED)/%/spefs.txt: $(foreach level,$(LEVELS),$(call flat_spef,$(level),%)) scripts/stitch_spef.py
+	$(call flat_stitch,$(call flat_spef,gla_top,$*),$(call flat_spef,gla_lane,$*),$(call flat_spef,gla_gate,$*),$(@D))
+
+flat-timing-slow-func flat-timing-slow-shift: $(FLAT_STITCHED)/SS/spefs.txt
+flat-timing-fast-func flat-timing-fast-shift: $(FLAT_STITCHED)/FF/spefs.txt
 
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	$(call flat_case,final,$*) \
 	NETLISTS="$(foreach level,$(LEVELS),$(FLAT_RUNS)/$(level)/layout/final.v)" \
-	SPEFS="$(foreach level,$(LEVELS),$(level)=$(FLAT_RUNS)/$(level)/parasitics/$(flat_corner_$(word 1,$(subst -, ,$*))).spef)" \
+	SPEFS="$$(cat $(FLAT_STITCHED)/$(flat_corner_$(word 1,$(subst -, ,$*)))/spefs.txt)" \
 	sta -no_init -exit scripts/flat_timing.tcl
 
 flat-timing:
 	status=0; for case in $(FLAT_CASES); do $(MAKE) --no-print-directory flat-timing-$$case || status=1; done; exit $$status
+
+# The stitch must refuse each broken copy of its inputs: the gate's capacitance in fF, a gate pin of the top
+# renamed, and the gate's first port net left out.
+FLAT_SELFTEST := $(FLAT_OUT)/selftest
+flat_refused = ! $(call flat_stitch,$(1),$(call flat_spef,gla_lane,SS),$(2),$(FLAT_SELFTEST)/out) > $(FLAT_SELFTEST)/$(3).log && \
+	grep -H "SPEF STITCH FAIL: .*$(4)" $(FLAT_SELFTEST)/$(3).log
+
+flat-stitch-selftest:
+	mkdir -p $(FLAT_SELFTEST)
+	sed '/^\*C_UNIT/s/PF/FF/' $(call flat_spef,gla_gate,SS) > $(FLAT_SELFTEST)/gate_units.spef
+	sed -E '0,/^(\*I [^ ]+:)([^ ]+)( .* \*D gla_gate)$$/s//\1\2_renamed\3/' $(call flat_spef,gla_top,SS) > $(FLAT_SELFTEST)/top_pin.spef
+	awk '/^\*D_NET/ { block = ""; held = 1 } \
+		held { block = block $$0 "\n"; if (/^\*P / && !dropped) dropped = skip = 1; if (/^\*END/) { if (!skip) printf "%s", block; held = skip = 0 }; next } \
+		{ print }' $(call flat_spef,gla_gate,SS) > $(FLAT_SELFTEST)/gate_net.spef
+	$(call flat_refused,$(call flat_spef,gla_top,SS),$(FLAT_SELFTEST)/gate_units.spef,units,mismatched units)
+	$(call flat_refused,$(FLAT_SELFTEST)/top_pin.spef,$(call flat_spef,gla_gate,SS),pin,unknown pin)
+	$(call flat_refused,$(call flat_spef,gla_top,SS),$(FLAT_SELFTEST)/gate_net.spef,net,no \*D_NET)
 
 # An estimate before routing, from the placed databases with wires estimated from placement and ideal clocks.
 FLAT_PLACED_gla_lane := $(call results,gla_lane)/3_place.odb
@@ -304,4 +332,4 @@ flat-timing-placed: $(addprefix flat-export-,$(LEVELS))
 	status=0; for case in $(FLAT_CASES); do $(MAKE) --no-print-directory flat-placed-$$case || status=1; done; exit $$status
 
 .PHONY: flat-timing flat-timing-placed $(addprefix flat-timing-,$(FLAT_CASES)) $(addprefix flat-placed-,$(FLAT_CASES)) \
-	$(addprefix flat-export-,$(LEVELS))
+	$(addprefix flat-export-,$(LEVELS)) flat-stitch-selftest

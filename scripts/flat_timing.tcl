@@ -32,14 +32,14 @@ if { $stage eq "placed" } {
 }
 
 # INPUT FILES
-set spef_by_module [dict create]
+set spef_by_name [dict create]
 foreach entry $spefs {
-  if { ![regexp {^([^=]+)=(.+)$} $entry -> module file] } {
-    stop "SPEFS entry $entry is not MODULE=FILE"
+  if { ![regexp {^([^=]+)=(.+)$} $entry -> name file] } {
+    stop "SPEFS entry $entry is not NAME=FILE"
   }
-  dict set spef_by_module $module $file
+  dict set spef_by_name $name $file
 }
-foreach file [concat $netlists [dict values $spef_by_module] $sdc_file] {
+foreach file [concat $netlists [dict values $spef_by_name] $sdc_file] {
   if { ![file readable $file] || [file size $file] == 0 } {
     stop "missing or empty input $file"
   }
@@ -77,7 +77,7 @@ verdict [expr { [llength $unknown] == 0 }] \
   "[llength $leaf_cells] leaf cells, [llength $unknown] without a Liberty cell [lrange $unknown 0 4]"
 
 # PARASITICS
-# Every copy of a partition reads its own partition's SPEF under its instance path.
+# A SPEFS entry names a module, whose SPEF every copy reads under its instance path, or one copy alone.
 set partitions {}
 foreach cell [get_cells *] {
   if { [get_property $cell is_hierarchical] } {
@@ -85,16 +85,26 @@ foreach cell [get_cells *] {
   }
 }
 puts "partitions: [join $partitions {, }]"
+set known [concat $top [join $partitions]]
+foreach name [dict keys $spef_by_name] {
+  if { $name ni $known } {
+    stop "SPEFS entry $name names neither a module nor a copy of $top"
+  }
+}
+# The top's SPEF goes first. Without -path, read_spef replaces what an earlier read gave a net, so read last it
+# drops every partition's part of a net that crosses the partition's edge.
 # Placed data may lack a SPEF for some level, whose wires then count as zero. Final data must have them all.
 set missing {}
-foreach item [concat $partitions [list [list "" $top]]] {
+foreach item [concat [list [list "" $top]] $partitions] {
   lassign $item path module
-  if { ![dict exists $spef_by_module $module] } {
+  if { $path ne "" && [dict exists $spef_by_name $path] } {
+    read_spef -path $path [dict get $spef_by_name $path]
+  } elseif { ![dict exists $spef_by_name $module] } {
     lappend missing [expr { $path eq "" ? $top : $path }]
   } elseif { $path eq "" } {
-    read_spef [dict get $spef_by_module $module]
+    read_spef [dict get $spef_by_name $module]
   } else {
-    read_spef -path $path [dict get $spef_by_module $module]
+    read_spef -path $path [dict get $spef_by_name $module]
   }
 }
 if { [llength $missing] } {
@@ -103,7 +113,9 @@ if { [llength $missing] } {
   }
   puts "NOTE  no SPEF for [join $missing {, }], so their wires count as zero and annotation is not judged"
 } else {
-  # A driver without loads (a spare output, an unused scan input) carries no parasitics and is left out.
+  # A driver without loads (a spare output, an unused scan input) carries no parasitics and is left out. Loads are
+  # looked for across the hierarchy, because get_pins -of_objects sees only the net's own level. A name that is
+  # neither a pin nor a port counts as bare.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -115,19 +127,34 @@ if { [llength $missing] } {
   set unloaded 0
   foreach name [concat $unannotated $partial] {
     if { [string first / $name] >= 0 } {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
+      set object [get_pins -quiet $name]
+      set net [expr { [llength $object] == 1 ? [get_nets -quiet -of_objects $object] : "" }]
     } else {
+      set object [get_ports -quiet $name]
       set net [get_nets -quiet $name]
+    }
+    if { [llength $object] != 1 } {
+      lappend bare $name
+      continue
     }
     if { $net in {"" NULL} } {
       incr unloaded
       continue
     }
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if { [llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0 } {
-      incr unloaded
-    } else {
+    set loaded 0
+    set iterator [$net connected_pin_iterator]
+    while { [$iterator has_next] } {
+      set pin [$iterator next]
+      set direction [get_property $pin direction]
+      if { ([$pin is_leaf] && $direction eq "input") || ([$pin is_top_level_port] && $direction eq "output") } {
+        set loaded 1
+      }
+    }
+    $iterator finish
+    if { $loaded } {
       lappend bare $name
+    } else {
+      incr unloaded
     }
   }
   verdict [expr { [llength $bare] == 0 }] \

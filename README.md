@@ -154,9 +154,10 @@ Every open miss with its figure is in `signoff/pending`.
   synthesized one stand in.
 - The top's spare groups cannot be both about 2% of its cell area and
   within 30 um of every site.
-- Flat timing misses the top's own hold and the stream-input setup, and
-  OpenSTA does not join the two SPEFs of a net across a partition's edge
-  (2,019 drivers).
+- Flat timing, with each net across a partition's edge stitched into one
+  network, misses setup by 85.4 ps at SS (556 endpoints at the stream
+  inputs, the output and feed stages and four lane scan inputs) and the
+  top's own hold (runs, flat_timing).
 - The bench's twelve runs take 43 s together on an idle host, against
   under 40 s (runs, bench_time).
 - The cell counts are about 2.5 times the plan's, at the plan's area per
