@@ -17,9 +17,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 results = $(WORK_HOME)/results/asap7/$(1)/base
 # A level's result is its routed database after the threshold-swap ECO (make eco-LEVEL, flow variant eco), and
-# on the partitions after the routed ECO as well (make eco-route-LEVEL, flow variant eco_route): sign-off, the
-# views, the scan simulation and the hand-off read it.
-ROUTED_ECO := gla_lane gla_gate
+# after the routed ECO as well (make eco-route-LEVEL, flow variant eco_route): sign-off, the views, the scan
+# simulation and the hand-off read it.
+ROUTED_ECO := gla_lane gla_gate gla_top
 result_stage = $(if $(filter $(1),$(ROUTED_ECO)),eco-route,eco)
 result_variant = $(if $(filter $(1),$(ROUTED_ECO)),eco_route,eco)
 signed = $(WORK_HOME)/results/asap7/$(1)/$(call result_variant,$(1))
@@ -169,11 +169,11 @@ scan-selftest:
 # A level whose misses all stand in signoff/pending ends OPEN, with exit 0.
 final-gla_top cts-gla_top route-gla_top: views-gla_lane views-gla_gate
 
-signoff: eco-route-gla_lane eco-route-gla_gate eco-gla_top
+signoff: $(addprefix eco-route-,$(LEVELS))
 	status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) check-floorplan-$$level ODB=$(call signed,$$level)/6_final.odb || status=1; done; \
-	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-selftest xcheck xcheck-selftest flat-timing || status=1; \
+	$(MAKE) $(addprefix scan-,$(LEVELS)) scan-selftest xcheck xcheck-selftest flat-timing flat-stitch-selftest || status=1; \
 	exit $$status
 
 # TIMING ECO
@@ -205,7 +205,7 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 # the eco variant's files, because the base's finish target merges its GDS again on every call. Each routing
 # attempt runs in a session of its own, and one that stops on pins without access (DRT-1231) has saved the
 # database with those nets unrouted for the next. The edit step also loads the typical corner, at which
-# sign-off judges clock slew. This step is not yet part of sign-off.
+# sign-off judges clock slew.
 route_results = $(WORK_HOME)/results/asap7/$(1)/eco_route
 route_logs = $(WORK_HOME)/logs/asap7/$(1)/eco_route
 route_settings = $(eco_settings) FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
@@ -235,7 +235,7 @@ $(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 
-handoff: eco-route-gla_lane eco-route-gla_gate eco-gla_top views-gla_lane views-gla_gate
+handoff: $(addprefix eco-route-,$(LEVELS)) views-gla_lane views-gla_gate
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 		for kind in gds v spef sdc; do cp $(call signed,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \

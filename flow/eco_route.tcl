@@ -58,10 +58,10 @@ if { $::env(ECO_STEP) eq "route" } {
 }
 
 # EDIT STEP
-# What the threshold swaps could not mend takes new cells: a delay cell at each endpoint still short of hold,
-# a repeater halfway along each net still over the slew limit, and a buffer next to each register clock pin
-# over the clock slew limit. The cells are legalized with every other cell locked, and only their nets are
-# routed again.
+# What the threshold swaps could not mend takes new or larger cells: a delay cell at each endpoint still short
+# of hold, a repeater halfway along each net still over the slew limit, a larger drive for cells on a path still
+# short of setup, and a buffer next to each register clock pin over the clock slew limit. The new and resized
+# cells are legalized with every other cell locked, and only their nets are routed again.
 source $::env(PROJECT)/flow/eco_load.tcl
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -70,10 +70,13 @@ set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set block [ord::get_db_block]
 
+# A pin's own shapes, since the middle of a partition is far from its pins.
 proc pin_location { pin } {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if { !$found } {
+    utl::error FLW 1056 "No shape for pin [get_full_name $pin]"
+  }
+  return [list $x $y]
 }
 
 proc microns { location } {
@@ -109,9 +112,31 @@ proc driver_pin { net } {
   return [get_pins -quiet -of_objects $net -filter "direction == output"]
 }
 
+# A cell's family, drive strength and threshold flavour from its name (NAND2x1p5_ASAP7_75t_SL: NAND2, 1.5, SL).
+proc cell_drive { name } {
+  if { [regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)[a-z]*_(ASAP7_75t_[A-Z]+)$} $name -> base drive vt] } {
+    set strength [string map {p .} $drive]
+    if { [string index $strength 0] eq "." } {
+      set strength "0$strength"
+    }
+    return [list $base $strength $vt]
+  }
+  return {}
+}
+
+# A refused buffer is taken out and its load goes back to the old net.
+proc remove_buffer { inst load net } {
+  set iterm [sta::sta_to_db_pin $load]
+  set buffer_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [sta::sta_to_db_net $net]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $buffer_net
+}
+
 # HOLD ENDPOINTS
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
   if { [get_property $pin is_port] } {
     continue
@@ -140,9 +165,11 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
     lappend clock_pins [get_full_name $pin]
   }
 }
-utl::info FLW 960 "Routing ECO: [llength $hold_pins] hold endpoints, [llength $slew_pins] slew pins, [llength $clock_pins] clock pins"
+# SETUP
+set setup_slack [worst_slack max]
+utl::info FLW 960 "Routing ECO: [llength $hold_pins] hold endpoints, [llength $slew_pins] slew pins, [llength $clock_pins] clock pins, worst setup slack [format %.2f $setup_slack]"
 
-if { [llength $hold_pins] + [llength $slew_pins] + [llength $clock_pins] == 0 } {
+if { [llength $hold_pins] + [llength $slew_pins] + [llength $clock_pins] == 0 && $setup_slack >= $setup_margin } {
   orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc
   exit
@@ -169,10 +196,156 @@ foreach name $slew_pins {
   utl::info FLW 961 "$master repeater before $name"
 }
 
+# Setup: while the worst path is short of the margin, each cell on it that is neither a register nor a block
+# tries every larger drive of its family and flavour (the flow's don't-use list applies), and the one trial that
+# raises the design's worst setup slack most is kept, so long as hold at FF through the cell stays above its
+# floor. The loop ends when the margin is met or no trial raises the worst slack. The slew repeaters have no
+# extracted wires yet, and are not sized.
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set drive [cell_drive $name]
+    set usable [expr { $drive ne "" }]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable } {
+      lassign $drive base strength vt
+      dict lappend families "$base $vt" [list $strength $name]
+    }
+  }
+}
+set registers [dict create]
+foreach cell [all_registers] {
+  dict set registers [get_full_name $cell] 1
+}
+for { set round 1 } { $round <= 40 } { incr round } {
+  set before [worst_slack max]
+  if { $before >= $setup_margin } {
+    break
+  }
+  # The path's points go stale at the first trial, so its pins are read first.
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set path_pins {}
+  foreach point [get_property $path points] {
+    lappend path_pins [get_full_name [get_property $point pin]]
+  }
+  set best_slack $before
+  set best {}
+  foreach pin_name $path_pins {
+    set pin [get_pins $pin_name]
+    if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set drive [cell_drive $old]
+    if { [[$inst getMaster] isBlock] || [dict exists $registers $cell_name] || $drive eq "" } {
+      continue
+    }
+    lassign $drive base strength vt
+    set hold_floor [expr { min($hold_margin, [worst_slack min -through $pin -corner BC]) }]
+    foreach candidate [lsort -real -index 0 [dict get $families "$base $vt"]] {
+      lassign $candidate candidate_strength candidate_name
+      if { $candidate_strength <= $strength } {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $candidate_name]
+      set slack [worst_slack max]
+      if { $slack > $best_slack + 0.1 && [worst_slack min -through $pin -corner BC] >= $hold_floor } {
+        set best_slack $slack
+        set best [list $cell_name $old $candidate_name]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $old]
+  }
+  if { $best eq "" } {
+    utl::info FLW 1051 "Setup sizing stops at [format %.2f $before]: no larger drive on the worst path raises it"
+    break
+  }
+  lassign $best cell_name old chosen
+  set inst [$block findInst $cell_name]
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  dict set new_cells $cell_name 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  utl::info FLW 1050 "$cell_name $old to $chosen, worst setup slack [format %.2f $before] to [format %.2f $best_slack]"
+}
+
+# Hold endpoints get the smallest delay cells that mend them without breaking setup, up to six of them. A
+# cell goes before the endpoint, or, where that takes setup below its floor because the setup path shares the
+# endpoint, before the first gate input along the hold path that keeps setup above it. An endpoint with no such
+# place keeps its nets.
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  for { set cells 0 } { $cells < 6 } { incr cells } {
+    set hold [worst_slack min -to $pin]
+    if { $hold >= $hold_margin } {
+      break
+    }
+    set setup_floor [expr { min($setup_margin, [worst_slack max -to $pin]) }]
+    set sites [list $name]
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -to $pin -group_path_count 1] {
+      foreach point [lrange [get_property $path points] 1 end-1] {
+        set site [get_property $point pin]
+        if { [get_property $site direction] eq "input"
+             && ![[[[sta::sta_to_db_pin $site] getInst] getMaster] isBlock] } {
+          lappend sites [get_full_name $site]
+        }
+      }
+    }
+
+    set inst ""
+    foreach site_name $sites {
+      set site [get_pins $site_name]
+      set net [get_nets -of_objects $site]
+      set net_name [get_full_name $net]
+      incr count
+      insert_buffer -load_pins $site -buffer_cell [lindex $hold_cells 0] -location [microns [pin_location $site]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      # The tool may number the names that it is given, so the new cell is found through the pin.
+      set inst [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $site]]]]
+      if { [worst_slack max -to $pin] >= $setup_floor && [worst_slack min -to $pin] > $hold } {
+        break
+      }
+      remove_buffer $inst $site $net
+      set inst ""
+    }
+    if { $inst eq "" } {
+      utl::info FLW 1054 "No delay cell for $name: setup falls under its floor [format %.2f $setup_floor] at each of [llength $sites] places, hold [format %.2f $hold]"
+      break
+    }
+    dict set new_cells [$inst getName] 1
+    set chosen [lindex $hold_cells 0]
+    foreach master [lrange $hold_cells 1 end] {
+      if { [worst_slack min -to $pin] >= $hold_margin } {
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if { [worst_slack max -to $pin] < $setup_floor } {
+        $inst swapMaster [[ord::get_db] findMaster $chosen]
+        break
+      }
+      set chosen $master
+    }
+    lappend touched $net_name [get_full_name [get_nets -of_objects $site]]
+    utl::info FLW 962 "$chosen [$inst getName] before $site_name, hold at $name [format %.2f [worst_slack min -to $pin]] setup [format %.2f [worst_slack max -to $pin]]"
+  }
+}
+
 # Clock pins get the same repeater, kept only if hold at FF on the register's inputs and setup on the paths
-# that it launches stay above their floors. A refused buffer is taken out and its pin goes back to the old net.
-# The check reads placement estimates on every net, and the extraction is read again after it, because the
-# new wires have no extracted parasitics and without them the buffer seemed to improve hold.
+# that it launches stay above their floors. The check reads placement estimates on every net, because the new
+# wires have no extracted parasitics and without them the buffer seemed to improve hold. It comes last, since a
+# delay cell inserted after a refused buffer and a second reading of the extraction stopped on an inconsistent
+# parasitics state (EST-0104).
 if { [llength $clock_pins] > 0 } {
   estimate_parasitics -placement
 }
@@ -192,50 +365,13 @@ foreach name $clock_pins {
   set setup [worst_slack max -from $pin]
   set buffer [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $pin]]]]
   if { $hold < $hold_floor || $setup < $setup_floor } {
-    set load [sta::sta_to_db_pin $pin]
-    set buffer_net [$load getNet]
-    $load disconnect
-    $load connect [sta::sta_to_db_net $net]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
+    remove_buffer $buffer $pin $net
     utl::info FLW 966 "$master repeater before $name refused, hold at FF [format %.2f $hold] setup [format %.2f $setup]"
     continue
   }
   lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects $pin]]
   dict set new_cells [$buffer getName] 1
   utl::info FLW 961 "$master repeater before $name, hold at FF [format %.2f $hold] setup [format %.2f $setup]"
-}
-if { [llength $clock_pins] > 0 } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_PARASITICS).spef
-  }
-}
-
-# Hold endpoints get the smallest delay cell that mends them without breaking setup.
-foreach name $hold_pins {
-  set pin [get_pins $name]
-  set setup_floor [expr { min($setup_margin, [worst_slack max -to $pin]) }]
-  set driver [driver_pin [get_nets -of_objects $pin]]
-  incr count
-  insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -location [microns [pin_location $pin]] \
-    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-  # The tool may number the names that it is given, so the new cell is found through the pin.
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $pin]]]]
-  dict set new_cells [$inst getName] 1
-  set chosen [lindex $hold_cells 0]
-  foreach master [lrange $hold_cells 1 end] {
-    if { [worst_slack min -to $pin] >= $hold_margin } {
-      break
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    if { [worst_slack max -to $pin] < $setup_floor } {
-      $inst swapMaster [[ord::get_db] findMaster $chosen]
-      break
-    }
-    set chosen $master
-  }
-  lappend touched [get_full_name [get_nets -of_objects $driver]] [get_full_name [get_nets -of_objects $pin]]
-  utl::info FLW 962 "$chosen [$inst getName] before $name, hold [format %.2f [worst_slack min -to $pin]] setup [format %.2f [worst_slack max -to $pin]]"
 }
 
 # LEGALIZATION

@@ -127,7 +127,11 @@ final gla_top, base     GDS              -76.6    -2,159   -45.5   0        0   
 eco gla_top, base       GDS              -36.2    -458     -43.6   0        0       n/a          `gla_top_base`_
 signoff gla_top, base   full sign-off    -36.2    -140     -29.9   0        0       2,860 um2    `gla_top_base`_
 bench time              bench            n/a      n/a      n/a     n/a      n/a     n/a          `bench_time`_
+eco-route gla_top, 1st  GDS              -701.3   -1,191   n/a     0        0       n/a          `gla_top_eco_route`_
+eco-route gla_top       GDS              -21.9    -292     n/a     0        0       17,342 cells `gla_top_eco_route`_
+signoff gla_top, eco-rt timing checks    -32.3    n/a      -12.9   n/a      n/a     2,912 um2    `gla_top_eco_route`_
 flat, all levels, base  flat timing      -30.6    -1,862   -29.9   n/a      n/a     n/a          `gla_top_base`_
+flat, stitched, base    flat timing      -85.4    -20,052  -29.9   n/a      n/a     n/a          `flat_timing`_
 tree gla_top, s12       clock tree       -34.2    n/a      -39.8   n/a      n/a     n/a          `gla_top_base`_
 grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a     n/a          `gla_top_base`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
@@ -154,6 +158,7 @@ grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a 
 .. _gla_top_grid: gla_top_grid.rst
 .. _gla_top_base: gla_top_base.rst
 .. _bench_time: bench_time.rst
+.. _gla_top_eco_route: gla_top_eco_route.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

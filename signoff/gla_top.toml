@@ -27,8 +27,8 @@ lib = { slow = "build/flow/results/asap7/gla_gate/eco_route/gla_gate_WC.lib", ty
 
 [files]
 synth = "build/flow/results/asap7/gla_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gla_top/eco/6_final.odb"
-gds = "build/flow/results/asap7/gla_top/eco/6_final.gds"
+odb = "build/flow/results/asap7/gla_top/eco_route/6_final.odb"
+gds = "build/flow/results/asap7/gla_top/eco_route/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

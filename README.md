@@ -28,46 +28,51 @@ threshold-swap ECO, and its full sign-off run is recorded in
 `runs/signoff.csv` (runs, gla_top_base). That run passed every check of
 function, structure, equivalence, crossings, power, static drop (1.36%
 against 2%, after the new grid of runs, gla_top_grid), routing and layout
-that it made, DRC and LVS included; what stays open is timing at the top: hold at the output
-queue (-29.9 ps at FF), setup on the gate's `feed_ready` into the feed stage
-(-36.2 ps at SS), port skew (137.3 ps against 55.5) and clock-pin slew
-(89.6 ps against 60) from the register tree's leaves at the die's edges, and
-8 slew misses on long repeated wires. The run ended SIGNOFF FAIL only
-because five pending rows (structure, equiv, rtl, ir and record) had
-nothing left to hold; they are removed. The scan chains of the routed top shift clean.
+that it made, DRC and LVS included. The top's result is now its routing
+ECO database (runs, gla_top_eco_route), on which the timing checks were run
+again: slew is clean, the output queue's hold and the setup miss on the
+gate's `feed_ready` are gone, and every setup and hold miss left (-32.3 ps
+at SS, -12.9 ps at FF) but one is at the stream input registers, whose
+gated clock branch swings from 96 ps early at SS to 92 ps late at FF
+against the budgets' reference; port skew (136.6 ps against 55.5) and
+clock-pin slew (97.9 ps against 60) stay open. DRC, LVS and the other
+layout checks have not yet been run on the routing ECO database. The scan
+chains of the routed top shift clean.
 RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
 
 Figures are from the partitions' routed ECO databases (partition flow of
-`cc5948f`, RTL of `1a46975`) and the top's threshold-swap ECO database of
-its base run (flow of `f8a98bb`, RTL of `34a461d`), each recorded in the run named in the last column.
+`cc5948f`, RTL of `1a46975`) and the top's routing ECO database (flow of
+`f8a98bb` with the routing ECO of this commit, RTL of `34a461d`), each recorded in the run named in the last column.
 The partitions' timing, DRC, IR drop and power are sign-off figures from
 the recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW
-a lane and 44.2 mW the gate at the bench's activity); the top's are from
-its full sign-off run of that database (runs, gla_top_base), recorded in
-`runs/signoff.csv` too.
+a lane and 44.2 mW the gate at the bench's activity). The top's timing,
+electrical and power figures are from the timing checks of sign-off on its
+routing ECO database (runs, gla_top_eco_route); its DRC, LVS, routing and
+static drop are from the full sign-off run of the base run's threshold-swap
+ECO database (runs, gla_top_base, recorded in `runs/signoff.csv`).
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | chunk time, four heads, load included | at most 60,000 cycles | 48,855 | bench run `workload` (`FIGURE chunk_cycles`) |
-| function against the model | bit for bit | all bench runs pass; the routed top's netlist passes every gate-level run (24 of 24), as do both partitions' (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_top_base and gla_gate_signoff |
+| function against the model | bit for bit | all bench runs pass; the top's routing ECO netlist passes every gate-level run (24 of 24), as do both partitions' (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_top_eco_route and gla_gate_signoff |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
 | coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (top bench) | runs, top_merge |
 | mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 (one more drawn mutant equivalent), 19 of 20 in the top's last sign-off run; gate and lane pass | runs, bench_and_mutants, gla_top_base and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 7,996 at synthesis; 16,647 in the routed ECO database (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_base |
+| top logic cells | about 10,000 | 7,996 at synthesis; 17,342 in the routing ECO database (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_eco_route |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -36.2 ps, 14 endpoints, the gate's `feed_ready` into the feed stage (full sign-off run, open) | runs, partition_eco and gla_top_base |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -26.3 ps at SS and -29.9 ps at FF (400 endpoints) in the output queue, whose gated launch branch comes about 108 ps before the capturing register-tree leaf (full sign-off run, open) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top 8 slew misses at SS (worst 400 ps on a long repeated wire), clock-pin slew 89.6 ps at TT (5 pins), port skew 137.3 ps against 55.5 (24 of 547 port registers, the edge leaves) (full sign-off run, open) | runs, partition_eco and gla_top_base |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -32.3 ps, 157 endpoints, all at the stream input registers (open) | runs, partition_eco and gla_top_eco_route |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top +9.2 ps at SS and -12.9 ps at FF (210 endpoints, all but one at the stream input registers, open) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top slew and capacitance clean, clock-pin slew 97.9 ps at TT (5 pins), port skew 136.6 ps against 55.5 (24 of 547 port registers, the edge leaves) (open) | runs, partition_eco and gla_top_eco_route |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
-| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.8% (ECO database) | floorplan check |
-| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.66% of its cell area, with every site covered (open) | floorplan check |
-| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; every routed level's chains shift without error (the top's five through the partitions' netlists, 14,836 shift cycles) | floorplan check, `make scan-LEVEL` |
+| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.4% (routing ECO database) | floorplan check |
+| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.55% of its cell area, with every site covered (open) | floorplan check |
+| scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; every routed level's chains shift without error (the top's five on its routing ECO netlist through the partitions' netlists, 14,836 shift cycles) | floorplan check, `make scan-LEVEL` |
 | static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 1.36% on VDD and 1.06% on VSS with the partitions' power at their centre lines (full sign-off run, met) | runs, gla_gate_signoff, gla_top_grid and gla_top_base |
-| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's full sign-off run) | runs, partition_route, gla_gate_signoff and gla_top_base |
+| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's on the base run's threshold-swap ECO database; not yet run on its routing ECO database) | runs, partition_route, gla_gate_signoff and gla_top_base |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -135,19 +140,22 @@ reason from a report, a review or a failing test, named in its commit.
 Every open miss with its figure is in `signoff/pending`.
 
 - Port skew and clock-pin slew at the top: the register tree's leaves at
-  the die's edges come up to 137 ps after the mean at SS. Copies of their
+  the die's edges come up to 137 ps after the mean at SS, and the input
+  stage's beat_clk leaf reaches 97.9 ps of slew at TT. Copies of their
   tree paths cost the column channels' routing (runs s9 to s9c); a repeater
   spine routes, but on the router's parasitics it brings the east leaf 41 to
   73 ps early even from the root chain's last net (scratch run s12, runs,
   gla_top_base): a spine with delay at its end, sized after global routing,
   is the next step.
-- Hold in the output queue (-29.9 ps at FF, 400 endpoints) and setup on the
-  gate's `feed_ready` into the feed stage (-36.2 ps): the threshold swaps
-  cannot mend them; the partitions' routed ECO stage (delay cells and
-  repeaters, incremental routing) has not been run on the top.
-- Stream input hold: a port path is timed from one reference register
-  chosen at the registers' mean, and about 500 ps of the clock paths are
-  not shared, so the 5% derates alone cost about 55 ps at the fast corner.
+- Setup (-32.3 ps at SS) and hold (-12.9 ps at FF) at the stream input
+  registers: their gated branch is clocked 96 ps before the budgets'
+  reference register at SS and 92 ps after it at FF, because the root's
+  delay chain scales with the corner and the branch's long wires do not.
+  Delay cells cannot mend a window that narrow; the input stage's clock
+  gate should hang on the register tree, and the routing ECO's delay cells
+  on the stream inputs then go (runs, gla_top_eco_route).
+- DRC, LVS, routing, antenna and static drop have not been run on the
+  top's routing ECO database.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row, tried again with signoff 1.6d); the check on the
   floorplan database and equivalence of the routed netlist to the
