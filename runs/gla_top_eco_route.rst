@@ -67,6 +67,14 @@ and none after the seventh, 69 min at eight threads in all. The flow's final rep
 then read -21.9 ps of setup (u_output.out_data[79] to its pin, against the
 flow SDC's reference register) and no slew, capacitance or fanout miss.
 
+.. image:: gla_top_eco_route.png
+
+The routing ECO database (``scripts/layout_image.tcl`` with ``HIGHLIGHT``
+set to the ECO's cells): partitions grey, the top's cells blue, spare
+groups red, and the ECO's delay cells and repeaters green, at the stream
+inputs on the west edge and beside the output queue in the east column
+channel.
+
 Sign-off
 --------
 
