@@ -112,10 +112,12 @@ Every setup and hold miss left is at a stream input register (150 and 197
 output queue's hold are gone. The scan chains of the new netlist shift
 clean (``make scan-gla_top``: SCAN PASS, 5 chains, 14,836 shift cycles),
 and the floorplan check passes but the spare share (5.55%) with SLVT at
-10.4% of 17,342 cells. DRC, LVS, routing, antenna, static drop, macros,
-bench, coverage, mutants and rtl were not run on this database, so the
-layout checks of the base run's sign-off (runs, gla_top_base) do not yet
-stand for it.
+10.4% of 17,342 cells. A second run, ``--only routing,lvs,antenna -j 6``
+(out folder ``build/signoff/s10-top-layout``), passed routing (6 of 6,
+1,492 s) and LVS (7 of 7, 2,251 s), with antenna not applicable as before. DRC, static drop,
+macros, bench, coverage, mutants and rtl were not run on this database, so
+the DRC and static drop of the base run's sign-off (runs, gla_top_base) do
+not yet stand for it, and no ``--record`` run was made.
 
 Stream inputs
 -------------
@@ -132,7 +134,14 @@ branch's wires do not. With the stream window of 722 ps (max) and 0 ps
 the edit step left 274 endpoints without one. It did give 240 stream
 registers one HB1 that its own session read as keeping setup above 5 ps,
 but sign-off reads the same paths about 47 ps slower, which turned 14
-setup misses into 157. The cause of that difference was not found. The
+setup misses into 157. Loaded again with the same script's session setup
+on the routed result, the path to ``u_input.pin_data[22]`` reads -35.8 ps
+against sign-off's -32.3 ps, so the gap lies in the edit session itself:
+there the net that a delay cell splits keeps the extracted network of the
+old net, whose load pin it no longer holds (STA-1651 on reading it), and
+the cell's new net has no wires, so the cell's input and output see almost
+no wire. The edit step should judge setup on such nets with estimated
+wires, or with a margin, before it is used again on the stream inputs. The
 fix belongs in the tree: the input stage's clock gate should hang on the
 register tree, so that its flops track the reference at every corner, and
 the delay cells on the stream inputs should then go.

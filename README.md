@@ -35,8 +35,8 @@ gate's `feed_ready` are gone, and every setup and hold miss left (-32.3 ps
 at SS, -12.9 ps at FF) but one is at the stream input registers, whose
 gated clock branch swings from 96 ps early at SS to 92 ps late at FF
 against the budgets' reference; port skew (136.6 ps against 55.5) and
-clock-pin slew (97.9 ps against 60) stay open. DRC, LVS and the other
-layout checks have not yet been run on the routing ECO database. The scan
+clock-pin slew (97.9 ps against 60) stay open. Routing and LVS pass on
+the routing ECO database; DRC and static drop have not yet been run on it. The scan
 chains of the routed top shift clean.
 RTL freeze is declared at the RTL of commit `34a461d` (below).
 
@@ -49,8 +49,8 @@ The partitions' timing, DRC, IR drop and power are sign-off figures from
 the recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW
 a lane and 44.2 mW the gate at the bench's activity). The top's timing,
 electrical and power figures are from the timing checks of sign-off on its
-routing ECO database (runs, gla_top_eco_route); its DRC, LVS, routing and
-static drop are from the full sign-off run of the base run's threshold-swap
+routing ECO database (runs, gla_top_eco_route); its routing and LVS also from a layout run on that database (runs,
+gla_top_eco_route), and its DRC and static drop from the full sign-off run of the base run's threshold-swap
 ECO database (runs, gla_top_base, recorded in `runs/signoff.csv`).
 
 | target | requirement | measured | where |
@@ -72,7 +72,7 @@ ECO database (runs, gla_top_base, recorded in `runs/signoff.csv`).
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.55% of its cell area, with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; every routed level's chains shift without error (the top's five on its routing ECO netlist through the partitions' netlists, 14,836 shift cycles) | floorplan check, `make scan-LEVEL` |
 | static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 1.36% on VDD and 1.06% on VSS with the partitions' power at their centre lines (full sign-off run, met) | runs, gla_gate_signoff, gla_top_grid and gla_top_base |
-| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's on the base run's threshold-swap ECO database; not yet run on its routing ECO database) | runs, partition_route, gla_gate_signoff and gla_top_base |
+| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's DRC on the base run's threshold-swap ECO database; routing and LVS also pass on its routing ECO database, DRC not yet run on it) | runs, partition_route, gla_gate_signoff and gla_top_base |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -154,8 +154,8 @@ Every open miss with its figure is in `signoff/pending`.
   Delay cells cannot mend a window that narrow; the input stage's clock
   gate should hang on the register tree, and the routing ECO's delay cells
   on the stream inputs then go (runs, gla_top_eco_route).
-- DRC, LVS, routing, antenna and static drop have not been run on the
-  top's routing ECO database.
+- DRC and static drop have not been run on the top's routing ECO database
+  (routing and LVS pass on it).
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row, tried again with signoff 1.6d); the check on the
   floorplan database and equivalence of the routed netlist to the
