@@ -200,37 +200,71 @@ $(WORK_HOME)/results/asap7/%/eco/6_final.gds: $(WORK_HOME)/results/asap7/%/base/
 $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(MAKE) $(call signed,$*)/6_final.gds
 
+# Each routing attempt of an ECO runs in a session of its own, and one that stops on pins without access
+# (DRT-1231) has saved the database with those nets unrouted for the next. $(1): level, $(2): settings.
+route_attempts = for attempt in 1 2 3; do \
+		$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(2)) && break; \
+		grep -q DRT-1231 $(WORK_HOME)/logs/asap7/$(1)/$(3)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
+	done
+
+# CLOCK ECO
+# At the top, what the tree builder left on the clock tree (clock gates on the partitions' macro tree, port
+# registers on late leaves at the die's edge) is mended in the flow variant eco_clock (flow/gla_top/eco_clock.tcl),
+# between the threshold swaps and the routing ECO. It starts from the eco variant's files, edits the clock
+# nets, and routes them with the routing ECO's routing step. Its extraction then serves the routing ECO.
+CLOCK_ECO := gla_top
+route_source = $(if $(filter $(1),$(CLOCK_ECO)),eco_clock,eco)
+route_parasitics = $(if $(filter $(1),$(CLOCK_ECO)),../eco_clock/6_final,../base/6_final)
+clock_results = $(WORK_HOME)/results/asap7/$(1)/eco_clock
+clock_settings = FLOW_VARIANT=eco_clock ECO_PARASITICS=../base/6_final ECO_SOURCE=6_eco_vt ECO_EDITED=6_clock_edit \
+	ECO_RESULT=6_1_fill
+
+$(addprefix eco-clock-,$(CLOCK_ECO)): eco-clock-%: eco-%
+	$(MAKE) $(call clock_results,$*)/6_final.gds
+
+$(WORK_HOME)/results/asap7/%/eco_clock/6_final.gds: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
+	mkdir -p $(call clock_results,$*)
+	rm -f $(call clock_results,$*)/6_clock_edit.odb $(call clock_results,$*)/6_1_fill.* $(call clock_results,$*)/6_final.*
+	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.odb $(call clock_results,$*)/6_eco_vt.odb
+	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.sdc $(call clock_results,$*)/6_eco_vt.sdc
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/$*/eco_clock.tcl RUN_LOG_NAME_STEM=6_clock_edit CORNERS="WC BC" $(clock_settings))
+	test -s $(call clock_results,$*)/6_clock_edit.odb
+	$(call route_attempts,$*,$(clock_settings),eco_clock)
+	test -s $(call clock_results,$*)/6_1_fill.odb
+	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco_clock)
+	cp $(call clock_results,$*)/6_1_fill.sdc $(call clock_results,$*)/6_final.sdc
+	cp $(call results,$*)/scan_chains.txt $(call clock_results,$*)/
+	test -s $(call clock_results,$*)/6_final.gds
+
+# ROUTING ECO
 # What the swaps leave (hold on a path with no slower flavour, slew on a long net, a clock pin over its
 # slew limit) takes new cells and a routing of their nets, in the flow variant eco_route. The step starts from
-# the eco variant's files, because the base's finish target merges its GDS again on every call. Each routing
-# attempt runs in a session of its own, and one that stops on pins without access (DRT-1231) has saved the
-# database with those nets unrouted for the next. The edit step also loads the typical corner, at which
-# sign-off judges clock slew.
+# the eco variant's files (the eco_clock variant's at the top), because the base's finish target merges its
+# GDS again on every call. The edit step also loads the typical corner, at which sign-off judges clock slew.
 route_results = $(WORK_HOME)/results/asap7/$(1)/eco_route
-route_logs = $(WORK_HOME)/logs/asap7/$(1)/eco_route
-route_settings = $(eco_settings) FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
+route_settings = ECO_PARASITICS=$(call route_parasitics,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
 
-# The step runs again only when the eco variant's result is newer than its own.
+# The step runs again only when its source variant's result is newer than its own.
 $(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
+	$(if $(filter $*,$(CLOCK_ECO)),$(MAKE) eco-clock-$*)
 	$(MAKE) $(call route_results,$*)/6_final.gds
 
-$(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%/eco/6_final.gds
+$(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%/$$(call route_source,$$*)/6_final.gds
 	mkdir -p $(call route_results,$*)
 	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
-	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
-	cp $(WORK_HOME)/results/asap7/$*/eco/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
-	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(route_settings))
-	test -s $(call route_results,$*)/6_1_fill.odb || for attempt in 1 2 3; do \
-		$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(route_settings)) && break; \
-		grep -q DRT-1231 $(call route_logs,$*)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
-	done
+	cp $(WORK_HOME)/results/asap7/$*/$(call route_source,$*)/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
+	cp $(WORK_HOME)/results/asap7/$*/$(call route_source,$*)/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
+	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(call route_settings,$*))
+	test -s $(call route_results,$*)/6_1_fill.odb || { $(call route_attempts,$*,$(call route_settings,$*),eco_route); }
 	test -s $(call route_results,$*)/6_1_fill.odb
 	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco_route)
 	cp $(call route_results,$*)/6_1_fill.sdc $(call route_results,$*)/6_final.sdc
 	cp $(call results,$*)/scan_chains.txt $(call route_results,$*)/
 	test -s $(call route_results,$*)/6_final.gds
 
-.PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-route-,$(LEVELS))
+.PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-clock-,$(CLOCK_ECO)) $(addprefix eco-route-,$(LEVELS))
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff

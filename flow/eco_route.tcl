@@ -135,15 +135,23 @@ proc remove_buffer { inst load net } {
 }
 
 # HOLD ENDPOINTS
+# Endpoints within the margin, and those within 30 ps more, which the clock repeaters below may bring under it.
+set hold_watch 30.0
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+set watch_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr { $hold_margin + $hold_watch }] \
+  -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
   if { [get_property $pin is_port] } {
     continue
   }
-  lappend hold_pins [get_full_name $pin]
+  lappend watch_pins [get_full_name $pin]
+  if { [get_property $path_end slack] < $hold_margin } {
+    lappend hold_pins [get_full_name $pin]
+  }
 }
 set hold_pins [lsort -unique $hold_pins]
+set watch_pins [lsort -unique $watch_pins]
 
 # SLEW AND CLOCK SLEW PINS
 set slew_pins {}
@@ -280,18 +288,68 @@ for { set round 1 } { $round <= 40 } { incr round } {
   utl::info FLW 1050 "$cell_name $old to $chosen, worst setup slack [format %.2f $before] to [format %.2f $best_slack]"
 }
 
+# ESTIMATED PARASITICS, CALIBRATED
+# The extraction has no wires for the nets that an inserted cell makes or splits: in the first runs the edit
+# session read the stream inputs' setup 47 ps better than sign-off did on the result. From here every net is
+# read with placement estimates, which insert_buffer keeps up to date, and each watched endpoint's slack is
+# corrected by its difference between extraction and estimate before any cell goes in. On u_input.pin_data[22]
+# that difference was 18 ps of setup and 48 ps of hold (probe on the routing ECO database), mostly in the clock.
+set spef_slack [dict create]
+foreach name $watch_pins {
+  set pin [get_pins $name]
+  dict set spef_slack $name [list [worst_slack min -to $pin] [worst_slack max -to $pin]]
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set slack_offset [dict create]
+foreach name $watch_pins {
+  set pin [get_pins $name]
+  lassign [dict get $spef_slack $name] spef_min spef_max
+  dict set slack_offset $name [list [expr { $spef_min - [worst_slack min -to $pin] }] [expr { $spef_max - [worst_slack max -to $pin] }]]
+}
+proc calibrated { kind name } {
+  lassign [dict get $::slack_offset $name] offset_min offset_max
+  set slack [worst_slack $kind -to [get_pins $name]]
+  return [expr { $slack + ($kind eq "min" ? $offset_min : $offset_max) }]
+}
+
+# Clock pins get the same repeater, kept only if setup on the paths that it launches stays above its floor.
+# The hold misses that a later clock brings to the register's inputs are mended by the hold step that follows
+# (the first runs refused the repeater for them instead, and left four of five clock pins over the limit).
+foreach name $clock_pins {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set driver [driver_pin $net]
+  set setup_floor [expr { min($setup_margin, [worst_slack max -from $pin]) }]
+  set master [get_property [get_cells -of_objects $driver] ref_name]
+  set middle [halfway $driver $pin]
+  incr count
+  insert_buffer -load_pins $pin -buffer_cell $master -location [microns $middle] \
+    -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+  set setup [worst_slack max -from $pin]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $pin]]]]
+  if { $setup < $setup_floor } {
+    remove_buffer $buffer $pin $net
+    utl::info FLW 966 "$master repeater before $name refused, setup [format %.2f $setup]"
+    continue
+  }
+  lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects $pin]]
+  dict set new_cells [$buffer getName] 1
+  utl::info FLW 961 "$master repeater before $name, setup [format %.2f $setup]"
+}
+
 # Hold endpoints get the smallest delay cells that mend them without breaking setup, up to six of them. A
 # cell goes before the endpoint, or, where that takes setup below its floor because the setup path shares the
 # endpoint, before the first gate input along the hold path that keeps setup above it. An endpoint with no such
 # place keeps its nets.
-foreach name $hold_pins {
+foreach name $watch_pins {
   set pin [get_pins $name]
   for { set cells 0 } { $cells < 6 } { incr cells } {
-    set hold [worst_slack min -to $pin]
+    set hold [calibrated min $name]
     if { $hold >= $hold_margin } {
       break
     }
-    set setup_floor [expr { min($setup_margin, [worst_slack max -to $pin]) }]
+    set setup_floor [expr { min($setup_margin, [calibrated max $name]) }]
     set sites [list $name]
     foreach path [find_timing_paths -path_delay min -sort_by_slack -to $pin -group_path_count 1] {
       foreach point [lrange [get_property $path points] 1 end-1] {
@@ -313,7 +371,7 @@ foreach name $hold_pins {
         -buffer_name eco_hold_$count -net_name eco_hold_net_$count
       # The tool may number the names that it is given, so the new cell is found through the pin.
       set inst [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $site]]]]
-      if { [worst_slack max -to $pin] >= $setup_floor && [worst_slack min -to $pin] > $hold } {
+      if { [calibrated max $name] >= $setup_floor && [calibrated min $name] > $hold } {
         break
       }
       remove_buffer $inst $site $net
@@ -326,52 +384,19 @@ foreach name $hold_pins {
     dict set new_cells [$inst getName] 1
     set chosen [lindex $hold_cells 0]
     foreach master [lrange $hold_cells 1 end] {
-      if { [worst_slack min -to $pin] >= $hold_margin } {
+      if { [calibrated min $name] >= $hold_margin } {
         break
       }
       $inst swapMaster [[ord::get_db] findMaster $master]
-      if { [worst_slack max -to $pin] < $setup_floor } {
+      if { [calibrated max $name] < $setup_floor } {
         $inst swapMaster [[ord::get_db] findMaster $chosen]
         break
       }
       set chosen $master
     }
     lappend touched $net_name [get_full_name [get_nets -of_objects $site]]
-    utl::info FLW 962 "$chosen [$inst getName] before $site_name, hold at $name [format %.2f [worst_slack min -to $pin]] setup [format %.2f [worst_slack max -to $pin]]"
+    utl::info FLW 962 "$chosen [$inst getName] before $site_name, hold at $name [format %.2f [calibrated min $name]] setup [format %.2f [calibrated max $name]]"
   }
-}
-
-# Clock pins get the same repeater, kept only if hold at FF on the register's inputs and setup on the paths
-# that it launches stay above their floors. The check reads placement estimates on every net, because the new
-# wires have no extracted parasitics and without them the buffer seemed to improve hold. It comes last, since a
-# delay cell inserted after a refused buffer and a second reading of the extraction stopped on an inconsistent
-# parasitics state (EST-0104).
-if { [llength $clock_pins] > 0 } {
-  estimate_parasitics -placement
-}
-foreach name $clock_pins {
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  set driver [driver_pin $net]
-  set inputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input && is_clock == 0"]
-  set hold_floor [expr { min($hold_margin, [worst_slack min -to $inputs -corner BC]) }]
-  set setup_floor [expr { min($setup_margin, [worst_slack max -from $pin]) }]
-  set master [get_property [get_cells -of_objects $driver] ref_name]
-  set middle [halfway $driver $pin]
-  incr count
-  insert_buffer -load_pins $pin -buffer_cell $master -location [microns $middle] \
-    -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
-  set hold [worst_slack min -to $inputs -corner BC]
-  set setup [worst_slack max -from $pin]
-  set buffer [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $pin]]]]
-  if { $hold < $hold_floor || $setup < $setup_floor } {
-    remove_buffer $buffer $pin $net
-    utl::info FLW 966 "$master repeater before $name refused, hold at FF [format %.2f $hold] setup [format %.2f $setup]"
-    continue
-  }
-  lappend touched [get_full_name $net] [get_full_name [get_nets -of_objects $pin]]
-  dict set new_cells [$buffer getName] 1
-  utl::info FLW 961 "$master repeater before $name, hold at FF [format %.2f $hold] setup [format %.2f $setup]"
 }
 
 # LEGALIZATION

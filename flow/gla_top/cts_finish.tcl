@@ -2,6 +2,9 @@ set block [ord::get_db_block]
 set tolerance 10.0
 set ::delay_count 0
 
+# register_tree_nets and port_registers (flow/gla_top/clock_sets.tcl), shared with the clock ECO
+source [file join [file dirname [info script]] clock_sets.tcl]
+
 # A buffer goes in front of the branch's root pins, and its input becomes the new root. insert_buffer
 # stops the session on a partition's pin, so the buffer is made and wired by hand.
 proc delay_branch { pins cell } {
@@ -54,21 +57,6 @@ estimate_parasitics -placement
 # of its own, fed from the tree net whose driver is nearest, so that it follows the registers. Fed from
 # the clock root instead, its 3 pF pin and the long root wire put it 480 ps after the top's gated flops
 # at the fast corner. While the pin is late the buffer's input moves up the tree.
-proc register_tree_nets { block } {
-  set nets [list [$block findNet clk_regs]]
-  for { set i 0 } { $i < [llength $nets] } { incr i } {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        set output [[$iterm getInst] findITerm Y]
-        if { [$output getNet] ne "NULL" } {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
 set tree_nets [register_tree_nets $block]
 set hung [dict create]
 foreach entry $::detached_clock_pins {
@@ -204,44 +192,6 @@ utl::info FLW 994 "Top registers at [format %.1f [register_latency $block]] ps f
 # late at SS, is moved to the register tree net that brings it nearest, of eight tried one by one. Only nets
 # whose driver is within 60 um are tried, and none that gives the clock pin more than 50 ps of slew: in run
 # s7 a net 400 um off hung two input registers on an unbuffered wire with 304 ps of slew at their pins.
-proc port_registers { block } {
-  set registers [dict create]
-  foreach bterm [$block getBTerms] {
-    if { ![regexp {^(in|out)_} [$bterm getName]] } {
-      continue
-    }
-    set input [expr { [$bterm getIoType] eq "INPUT" }]
-    set frontier [list [$bterm getNet]]
-    for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
-      set next {}
-      foreach net $frontier {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if { [$master isBlock] || ($input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]) } {
-            continue
-          }
-          if { [$master isSequential] } {
-            if { [[$iterm getMTerm] getName] ne "CLK" } {
-              dict set registers $inst 1
-            }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if { ($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
-              && [llength [[$other getNet] getITerms]] < 20 } {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return [dict keys $registers]
-}
-
-
 proc port_offset { inst means } {
   set pin [get_pins [$inst getName]/CLK]
   lassign $means early late

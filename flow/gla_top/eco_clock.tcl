@@ -1,0 +1,566 @@
+# CLOCK ECO OF THE TOP (flow variant eco_clock, edit step)
+# Runs on the routed database after the threshold swaps, before the routing ECO (flow/eco_route.tcl), whose
+# routing step then routes the nets touched here. Two edits, both of the clock tree only:
+#
+# 1. Clock gates onto the register tree. The tree builder hung every clock gate on the partitions' macro tree,
+#    each behind a chain of delay buffers of its own, so a gated register and the registers of the register
+#    tree share only the root's first two buffers. The stream ports' budgets count from a register's clock pin
+#    (sign-off's -reference_pin), so the 5% derates of the two paths below the split do not cancel: in the
+#    sign-off run of the routing ECO database (s10-top-timing) the reference register was clocked 92.5 ps after
+#    u_input.pin_data[22] at SS (late against early, 0.929 against 0.837 ns), with the nominal arrivals within
+#    21 ps of each other. Each gate moves to the register tree net that puts its registers nearest the port
+#    registers' mean clock arrival at both corners, and the delay buffers that fed only it are removed. The
+#    gated registers then share the register tree down to that net with every register of the tree.
+#
+# 2. Late port leaves. The register tree reaches the east edge through three repeated wires, so the output
+#    stage's control registers there were clocked 122 ps after the port registers' mean at SS (sign-off:
+#    port skew 136.6 ps against 55.5). The lowest buffer above all such late leaves is fed instead through a
+#    new chain of repeaters from the register tree net that brings it nearest the mean, plus delay buffers.
+#
+# Choices are made with the real extraction's arrivals at the register tree's nets and with placement
+# estimates only for the new pieces of wire (arrival at the moved pin less arrival at its new driver, both
+# estimated), so the estimator's error on the rest of the tree does not enter.
+
+source $::env(PROJECT)/flow/eco_load.tcl
+source [file join [file dirname [info script]] clock_sets.tcl]
+
+set ::block [ord::get_db_block]
+set block $::block
+set ::dbu [$block getDbUnitsPerMicron]
+# The port limit is 5% of the period (55.5 ps); moves aim well inside it.
+set good_offset 30.0
+set late_limit 40.0
+# Repeaters of the new feeds stand at most this far apart (um), as the tree builder's wire repeaters do.
+set ::hop 90.0
+set ::repeater_cell BUFx16f_ASAP7_75t_SL
+set ::delay_cell BUFx4_ASAP7_75t_L
+
+proc on_clk { pin } {
+  foreach clock [get_property $pin clocks] {
+    if { [get_property $clock name] eq "clk" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_of { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# With the slow and the fast corner loaded, the latest arrival is the slow corner's late one and the earliest
+# the fast corner's early one.
+proc arrivals { pins } {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr { $late + [get_property $pin arrival_max_rise] }]
+    set early [expr { $early + [get_property $pin arrival_min_rise] }]
+  }
+  return [list [expr { $late / [llength $pins] }] [expr { $early / [llength $pins] }]]
+}
+
+proc location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc distance { a b } {
+  return [expr { (abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu) }]
+}
+
+# Register clock pins below a net, through buffers and clock gates.
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output {Y GCLK} {
+      set out [[$iterm getInst] findITerm $output]
+      if { $out ne "NULL" && [$out getNet] ne "NULL" } {
+        lappend sinks {*}[clock_sinks [$out getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_pins { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [pin_of $iterm]
+  }
+  return $pins
+}
+
+# A net left without loads takes its driving buffer with it, and so on up the chain.
+proc prune { net } {
+  while { $net ne "NULL" } {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength [$net getBTerms]] > 0 } {
+      lappend ::touched [$net getName]
+      return
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    utl::info FLW 1101 "Clock buffer [$inst getName] removed with its net [$net getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::removed
+    set net $input
+  }
+}
+
+proc move_pin { iterm net } {
+  set pin [pin_of $iterm]
+  set old [$iterm getNet]
+  disconnect_pin [$old getName] $pin
+  connect_pin [$net getName] $pin
+  return $old
+}
+
+# MEASUREMENTS WITH THE EXTRACTION
+set ::touched {}
+set ::removed 0
+set tree_nets [register_tree_nets $block]
+set ::tree_names [dict create]
+foreach net $tree_nets {
+  dict set ::tree_names [$net getName] 1
+}
+set port_pins {}
+set port_iterms {}
+foreach inst [port_registers $block] {
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  set pin [pin_of $iterm]
+  if { ![on_clk $pin] } {
+    continue
+  }
+  lappend port_pins $pin
+  lappend port_iterms $iterm
+}
+lassign [arrivals $port_pins] mean_late mean_early
+utl::info FLW 1100 "[llength $port_pins] port registers on clk, mean clock arrival [format %.1f $mean_late] ps late at SS, [format %.1f $mean_early] ps early at FF"
+
+# Real arrivals at every register tree net's driver.
+set tree_arrival [dict create]
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  dict set tree_arrival [$net getName] [arrivals [list [pin_of $driver]]]
+}
+
+# Clock gates of clk, with their branch delay from the gate's clock pin to the mean of its registers.
+set gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if { [$clock getNet] eq "NULL" || [dict exists $tree_names [[$clock getNet] getName]] } {
+    continue
+  }
+  set clock_pin [pin_of $clock]
+  if { ![on_clk $clock_pin] } {
+    continue
+  }
+  set sinks [sink_pins [clock_sinks [[$inst findITerm GCLK] getNet]]]
+  if { [llength $sinks] == 0 } {
+    continue
+  }
+  lassign [arrivals $sinks] sink_late sink_early
+  lassign [arrivals [list $clock_pin]] clock_late clock_early
+  lappend gates [list $inst [expr { $sink_late - $clock_late }] [expr { $sink_early - $clock_early }] \
+    [expr { $sink_late - $mean_late }] [expr { $sink_early - $mean_early }]]
+}
+
+# Late port leaves: register tree leaves with a port register more than late_limit after the mean at
+# either corner.
+set ::late_pins [dict create]
+foreach iterm $port_iterms {
+  if { ![dict exists $tree_names [[$iterm getNet] getName]] } {
+    continue
+  }
+  lassign [arrivals [list [pin_of $iterm]]] late early
+  if { $late - $mean_late > $late_limit || $early - $mean_early > $late_limit } {
+    dict set ::late_pins [[$iterm getInst] getName] [list [expr { $late - $mean_late }] [expr { $early - $mean_early }]]
+  }
+}
+
+# Ancestors of a buffer on the register tree, lowest first, up to the first whose loads hold a port register
+# that is not late.
+proc tree_ancestors { inst } {
+  set chain [list $inst]
+  while { 1 } {
+    set input [[lindex $chain end] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![dict exists $::tree_names [[$input getNet] getName]] } {
+      break
+    }
+    set parent [$driver getInst]
+    set clean 1
+    foreach sink [clock_sinks [[$parent findITerm Y] getNet]] {
+      set name [[$sink getInst] getName]
+      if { [lsearch -exact $::port_names $name] >= 0 && ![dict exists $::late_pins $name] } {
+        set clean 0
+        break
+      }
+    }
+    if { !$clean } {
+      break
+    }
+    lappend chain $parent
+  }
+  return $chain
+}
+
+proc late_under { inst } {
+  set count 0
+  foreach sink [clock_sinks [[$inst findITerm Y] getNet]] {
+    if { [dict exists $::late_pins [[$sink getInst] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+set ::port_names {}
+foreach iterm $port_iterms {
+  lappend ::port_names [[$iterm getInst] getName]
+}
+# For each late leaf, the lowest ancestor that holds the most late port registers, the mean offset of those
+# registers and the real arrival at the ancestor's input, which is to come earlier by that offset.
+set late_tops {}
+set covered [dict create]
+foreach name [dict keys $::late_pins] {
+  if { [dict exists $covered $name] } {
+    continue
+  }
+  set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  set top ""
+  set most 0
+  foreach inst [tree_ancestors [$leaf getInst]] {
+    set count [late_under $inst]
+    if { $count > $most } {
+      set top $inst
+      set most $count
+    }
+  }
+  set offsets_late {}
+  set offsets_early {}
+  foreach sink [clock_sinks [[$top findITerm Y] getNet]] {
+    set sink_name [[$sink getInst] getName]
+    dict set covered $sink_name 1
+    if { [dict exists $::late_pins $sink_name] } {
+      lappend offsets_late [lindex [dict get $::late_pins $sink_name] 0]
+      lappend offsets_early [lindex [dict get $::late_pins $sink_name] 1]
+    }
+  }
+  lassign [arrivals [list [pin_of [$top findITerm A]]]] input_late input_early
+  set shift_late [expr { [tcl::mathop::+ {*}$offsets_late] / [llength $offsets_late] }]
+  set shift_early [expr { [tcl::mathop::+ {*}$offsets_early] / [llength $offsets_early] }]
+  lappend late_tops [list $top $most [expr { $input_late - $shift_late }] [expr { $input_early - $shift_early }] $shift_late $shift_early]
+}
+
+# ESTIMATES FOR THE NEW WIRES
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+remove_fillers
+global_route -start_incremental
+
+# Estimated wire delay, late and early, from a driver's output to a load pin.
+proc wire_delay { driver load } {
+  lassign [arrivals [list [pin_of $driver]]] driver_late driver_early
+  lassign [arrivals [list [pin_of $load]]] load_late load_early
+  return [list [expr { $load_late - $driver_late }] [expr { $load_early - $driver_early }]]
+}
+
+proc worst { a b } {
+  return [expr { max(abs($a), abs($b)) }]
+}
+
+# 1. CLOCK GATES ONTO THE REGISTER TREE
+set gate_moves 0
+foreach entry $gates {
+  lassign $entry inst branch_late branch_early offset_late offset_early
+  set clock [$inst findITerm CLK]
+  set here [location $clock]
+  set home [$clock getNet]
+  set best ""
+  set best_cost [worst $offset_late $offset_early]
+  set before $best_cost
+  foreach net [register_tree_nets $block] {
+    if { ![dict exists $tree_arrival [$net getName]] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { [distance [location $driver] $here] > 200.0 } {
+      continue
+    }
+    lassign [dict get $tree_arrival [$net getName]] net_late net_early
+    # A first guess without the wire, to skip nets that cannot serve.
+    set guess_late [expr { $net_late + $branch_late - $mean_late }]
+    if { $guess_late > $good_offset || $guess_late < -120.0 } {
+      continue
+    }
+    move_pin $clock $net
+    estimate_parasitics -placement
+    lassign [wire_delay $driver $clock] wire_late wire_early
+    set predicted_late [expr { $net_late + $wire_late + $branch_late - $mean_late }]
+    set predicted_early [expr { $net_early + $wire_early + $branch_early - $mean_early }]
+    set cost [worst $predicted_late $predicted_early]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+      set best_offsets [format "%+.1f ps at SS, %+.1f at FF" $predicted_late $predicted_early]
+    }
+    move_pin $clock $home
+  }
+  set was [format "%+.1f ps at SS, %+.1f at FF" $offset_late $offset_early]
+  if { $best eq "" || $best_cost > max($good_offset, $before) } {
+    set move [expr { $best eq "" ? "no net in reach" : "best move $best_offsets" }]
+    utl::info FLW 1102 "[$inst getName] stays on [$home getName]: $was off the mean, $move"
+    continue
+  }
+  set home_name [$home getName]
+  move_pin $clock $best
+  lappend ::touched [$best getName]
+  prune $home
+  incr gate_moves
+  utl::info FLW 1103 "[$inst getName] from $home_name to [$best getName]: predicted $best_offsets off the mean (was $was)"
+}
+estimate_parasitics -placement
+
+# 2. LATE PORT LEAVES
+# The point nearest a location that lies outside every partition, with a margin.
+proc outside_blocks { x y } {
+  set margin [expr { 3 * $::dbu }]
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin } {
+      set moves [list [list [expr { $x0 - $margin }] $y] [list [expr { $x1 + $margin }] $y] \
+        [list $x [expr { $y0 - $margin }]] [list $x [expr { $y1 + $margin }]]]
+      set best ""
+      foreach point $moves {
+        set d [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+        if { $best eq "" || $d < $best_d } {
+          set best $point
+          set best_d $d
+        }
+      }
+      return $best
+    }
+  }
+  return [list $x $y]
+}
+
+proc inside_blocks { x y } {
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeater points every hop along an L from one location to another, the leg order that crosses no
+# partition at its corner; each point is moved out of any partition it falls in.
+proc route_points { from to } {
+  lassign $from fx fy
+  lassign $to tx ty
+  set corner [list $tx $fy]
+  if { [inside_blocks $tx $fy] } {
+    set corner [list $fx $ty]
+  }
+  set legs [list [list $from $corner] [list $corner $to]]
+  set total [expr { [distance $from $corner] + [distance $corner $to] }]
+  set count [expr { int(ceil($total / $::hop)) - 1 }]
+  set points {}
+  for { set i 1 } { $i <= $count } { incr i } {
+    set along [expr { $total * $i / ($count + 1) }]
+    set first [distance $from $corner]
+    if { $along <= $first } {
+      set f [expr { $first > 0 ? $along / $first : 0 }]
+      set p [list [expr { $fx + $f * ([lindex $corner 0] - $fx) }] [expr { $fy + $f * ([lindex $corner 1] - $fy) }]]
+    } else {
+      set second [distance $corner $to]
+      set f [expr { ($along - $first) / $second }]
+      set p [list [expr { [lindex $corner 0] + $f * ($tx - [lindex $corner 0]) }] \
+        [expr { [lindex $corner 1] + $f * ($ty - [lindex $corner 1]) }]]
+    }
+    lappend points [outside_blocks {*}$p]
+  }
+  return $points
+}
+
+set ::new_cells [dict create]
+set ::chain_count 0
+proc new_buffer { cell location input_net } {
+  set name eco_clock_$::chain_count
+  incr ::chain_count
+  make_instance $name [lindex [get_lib_cells */$cell] 0]
+  odb::dbNet_create $::block ${name}_net
+  connect_pin [$input_net getName] $name/A
+  connect_pin ${name}_net $name/Y
+  set inst [$::block findInst $name]
+  $inst setLocation [expr { int([lindex $location 0]) }] [expr { int([lindex $location 1]) }]
+  $inst setPlacementStatus PLACED
+  dict set ::new_cells $name 1
+  return $inst
+}
+
+proc remove_chain { cells } {
+  foreach inst [lreverse $cells] {
+    set net [[$inst findITerm Y] getNet]
+    dict unset ::new_cells [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# A chain of repeaters from a net's driver towards a pin; returns the cells, the last of which drives nothing yet.
+proc build_chain { source target_location } {
+  set cells {}
+  set net $source
+  foreach point [route_points [location [$source getFirstOutput]] $target_location] {
+    set inst [new_buffer $::repeater_cell $point $net]
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $cells
+}
+
+set ::block_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set leaf_moves 0
+foreach entry $late_tops {
+  lassign $entry top most target_late target_early shift_late shift_early
+  set input [$top findITerm A]
+  set home [$input getNet]
+  utl::info FLW 1104 "[$top getName] holds $most late port registers, [format %.1f $shift_late] ps late at SS and [format %.1f $shift_early] at FF on the mean"
+
+  # Every register tree net outside the buffer's own branch, early enough, tried nearest first.
+  set own [dict create]
+  foreach net [buffer_tree_nets [[$top findITerm Y] getNet]] {
+    dict set own [$net getName] 1
+  }
+  # The tree as it now stands: earlier moves removed nets, and new nets have no extracted arrival.
+  set candidates {}
+  foreach net [register_tree_nets $block] {
+    if { [dict exists $own [$net getName]] || $net eq $home || ![dict exists $tree_arrival [$net getName]] } {
+      continue
+    }
+    lassign [dict get $tree_arrival [$net getName]] net_late net_early
+    if { $net_late > $target_late - 20.0 } {
+      continue
+    }
+    lappend candidates [list [distance [location [$net getFirstOutput]] [location $input]] $net]
+  }
+  set best ""
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+    set net [lindex $candidate 1]
+    lassign [dict get $tree_arrival [$net getName]] net_late net_early
+    set chain [build_chain $net [location $input]]
+    set last [expr { [llength $chain] > 0 ? [[lindex $chain end] findITerm Y] : [$net getFirstOutput] }]
+    move_pin $input [$last getNet]
+    estimate_parasitics -placement
+    lassign [wire_delay [$net getFirstOutput] $input] chain_late chain_early
+    set error_late [expr { $net_late + $chain_late - $target_late }]
+    set error_early [expr { $net_early + $chain_early - $target_early }]
+    move_pin $input $home
+    remove_chain $chain
+    utl::info FLW 1105 "  from [$net getName]: [llength $chain] repeaters, [format %+.1f $error_late] ps at SS, [format %+.1f $error_early] at FF against the target"
+    # Too late cannot be mended; too early takes delay buffers.
+    if { $error_late > 15.0 || $error_early > 15.0 } {
+      continue
+    }
+    set cost [worst $error_late $error_early]
+    if { $best eq "" || $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if { $best eq "" } {
+    utl::info FLW 1106 "[$top getName] stays on [$home getName]: no register tree net reaches it early enough"
+    continue
+  }
+  set chain [build_chain $best [location $input]]
+  set last [expr { [llength $chain] > 0 ? [lindex $chain end] : "" }]
+  set feed [expr { $last ne "" ? [[$last findITerm Y] getNet] : $best }]
+  move_pin $input $feed
+  lassign [dict get $tree_arrival [$best getName]] net_late net_early
+  estimate_parasitics -placement
+  lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
+  set error [expr { max($net_late + $chain_late - $target_late, $net_early + $chain_early - $target_early) }]
+  # Delay buffers before the pin while both corners stay early.
+  while { $error < -15.0 && [llength $chain] < 20 } {
+    set inst [new_buffer $::delay_cell [location $input] [$input getNet]]
+    lappend chain $inst
+    move_pin $input [[$inst findITerm Y] getNet]
+    estimate_parasitics -placement
+    lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
+    set next [expr { max($net_late + $chain_late - $target_late, $net_early + $chain_early - $target_early) }]
+    if { $next > 15.0 } {
+      # One too many: the last delay buffer goes again.
+      move_pin $input [[$inst findITerm A] getNet]
+      remove_chain [list $inst]
+      set chain [lrange $chain 0 end-1]
+      break
+    }
+    set error $next
+  }
+  foreach inst $chain {
+    lappend ::touched [[[$inst findITerm Y] getNet] getName]
+  }
+  lappend ::touched [$best getName]
+  prune $home
+  incr leaf_moves
+  estimate_parasitics -placement
+  lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
+  utl::info FLW 1107 "[$top getName] fed from [$best getName] through [llength $chain] new buffers: predicted [format %+.1f [expr { $net_late + $chain_late - $target_late }]] ps at SS, [format %+.1f [expr { $net_early + $chain_early - $target_early }]] at FF against the mean"
+}
+utl::info FLW 1108 "Clock ECO: $gate_moves clock gates moved, $leaf_moves port leaves fed anew, $::removed clock buffers removed, [dict size $::new_cells] added"
+
+# LEGALIZATION AND ROUTING GUIDES
+# Only the new buffers may move.
+set released {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $::new_cells [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend released $inst
+  }
+}
+detailed_placement
+foreach inst $released {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $::touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_EDITED).odb
