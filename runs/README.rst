@@ -134,6 +134,8 @@ flat, all levels, base  flat timing      -30.6    -1,862   -29.9   n/a      n/a 
 flat, stitched, base    flat timing      -85.4    -20,052  -29.9   n/a      n/a     n/a          `flat_timing`_
 tree gla_top, s12       clock tree       -34.2    n/a      -39.8   n/a      n/a     n/a          `gla_top_base`_
 grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a     n/a          `gla_top_base`_
+eco-clock gla_top, 1st  GDS              -158.9   -1,877   n/a     0        0       n/a          `gla_top_eco_clock`_
+eco-route on 1st clock  edit, stopped    -99.5    n/a      n/a     n/a      n/a     n/a          `gla_top_eco_clock`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -159,6 +161,7 @@ grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a 
 .. _gla_top_base: gla_top_base.rst
 .. _bench_time: bench_time.rst
 .. _gla_top_eco_route: gla_top_eco_route.rst
+.. _gla_top_eco_clock: gla_top_eco_clock.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -30,6 +30,8 @@ set ::dbu [$block getDbUnitsPerMicron]
 # The port limit is 5% of the period (55.5 ps); moves aim well inside it.
 set good_offset 30.0
 set late_limit 40.0
+# Late port leaves are brought this far after the mean, not onto it (see the late port leaves below).
+set late_aim 30.0
 # Repeaters of the new feeds stand at most this far apart (um), as the tree builder's wire repeaters do.
 set ::hop 90.0
 set ::repeater_cell BUFx16f_ASAP7_75t_SL
@@ -160,10 +162,10 @@ lassign [arrivals $port_pins] mean_late mean_early
 utl::info FLW 1100 "[llength $port_pins] port registers on clk, mean clock arrival [format %.1f $mean_late] ps late at SS, [format %.1f $mean_early] ps early at FF"
 
 # Real arrivals at every register tree net's driver.
-set tree_arrival [dict create]
+set ::tree_arrival [dict create]
 foreach net $tree_nets {
   set driver [$net getFirstOutput]
-  dict set tree_arrival [$net getName] [arrivals [list [pin_of $driver]]]
+  dict set ::tree_arrival [$net getName] [arrivals [list [pin_of $driver]]]
 }
 
 # Clock gates of clk, with their branch delay from the gate's clock pin to the mean of its registers.
@@ -284,11 +286,57 @@ estimate_parasitics -placement
 remove_fillers
 global_route -start_incremental
 
+# The estimate's scale on the register tree: its stages (a tree net's driver against its parent's) summed with
+# the extraction and with the estimate. A new feed's estimated delay is scaled by it; in the first run the
+# feed of leaf 47 came about 28 ps faster than its estimate.
+set real_late 0.0
+set real_early 0.0
+set estimated_late 0.0
+set estimated_early 0.0
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  set input [[$driver getInst] findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" || ![dict exists $tree_arrival [[$input getNet] getName]] } {
+    continue
+  }
+  set parent [[$input getNet] getFirstOutput]
+  lassign [dict get $tree_arrival [$net getName]] net_late net_early
+  lassign [dict get $tree_arrival [[$input getNet] getName]] parent_late parent_early
+  lassign [arrivals [list [pin_of $driver]]] est_late est_early
+  lassign [arrivals [list [pin_of $parent]]] est_parent_late est_parent_early
+  set real_late [expr { $real_late + $net_late - $parent_late }]
+  set real_early [expr { $real_early + $net_early - $parent_early }]
+  set estimated_late [expr { $estimated_late + $est_late - $est_parent_late }]
+  set estimated_early [expr { $estimated_early + $est_early - $est_parent_early }]
+}
+set ::scale_late [expr { $real_late / $estimated_late }]
+set ::scale_early [expr { $real_early / $estimated_early }]
+utl::info FLW 1109 "Register tree stages: extraction over estimate [format %.3f $::scale_late] at SS, [format %.3f $::scale_early] at FF"
+lassign [arrivals $port_pins] estimated_mean_late estimated_mean_early
+set ::tree_estimate [dict create]
+foreach net $tree_nets {
+  dict set ::tree_estimate [$net getName] [arrivals [list [pin_of [$net getFirstOutput]]]]
+}
+
 # Estimated wire delay, late and early, from a driver's output to a load pin.
 proc wire_delay { driver load } {
   lassign [arrivals [list [pin_of $driver]]] driver_late driver_early
   lassign [arrivals [list [pin_of $load]]] load_late load_early
   return [list [expr { $load_late - $driver_late }] [expr { $load_early - $driver_early }]]
+}
+
+# A tree net's driver now: its extracted arrival, plus the estimate's change since the start.
+proc tree_now { net } {
+  lassign [dict get $::tree_arrival [$net getName]] real_late real_early
+  lassign [dict get $::tree_estimate [$net getName]] start_late start_early
+  lassign [arrivals [list [pin_of [$net getFirstOutput]]]] now_late now_early
+  return [list [expr { $real_late + $now_late - $start_late }] [expr { $real_early + $now_early - $start_early }]]
+}
+
+# A new feed's delay from its source net's driver to the fed pin: the estimate, scaled to the extraction.
+proc chain_delay { driver load } {
+  lassign [wire_delay $driver $load] late early
+  return [list [expr { $late * $::scale_late }] [expr { $early * $::scale_early }]]
 }
 
 proc worst { a b } {
@@ -322,8 +370,16 @@ foreach entry $gates {
     move_pin $clock $net
     estimate_parasitics -placement
     lassign [wire_delay $driver $clock] wire_late wire_early
-    set predicted_late [expr { $net_late + $wire_late + $branch_late - $mean_late }]
-    set predicted_early [expr { $net_early + $wire_early + $branch_early - $mean_early }]
+    # The load that this and earlier moves put on the tree slows the net's driver and moves the mean; both come
+    # from the estimate's change since the start (in the first run, without them, the gates on clknet_3_7_0
+    # came 25 ps later against the mean than predicted).
+    lassign [arrivals [list [pin_of $driver]]] now_late now_early
+    lassign [dict get $tree_estimate [$net getName]] start_late start_early
+    lassign [arrivals $port_pins] now_mean_late now_mean_early
+    set predicted_late [expr { $net_late + $now_late - $start_late + $wire_late + $branch_late - $mean_late \
+      - ($now_mean_late - $estimated_mean_late) }]
+    set predicted_early [expr { $net_early + $now_early - $start_early + $wire_early + $branch_early - $mean_early \
+      - ($now_mean_early - $estimated_mean_early) }]
     set cost [worst $predicted_late $predicted_early]
     if { $best eq "" || $cost < $best_cost } {
       set best $net
@@ -346,6 +402,11 @@ foreach entry $gates {
   utl::info FLW 1103 "[$inst getName] from $home_name to [$best getName]: predicted $best_offsets off the mean (was $was)"
 }
 estimate_parasitics -placement
+# The moved gates load the tree and move the port registers' mean; in the first run it came 27 ps later at SS.
+lassign [arrivals $port_pins] moved_mean_late moved_mean_early
+set mean_shift_late [expr { $moved_mean_late - $estimated_mean_late }]
+set mean_shift_early [expr { $moved_mean_early - $estimated_mean_early }]
+utl::info FLW 1110 "The gates' moves shift the port registers' estimated mean by [format %+.1f $mean_shift_late] ps at SS, [format %+.1f $mean_shift_early] at FF"
 
 # 2. LATE PORT LEAVES
 # The point nearest a location that lies outside every partition, with a margin.
@@ -457,6 +518,11 @@ foreach inst [$block getInsts] {
 set leaf_moves 0
 foreach entry $late_tops {
   lassign $entry top most target_late target_early shift_late shift_early
+  # The aim is the moved mean plus late_aim: these registers' input paths were timed with the late leaf, and
+  # coming earlier than the port limit asks only takes from them (first run: out_ready to
+  # u_output.buffer_count[1] at -158.9 ps with the leaf at the mean's side, 64 ps early).
+  set target_late [expr { $target_late + $mean_shift_late + $late_aim }]
+  set target_early [expr { $target_early + $mean_shift_early + $late_aim }]
   set input [$top findITerm A]
   set home [$input getNet]
   utl::info FLW 1104 "[$top getName] holds $most late port registers, [format %.1f $shift_late] ps late at SS and [format %.1f $shift_early] at FF on the mean"
@@ -481,12 +547,12 @@ foreach entry $late_tops {
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
     set net [lindex $candidate 1]
-    lassign [dict get $tree_arrival [$net getName]] net_late net_early
     set chain [build_chain $net [location $input]]
     set last [expr { [llength $chain] > 0 ? [[lindex $chain end] findITerm Y] : [$net getFirstOutput] }]
     move_pin $input [$last getNet]
     estimate_parasitics -placement
-    lassign [wire_delay [$net getFirstOutput] $input] chain_late chain_early
+    lassign [tree_now $net] net_late net_early
+    lassign [chain_delay [$net getFirstOutput] $input] chain_late chain_early
     set error_late [expr { $net_late + $chain_late - $target_late }]
     set error_early [expr { $net_early + $chain_early - $target_early }]
     move_pin $input $home
@@ -510,9 +576,9 @@ foreach entry $late_tops {
   set last [expr { [llength $chain] > 0 ? [lindex $chain end] : "" }]
   set feed [expr { $last ne "" ? [[$last findITerm Y] getNet] : $best }]
   move_pin $input $feed
-  lassign [dict get $tree_arrival [$best getName]] net_late net_early
   estimate_parasitics -placement
-  lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
+  lassign [tree_now $best] net_late net_early
+  lassign [chain_delay [$best getFirstOutput] $input] chain_late chain_early
   set error [expr { max($net_late + $chain_late - $target_late, $net_early + $chain_early - $target_early) }]
   # Delay buffers before the pin while both corners stay early.
   while { $error < -15.0 && [llength $chain] < 20 } {
@@ -520,7 +586,7 @@ foreach entry $late_tops {
     lappend chain $inst
     move_pin $input [[$inst findITerm Y] getNet]
     estimate_parasitics -placement
-    lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
+    lassign [chain_delay [$best getFirstOutput] $input] chain_late chain_early
     set next [expr { max($net_late + $chain_late - $target_late, $net_early + $chain_early - $target_early) }]
     if { $next > 15.0 } {
       # One too many: the last delay buffer goes again.
@@ -538,8 +604,8 @@ foreach entry $late_tops {
   prune $home
   incr leaf_moves
   estimate_parasitics -placement
-  lassign [wire_delay [$best getFirstOutput] $input] chain_late chain_early
-  utl::info FLW 1107 "[$top getName] fed from [$best getName] through [llength $chain] new buffers: predicted [format %+.1f [expr { $net_late + $chain_late - $target_late }]] ps at SS, [format %+.1f [expr { $net_early + $chain_early - $target_early }]] at FF against the mean"
+  lassign [chain_delay [$best getFirstOutput] $input] chain_late chain_early
+  utl::info FLW 1107 "[$top getName] fed from [$best getName] through [llength $chain] new buffers: predicted [format %+.1f [expr { $net_late + $chain_late - $target_late + $late_aim }]] ps at SS, [format %+.1f [expr { $net_early + $chain_early - $target_early + $late_aim }]] at FF after the moved mean"
 }
 utl::info FLW 1108 "Clock ECO: $gate_moves clock gates moved, $leaf_moves port leaves fed anew, $::removed clock buffers removed, [dict size $::new_cells] added"
 

@@ -37,7 +37,11 @@ gated clock branch swings from 96 ps early at SS to 92 ps late at FF
 against the budgets' reference; port skew (136.6 ps against 55.5) and
 clock-pin slew (97.9 ps against 60) stay open. Routing and LVS pass on
 the routing ECO database; DRC and static drop have not yet been run on it. The scan
-chains of the routed top shift clean.
+chains of the routed top shift clean. The committed flow now puts a clock
+ECO stage between the threshold swaps and the routing ECO (runs,
+gla_top_eco_clock); that chain has not yet been run to the end, so the
+top's figures here are from the routing ECO database built by the flow of
+commit `7c9e959`, and `make` now builds the top differently from them.
 RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
@@ -139,21 +143,25 @@ reason from a report, a review or a failing test, named in its commit.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- Port skew and clock-pin slew at the top: the register tree's leaves at
-  the die's edges come up to 137 ps after the mean at SS, and the input
-  stage's beat_clk leaf reaches 97.9 ps of slew at TT. Copies of their
-  tree paths cost the column channels' routing (runs s9 to s9c); a repeater
-  spine routes, but on the router's parasitics it brings the east leaf 41 to
-  73 ps early even from the root chain's last net (scratch run s12, runs,
-  gla_top_base): a spine with delay at its end, sized after global routing,
-  is the next step.
 - Setup (-32.3 ps at SS) and hold (-12.9 ps at FF) at the stream input
-  registers: their gated branch is clocked 96 ps before the budgets'
-  reference register at SS and 92 ps after it at FF, because the root's
-  delay chain scales with the corner and the branch's long wires do not.
-  Delay cells cannot mend a window that narrow; the input stage's clock
-  gate should hang on the register tree, and the routing ECO's delay cells
-  on the stream inputs then go (runs, gla_top_eco_route).
+  registers, port skew (136.6 ps against 55.5) and clock-pin slew (97.9 ps
+  at TT) at the top. The stream registers' nominal arrivals are within 21
+  ps of the mean; the budgets' reference register and they share only the
+  clock root's first two buffers, so the derates of the 880 ps below the
+  split cost 92.5 ps at SS and 90 ps at FF (an earlier reading took it for a
+  corner swing). The east edge's leaves came 122 ps late. The committed
+  flow now inserts a clock ECO stage (`make eco-clock-gla_top`, runs,
+  gla_top_eco_clock) before the routing ECO: the top's 17 clock gates move
+  onto the register tree, and the late port leaves get a new feed. Its
+  first run brought every port register within 41 ps of the mean at FF and
+  all but nine within 55.5 ps at SS; it also brought the output stage's
+  control registers 186 ps earlier, which broke the `out_ready` path that
+  hold repair had padded, and the routing ECO on it stalled near -99 ps.
+  The second run aims those leaves 30 ps after the mean; the routing ECO
+  (now with calibrated estimates, bypass of hold buffers on setup paths and
+  clock-pin repeaters ahead of hold repair) has not yet run to the end on
+  it. Earlier attempts at the edge leaves: copies of their tree paths (runs
+  s9 to s9c) and a repeater spine (scratch run s12).
 - DRC and static drop have not been run on the top's routing ECO database
   (routing and LVS pass on it).
 - The gate's rtl check fails from the chain stitching on, a fault of the
