@@ -134,10 +134,16 @@ proc remove_buffer { inst load net } {
   odb::dbNet_destroy $buffer_net
 }
 
-# The path's load of a buffer moves to the buffer's input net for a trial: the design's worst setup slack with
-# the buffer bypassed on that load, or -1e9 where hold at FF through the load falls under the floor. The load
+# The path's load of a buffer moves to the buffer's input net for a trial: the endpoint's setup slack with the
+# buffer bypassed on that load, or -1e9 where hold at FF through the load falls under the floor, the design's
+# worst setup slack under its own, or a slew or capacitance limit breaks that held before (the first trials
+# took repeaters off long wires). The load
 # goes back afterwards. Its other loads keep the buffer, since they may need its delay for hold.
-proc bypass_trial { inst load_name hold_floor } {
+proc electrical_violations { } {
+  return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+}
+
+proc bypass_trial { inst load_name hold_floor endpoint global_floor violation_floor } {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
   set load [sta::sta_to_db_pin [get_pins $load_name]]
@@ -147,13 +153,14 @@ proc bypass_trial { inst load_name hold_floor } {
   $load disconnect
   $load connect $input_net
   estimate_parasitics -placement
-  set slack [worst_slack max]
-  if { [worst_slack min -through [get_pins $load_name] -corner BC] < $hold_floor } {
+  set slack [worst_slack max -to $endpoint]
+  if { [worst_slack min -through [get_pins $load_name] -corner BC] < $hold_floor
+       || [worst_slack max] < $global_floor || [electrical_violations] > $violation_floor } {
     set slack -1e9
   }
+  # The two nets' estimates stay stale until the next estimate, which each round begins with.
   $load disconnect
   $load connect $output_net
-  estimate_parasitics -placement
   return $slack
 }
 
@@ -252,144 +259,6 @@ proc calibrated { kind name } {
   return [expr { $slack + ($kind eq "min" ? $offset_min : $offset_max) }]
 }
 
-# Setup: while the worst path is short of the margin, each cell on it that is neither a register nor a block
-# tries every larger drive of its family and flavour (the flow's don't-use list applies), each buffer or delay
-# cell on it tries handing the path's load to its own input net, and the one trial that raises the design's
-# worst setup slack most is kept, so long as hold at FF through the cell (or the load) stays above its floor. The loop ends when the margin is met or no
-# trial raises the worst slack. The bypass serves where a clock moved since hold repair: after the clock ECO the
-# out_ready path to the output stage's control registers, whose leaf came 186 ps earlier at SS, still ran
-# through six hold buffers (200 ps) and read -158.9 ps in the clock ECO's final report. The slew repeaters
-# are not sized.
-set families [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    set drive [cell_drive $name]
-    set usable [expr { $drive ne "" }]
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $name] } {
-        set usable 0
-      }
-    }
-    if { $usable } {
-      lassign $drive base strength vt
-      dict lappend families "$base $vt" [list $strength $name]
-    }
-  }
-}
-set refused [dict create]
-set registers [dict create]
-foreach cell [all_registers] {
-  dict set registers [get_full_name $cell] 1
-}
-for { set round 1 } { $round <= 40 } { incr round } {
-  set before [worst_slack max]
-  if { $before >= $setup_margin } {
-    break
-  }
-  # The path's points go stale at the first trial, so its pins are read first.
-  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
-  set path_pins {}
-  foreach point [get_property $path points] {
-    # A port on the path (an input's start) has no cell to size or remove.
-    if { ![get_property [get_property $point pin] is_port] } {
-      lappend path_pins [get_full_name [get_property $point pin]]
-    }
-  }
-  set best_slack $before
-  set best {}
-  for { set index 0 } { $index < [llength $path_pins] } { incr index } {
-    set pin_name [lindex $path_pins $index]
-    set pin [get_pins $pin_name]
-    if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set cell_name [get_full_name $cell]
-    set inst [sta::sta_to_db_inst $cell]
-    set old [[$inst getMaster] getName]
-    set drive [cell_drive $old]
-    if { [[$inst getMaster] isBlock] || [dict exists $registers $cell_name] || $drive eq "" } {
-      continue
-    }
-    lassign $drive base strength vt
-    set hold_floor [expr { min($hold_margin, [worst_slack min -through $pin -corner BC]) }]
-    set load_name [lindex $path_pins [expr { $index + 1 }]]
-    if { [regexp {^(BUF|HB)} $old] && ![dict exists $new_cells $cell_name] && $load_name ne "" } {
-      set load_floor [expr { min($hold_margin, [worst_slack min -through [get_pins $load_name] -corner BC]) }]
-      set slack [bypass_trial $inst $load_name $load_floor]
-      if { $slack > $best_slack + 0.1 } {
-        set best_slack $slack
-        set best [list $cell_name $old bypass $load_name]
-      }
-    }
-    set larger [expr { [dict exists $families "$base $vt"] ? [dict get $families "$base $vt"] : {} }]
-    foreach candidate [lsort -real -index 0 $larger] {
-      lassign $candidate candidate_strength candidate_name
-      if { $candidate_strength <= $strength || [dict exists $refused "$cell_name $candidate_name"] } {
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $candidate_name]
-      set slack [worst_slack max]
-      if { $slack > $best_slack + 0.1 && [worst_slack min -through $pin -corner BC] >= $hold_floor } {
-        set best_slack $slack
-        set best [list $cell_name $old $candidate_name]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $old]
-  }
-  if { $best eq "" } {
-    utl::info FLW 1051 "Setup sizing stops at [format %.2f $before]: no larger drive on the worst path raises it"
-    break
-  }
-  lassign $best cell_name old chosen load_name
-  set inst [$block findInst $cell_name]
-  if { $chosen eq "bypass" } {
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    set load [sta::sta_to_db_pin [get_pins $load_name]]
-    $load disconnect
-    $load connect $input_net
-    lappend touched [$input_net getName] [$output_net getName]
-    set left 0
-    foreach iterm [$output_net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr left
-      }
-    }
-    # A buffer left without loads goes.
-    set note ""
-    if { $left == 0 } {
-      odb::dbNet_destroy $output_net
-      odb::dbInst_destroy $inst
-      set note " (removed)"
-    }
-    estimate_parasitics -placement
-    utl::info FLW 1057 "$load_name bypasses $cell_name $old$note, worst setup slack [format %.2f $before] to [format %.2f $best_slack]"
-    continue
-  }
-  # A resized cell's nets lose their estimate until the next estimate_parasitics, so the trials read high: the
-  # move stands only if the design's worst slack, estimated again, has risen.
-  $inst swapMaster [[ord::get_db] findMaster $chosen]
-  estimate_parasitics -placement
-  set after [worst_slack max]
-  if { $after <= $before + 0.1 } {
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    estimate_parasitics -placement
-    dict set refused "$cell_name $chosen" 1
-    utl::info FLW 1058 "$cell_name $old to $chosen refused: worst setup slack [format %.2f $after] estimated again, against [format %.2f $before]"
-    continue
-  }
-  set best_slack $after
-  dict set new_cells $cell_name 1
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
-  utl::info FLW 1050 "$cell_name $old to $chosen, worst setup slack [format %.2f $before] to [format %.2f $best_slack]"
-}
-
 # Clock pins get the same repeater, kept only if setup on the paths that it launches stays above its floor.
 # The hold misses that a later clock brings to the register's inputs are mended by the hold step that follows
 # (the first runs refused the repeater for them instead, and left four of five clock pins over the limit).
@@ -476,7 +345,211 @@ foreach name $watch_pins {
   }
 }
 
+# Setup: while the worst path is short of the margin, each cell on it that is neither a register nor a block
+# tries every larger drive of its family and flavour (the flow's don't-use list applies), each buffer or delay
+# cell on it tries handing the path's load to its own input net, and the one trial that raises the design's
+# worst setup slack most is kept, so long as hold at FF through the cell (or the load) stays above its floor. The loop ends when the margin is met or no
+# trial raises the worst slack. The bypass serves where a clock moved since hold repair: after the clock ECO the
+# out_ready path to the output stage's control registers, whose leaf came 186 ps earlier at SS, still ran
+# through six hold buffers (200 ps) and read -158.9 ps in the clock ECO's final report. The slew repeaters
+# are not sized. The step comes after every inserted cell: an insert_buffer after its edits stopped on an
+# inconsistent parasitics state (EST-0104).
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set drive [cell_drive $name]
+    set usable [expr { $drive ne "" }]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable } {
+      lassign $drive base strength vt
+      dict lappend families "$base $vt" [list $strength $name]
+    }
+  }
+}
+set refused [dict create]
+set dead_buffers {}
+set registers [dict create]
+foreach cell [all_registers] {
+  dict set registers [get_full_name $cell] 1
+}
+# Each round takes the worst endpoint short of the margin that is not yet stuck; a move must raise that
+# endpoint's slack and keep the design's worst. An endpoint where no move helps is left as stuck, and the
+# next one is taken (on the first clock ECO result the step stopped on a path it could not mend while the
+# output stage's control registers behind it still had hold buffers to spare).
+set stuck [dict create]
+for { set round 1 } { $round <= 60 } { incr round } {
+  estimate_parasitics -placement
+  set global_before [worst_slack max]
+  set violations_before [electrical_violations]
+  set path ""
+  foreach candidate_path [find_timing_paths -path_delay max -sort_by_slack -slack_max $setup_margin \
+    -group_path_count 200 -endpoint_path_count 1] {
+    if { ![dict exists $stuck [get_full_name [get_property $candidate_path endpoint]]] } {
+      set path $candidate_path
+      break
+    }
+  }
+  if { $path eq "" } {
+    break
+  }
+  set endpoint [get_property $path endpoint]
+  set endpoint_name [get_full_name $endpoint]
+  set before [get_property $path slack]
+  # The path's points go stale at the first trial, so its pins are read first.
+  set path_pins {}
+  foreach point [get_property $path points] {
+    # A port on the path (an input's start) has no cell to size or remove.
+    if { ![get_property [get_property $point pin] is_port] } {
+      lappend path_pins [get_full_name [get_property $point pin]]
+    }
+  }
+  set best_slack $before
+  set best {}
+  # Bypasses first: they are read with fresh estimates, and where a clock has moved since hold repair the path's
+  # hold buffers are the cheapest setup to win back. Resizes are tried only on a round without a bypass.
+  foreach pass {bypass resize} {
+    if { $pass eq "resize" } {
+      if { $best ne "" } {
+        break
+      }
+      estimate_parasitics -placement
+    }
+    for { set index 0 } { $index < [llength $path_pins] } { incr index } {
+      set pin_name [lindex $path_pins $index]
+      set pin [get_pins $pin_name]
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      set old [[$inst getMaster] getName]
+      set drive [cell_drive $old]
+      if { [[$inst getMaster] isBlock] || [dict exists $registers $cell_name] || $drive eq "" } {
+        continue
+      }
+      lassign $drive base strength vt
+      set load_name [lindex $path_pins [expr { $index + 1 }]]
+      if { $pass eq "bypass" } {
+        if { [regexp {^(BUF|HB)} $old] && ![dict exists $new_cells $cell_name] && $load_name ne "" } {
+          set load_floor [expr { min($hold_margin, [worst_slack min -through [get_pins $load_name] -corner BC]) }]
+          set slack [bypass_trial $inst $load_name $load_floor $endpoint [expr { $global_before - 0.1 }] $violations_before]
+          if { $slack > $best_slack + 0.1 } {
+            set best_slack $slack
+            set best [list $cell_name $old bypass $load_name]
+          }
+        }
+        continue
+      }
+      set hold_floor [expr { min($hold_margin, [worst_slack min -through $pin -corner BC]) }]
+      set larger [expr { [dict exists $families "$base $vt"] ? [dict get $families "$base $vt"] : {} }]
+      foreach candidate [lsort -real -index 0 $larger] {
+        lassign $candidate candidate_strength candidate_name
+        if { $candidate_strength <= $strength || [dict exists $refused "$cell_name $candidate_name"] } {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $candidate_name]
+        set slack [worst_slack max -to $endpoint]
+        if { $slack > $best_slack + 0.1 && [worst_slack min -through $pin -corner BC] >= $hold_floor } {
+          set best_slack $slack
+          set best [list $cell_name $old $candidate_name]
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $old]
+    }
+  }
+  if { $best eq "" } {
+    dict set stuck $endpoint_name 1
+    utl::info FLW 1051 "$endpoint_name stays at [format %.2f $before]: no bypass or larger drive on its worst path raises it"
+    continue
+  }
+  lassign $best cell_name old chosen load_name
+  set inst [$block findInst $cell_name]
+  if { $chosen eq "bypass" } {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set load [sta::sta_to_db_pin [get_pins $load_name]]
+    $load disconnect
+    $load connect $input_net
+    lappend touched [$input_net getName] [$output_net getName]
+    set left 0
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr left
+      }
+    }
+    # A buffer left without loads goes, after the last inserted cell: destroying it here made the next
+    # insert_buffer stop on an inconsistent parasitics state (EST-0104).
+    set note ""
+    if { $left == 0 } {
+      lappend dead_buffers $cell_name
+      set note " (removed)"
+    }
+    estimate_parasitics -placement
+    utl::info FLW 1057 "$load_name bypasses $cell_name $old$note, setup at $endpoint_name [format %.2f $before] to [format %.2f $best_slack]"
+    continue
+  }
+  # A resized cell's nets lose their estimate until the next estimate_parasitics, so the trials read high: the
+  # move stands only if the design's worst slack, estimated again, has risen.
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  estimate_parasitics -placement
+  set after [worst_slack max -to $endpoint]
+  if { $after <= $before + 0.1 || [worst_slack max] < $global_before - 0.1 || [electrical_violations] > $violations_before } {
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    estimate_parasitics -placement
+    dict set refused "$cell_name $chosen" 1
+    utl::info FLW 1058 "$cell_name $old to $chosen refused: setup at $endpoint_name [format %.2f $after] estimated again, against [format %.2f $before]"
+    continue
+  }
+  set best_slack $after
+  dict set new_cells $cell_name 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  utl::info FLW 1050 "$cell_name $old to $chosen, setup at $endpoint_name [format %.2f $before] to [format %.2f $best_slack]"
+}
+
 # LEGALIZATION
+# Buffers that the setup step left without loads go first.
+# A buffer whose only loads were such buffers goes with them, up the chain.
+proc destroy_dead_buffer { inst } {
+  while { $inst ne "NULL" } {
+    set output_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if { $output_net ne "NULL" } {
+      odb::dbNet_destroy $output_net
+    }
+    set inst "NULL"
+    if { $input_net eq "NULL" || [llength [$input_net getBTerms]] > 0 } {
+      break
+    }
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    set driver [$input_net getFirstOutput]
+    if { $loads == 0 && $driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      set inst [$driver getInst]
+      utl::info FLW 1059 "[$inst getName] removed, its loads having gone"
+    }
+  }
+}
+foreach name $dead_buffers {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    destroy_dead_buffer $inst
+  }
+}
 # Only the new cells may move, so that every other wire stays as routed.
 set released {}
 foreach inst [$block getInsts] {

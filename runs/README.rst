@@ -136,6 +136,7 @@ tree gla_top, s12       clock tree       -34.2    n/a      -39.8   n/a      n/a 
 grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a     n/a          `gla_top_base`_
 eco-clock gla_top, 1st  GDS              -158.9   -1,877   n/a     0        0       n/a          `gla_top_eco_clock`_
 eco-route on 1st clock  edit, stopped    -99.5    n/a      n/a     n/a      n/a     n/a          `gla_top_eco_clock`_
+eco-clock gla_top, 2nd  GDS              -128.7   -2,838   -19.8   0        0       n/a          `gla_top_eco_clock`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

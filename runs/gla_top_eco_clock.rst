@@ -96,6 +96,50 @@ The flow's final report then read -158.9 ps of setup, from ``out_ready`` to
 routing ECO's setup step now hands such a path's load to the buffer's own
 input net, where hold at FF through the load allows it.
 
+Second run
+----------
+
+Three changes to the step (commit of this record):
+
+- The gates' trials read the net's driver with the estimate's change since
+  the start (the load of this and earlier moves) and the port registers'
+  mean as it moves; without them the seven gates on ``clknet_3_7_0`` came
+  25 ps later against the mean than predicted.
+- New feeds are scaled by the register tree's extraction-to-estimate ratio
+  over its stages (0.990 at SS, 0.995 at FF: the estimate was not the
+  first run's error, the moving mean was).
+- Late port leaves are aimed 30 ps after the moved mean, not onto it: their
+  registers' input paths had been timed, and hold-padded, with the late
+  leaf.
+
+::
+
+    [INFO FLW-1109] Register tree stages: extraction over estimate 0.990 at SS, 0.995 at FF
+    [INFO FLW-1103] u_input.u_pin_gate.u_icg from clock_delay_12_net to clknet_2_1_1_clk_regs: predicted -0.6 ps at SS, -2.5 at FF off the mean (was +0.5 ps at SS, +1.9 at FF)
+    [INFO FLW-1110] The gates' moves shift the port registers' estimated mean by +40.0 ps at SS, +18.6 at FF
+    [INFO FLW-1107] clkbuf_leaf_47_clk_regs fed from clknet_2_2_0_clk_regs through 7 new buffers: predicted +28.7 ps at SS, +19.0 at FF after the moved mean
+    [INFO FLW-1108] Clock ECO: 17 clock gates moved, 3 port leaves fed anew, 89 clock buffers removed, 11 added
+
+Routed in one attempt (382 markers after the first pass, 5 after the
+second, none after the fourth; 58 min at eight threads). One corner to a
+session on the result with its own extraction (scratch probe):
+
+=======  ==========  ==============================  ================
+corner   mean (ps)   port registers off the mean     over 55.5 ps
+=======  ==========  ==============================  ================
+SS       989.6       -49.1 to +42.0 ps               0
+FF       638.2       -30.7 to +37.6 ps               0
+=======  ==========  ==============================  ================
+
+Every gated branch's registers came within -13.7 (``u_beat_gate``) and
++36.5 ps (``u_merge_1``) of the mean at SS and within -34.5 and +24.9 ps
+at FF. This is the scratch probe's reading with the flow's SDC, not
+sign-off's port skew check, which has not yet run on it. The flow's final
+report reads -128.7 ps of setup (``out_ready`` to
+``u_output.buffer_count[1]``, still through the hold buffers that the
+routing ECO's setup step is to bypass) and -19.8 ps of hold (an output
+queue register), which the routing ECO is to mend.
+
 Routing ECO on the first result (stopped)
 -----------------------------------------
 
@@ -120,12 +164,40 @@ stopped in its setup step, and changed between them:
       [INFO FLW-1050] place11004 BUFx5_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, worst setup slack -112.79 to -99.54
       [INFO FLW-1058] _10751_ OR2x2_ASAP7_75t_SL to OR2x4_ASAP7_75t_SL refused: worst setup slack -99.53 estimated again, against -99.54
 
-  The other five hold buffers on that path were not bypassed: hold at FF
-  through their loads stayed at its floor, since they also serve registers
-  whose clocks did not move. The step was stopped there, at about -99.5
-  ps, as no move was left that would close it.
+  The other hold buffers on that path were not reached: each round the
+  resize trials, read high, won against the bypasses and were then refused
+  (FLW-1058), and a round took two minutes. A probe on that database (placement
+  estimates, clock wires on M5) read +97 to +153 ps of hold at FF through
+  every load of the six-buffer chain, so they were free to go. The step was
+  stopped at about -99.5 ps.
 
-The edit step's other changes ran in a scratch session on the threshold-swap
+Further changes, each run in a scratch session on that database (edit
+only, no routing; the extraction there is the base run's, so the
+calibrated hold figures of those sessions are not sign-off-like, and the
+setup step reads placement estimates throughout):
+
+- Bypasses are tried first and resizes only on a round without one.
+- Each round takes the worst endpoint that is not yet stuck; a move must
+  raise that endpoint's slack and keep the design's worst, and an endpoint
+  where nothing helps is left as stuck (FLW-1051) instead of ending the
+  step.
+- The setup step runs after the clock-pin repeaters and the hold step: in
+  the session before, an insert_buffer after its edits stopped on an
+  inconsistent parasitics state (EST-0104). Buffers left without loads are
+  destroyed only after the last inserted cell.
+- That session took ``out_ready`` to the control registers from -145.9 ps
+  to +5.4 ps (``buffer_count[2]``), +23.4 (``read_select[0]``) and so on,
+  by bypassing ``hold14168``, ``place11004``, ``hold14126``, ``hold13877``,
+  ``hold12560`` and ``hold13878`` for the path's loads, and left
+  ``u_lane0/scan_in[0..3]`` stuck at -32 to -107 ps (long repeated wires
+  from the top's last scan register, with nothing to bypass). It also took
+  repeaters off long wires on the ``out_data`` paths, so a bypass is now
+  refused where the design's count of slew and capacitance violations
+  rises.
+
+The last of these versions is in this commit; its scratch session on the
+first clock ECO database had not finished when this record was written.
+The edit step's other changes ran in scratch sessions. On the threshold-swap
 database of the base run, without routing: every net read with placement
 estimates and clock wires on M5 read ``u_input.pin_data[22]`` at -36.7 ps
 of setup and +12.6 ps of hold, against -35.8 and +8.4 with the extraction

@@ -157,10 +157,15 @@ Every open miss with its figure is in `signoff/pending`.
   all but nine within 55.5 ps at SS; it also brought the output stage's
   control registers 186 ps earlier, which broke the `out_ready` path that
   hold repair had padded, and the routing ECO on it stalled near -99 ps.
-  The second run aims those leaves 30 ps after the mean; the routing ECO
-  (now with calibrated estimates, bypass of hold buffers on setup paths and
-  clock-pin repeaters ahead of hold repair) has not yet run to the end on
-  it. Earlier attempts at the edge leaves: copies of their tree paths (runs
+  The second run aims those leaves 30 ps after the mean and follows the
+  mean as the gates move: on its routed result every port register is
+  within 49.1 ps of the mean at SS and 37.6 ps at FF (a probe with the
+  flow's constraints, one corner a session; sign-off has not yet run on
+  it). The routing ECO (now with calibrated estimates, bypasses of hold
+  buffers on setup paths, and clock-pin repeaters ahead of hold repair)
+  has not yet run to the end on it; in scratch sessions on the first
+  result its setup step took the `out_ready` paths from -146 ps to
+  positive and left four lane scan inputs at -32 to -107 ps. Earlier attempts at the edge leaves: copies of their tree paths (runs
   s9 to s9c) and a repeater spine (scratch run s12).
 - DRC and static drop have not been run on the top's routing ECO database
   (routing and LVS pass on it).
