@@ -140,6 +140,40 @@ report reads -128.7 ps of setup (``out_ready`` to
 routing ECO's setup step is to bypass) and -19.8 ps of hold (an output
 queue register), which the routing ECO is to mend.
 
+Sign-off's timing checks on the second result
+---------------------------------------------
+
+``signoff run`` with a scratch copy of ``signoff/gla_top.toml`` whose top
+database is the clock ECO's (build folder only, ``--only
+corners,parasitics,slack,clocks,electrical``; before any routing ECO):
+
+=========================== ======================= ==========================
+item                        routing ECO database    second clock ECO result
+                            (runs, gla_top_eco_route)
+=========================== ======================= ==========================
+port skew, SS               136.6 ps, 24 over       61.6 ps, 2 over (``SPARE_G11_8``/``_9``)
+clock-pin slew, TT          97.9 ps, 5 pins         89.6 ps, 5 pins
+setup, SS                   -32.3 ps, 157           -119.6 ps, 75 endpoints
+hold, FF                    -12.9 ps, 210           -30.1 ps, 378 endpoints
+slew                        clean                   8 pins at SS (the 14 that the routing ECO repeats)
+=========================== ======================= ==========================
+
+The setup misses are ``out_ready`` to the output stage's control registers
+(the hold buffers above), 48 stream input registers and eight
+``out_data`` registers; the hold misses are 270 stream input registers
+(-15.2 ps at FF) and ``u_output.merge_1_data`` from ``u_lane2``'s result
+bus (-30.1 ps). On the stream inputs the reference registers at SS and FF
+are now on the output gates' branches of the register tree, which share
+the root chain and ``clknet_0_clk_regs`` with the stream registers, so
+the derates cancel over 548 ps of the 990 ps at SS. 49 of the stream
+registers miss setup at SS and hold at FF at once; their data paths still
+carry the hold buffers and delay cells that were sized against the old
+clock, so the routing ECO's setup step (bypasses) and hold step are to
+trade them back, and whether the window then holds at both corners is
+the next run's question. The two spare flops on a port path are 61.6 ps
+early: a spare group's flop is clocked from its nearest leaf, not from a
+balanced net.
+
 Routing ECO on the first result (stopped)
 -----------------------------------------
 

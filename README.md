@@ -160,8 +160,10 @@ Every open miss with its figure is in `signoff/pending`.
   The second run aims those leaves 30 ps after the mean and follows the
   mean as the gates move: on its routed result every port register is
   within 49.1 ps of the mean at SS and 37.6 ps at FF (a probe with the
-  flow's constraints, one corner a session; sign-off has not yet run on
-  it). The routing ECO (now with calibrated estimates, bypasses of hold
+  flow's constraints, one corner a session), and sign-off's clocks check on
+  it reads a port skew of 61.6 ps (two spare flops over 55.5) before any
+  routing ECO; its setup (-119.6 ps) and hold (-30.1 ps) are still to be
+  mended by the routing ECO, the stream inputs among them. The routing ECO (now with calibrated estimates, bypasses of hold
   buffers on setup paths, and clock-pin repeaters ahead of hold repair)
   has not yet run to the end on it; in scratch sessions on the first
   result its setup step took the `out_ready` paths from -146 ps to
