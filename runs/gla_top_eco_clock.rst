@@ -34,6 +34,10 @@ partitions' macro tree, behind chains of delay buffers of their own (up to
 14 ``delaybuf`` and four ``clock_delay`` cells), while the ungated registers
 had their own register tree behind the root's delay chain.
 
+(Correction, later in the same session: the common path does not enter a
+port path at all, see "Sign-off's timing checks on the second result"
+below; the 92.5 ps is 10% of the clock latency.)
+
 The port skew came from the register tree's east edge: the leaf of the
 output stage's control registers was reached through three repeated wires
 (``net11929``, ``net11928``, ``net11927``) and was 122 ps after the mean at
@@ -165,12 +169,23 @@ The setup misses are ``out_ready`` to the output stage's control registers
 bus (-30.1 ps). On the stream inputs the reference registers at SS and FF
 are now on the output gates' branches of the register tree, which share
 the root chain and ``clknet_0_clk_regs`` with the stream registers, so
-the derates cancel over 548 ps of the 990 ps at SS. 49 of the stream
-registers miss setup at SS and hold at FF at once; their data paths still
-carry the hold buffers and delay cells that were sized against the old
-clock, so the routing ECO's setup step (bypasses) and hold step are to
-trade them back, and whether the window then holds at both corners is
-the next run's question. The two spare flops on a port path are 61.6 ps
+the stream registers had been expected to take the common path's credit
+over 548 ps of the 990 ps at SS. They do not: a port path's launch is the
+reference register's arrival plus the input delay, and both sign-off and
+the flow's timer report ``clock reconvergence pessimism 0.0`` on it (probe,
+``report_checks`` on ``u_input.pin_data[168]`` with the extraction, one
+corner a session, equal to sign-off's -18.6 and +0.9 ps). The derates cost
+a port path 10% of the whole clock latency, wherever its register hangs:
+122.7 ps between reference (late, 999.8 ps) and capture (early, 877.1 ps)
+at SS, of which 29 ps nominal, and 80.4 ps at FF, of which 21 nominal.
+For ``pin_data[168]`` hold at FF needs 93.7 ps of data path and setup at SS
+allows 214.7 ps, a ratio of 2.29, while its cells (a BUFx2, an HB4, two
+BUFx2) give 2.47 (233.3 against 94.6 ps). 49 of the stream registers miss
+setup at SS and hold at FF at once. What can close the window: a lower
+clock latency at the top (the root's delay chain, 520 ps at SS, balances
+the top's registers to the partitions' internal trees), the stream
+registers nominally later at SS and earlier at FF than the reference,
+or hold delay that scales less between corners than cells do (wire). The two spare flops on a port path are 61.6 ps
 early: a spare group's flop is clocked from its nearest leaf, not from a
 balanced net.
 

@@ -3,14 +3,13 @@
 # routing step then routes the nets touched here. Two edits, both of the clock tree only:
 #
 # 1. Clock gates onto the register tree. The tree builder hung every clock gate on the partitions' macro tree,
-#    each behind a chain of delay buffers of its own, so a gated register and the registers of the register
-#    tree share only the root's first two buffers. The stream ports' budgets count from a register's clock pin
-#    (sign-off's -reference_pin), so the 5% derates of the two paths below the split do not cancel: in the
-#    sign-off run of the routing ECO database (s10-top-timing) the reference register was clocked 92.5 ps after
-#    u_input.pin_data[22] at SS (late against early, 0.929 against 0.837 ns), with the nominal arrivals within
-#    21 ps of each other. Each gate moves to the register tree net that puts its registers nearest the port
-#    registers' mean clock arrival at both corners, and the delay buffers that fed only it are removed. The
-#    gated registers then share the register tree down to that net with every register of the tree.
+#    each behind a chain of delay buffers of its own, and balanced them at FF only: the output queue's and the
+#    merge stage's gated registers came 30 to 68 ps before the port registers' mean at SS. Each gate moves to
+#    the register tree net that puts its registers nearest that mean at both corners, and the delay buffers
+#    that fed only it are removed. (The move was first made for the stream inputs' 92.5 ps between the budgets'
+#    reference register, late, and the capture register, early, at SS, taken for a common path too short for
+#    the derates to cancel; sign-off's port paths take no common-path credit at all, so that part of the
+#    window is 10% of the whole clock latency wherever the registers hang; runs, gla_top_eco_clock.)
 #
 # 2. Late port leaves. The register tree reaches the east edge through three repeated wires, so the output
 #    stage's control registers there were clocked 122 ps after the port registers' mean at SS (sign-off:

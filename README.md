@@ -146,10 +146,15 @@ Every open miss with its figure is in `signoff/pending`.
 - Setup (-32.3 ps at SS) and hold (-12.9 ps at FF) at the stream input
   registers, port skew (136.6 ps against 55.5) and clock-pin slew (97.9 ps
   at TT) at the top. The stream registers' nominal arrivals are within 21
-  ps of the mean; the budgets' reference register and they share only the
-  clock root's first two buffers, so the derates of the 880 ps below the
-  split cost 92.5 ps at SS and 90 ps at FF (an earlier reading took it for a
-  corner swing). The east edge's leaves came 122 ps late. The committed
+  ps of the mean, but a port path takes no common-path credit, so the 5%
+  derates cost it 10% of the whole clock latency: 122.7 ps at SS and 80.4
+  ps at FF on the second clock ECO result, which leaves a setup-to-hold
+  window that cell delay (2.47 times slower at SS than at FF) just misses
+  (the window needs 2.29 on `pin_data[168]`). A lower clock latency at the
+  top, hold delay in wire rather than cells, or stream registers later at
+  SS and earlier at FF are what can close it (runs, gla_top_eco_clock;
+  earlier readings took it for a corner swing, then for a short common
+  path). The east edge's leaves came 122 ps late. The committed
   flow now inserts a clock ECO stage (`make eco-clock-gla_top`, runs,
   gla_top_eco_clock) before the routing ECO: the top's 17 clock gates move
   onto the register tree, and the late port leaves get a new feed. Its
