@@ -256,3 +256,22 @@ branch); 685 delay cells went in and 273 endpoints, the stream inputs among
 them, kept none, since every place took setup under its floor. Before the
 clock ECO the stream window could not hold at both corners, and the
 corrected estimates now say so instead of trading hold for setup.
+
+Where the clock latency comes from
+----------------------------------
+
+From the base run's tree step (``4_1_cts.log``): the partitions' clock
+pins arrive at 370 to 388 ps at FF (647 to 666 ps at SS), their views add
+a clock tree path of 176.1 ps (lane) and 156.8 ps (gate) at FF, and the
+hook balanced the top's registers to them at 548.2 ps at FF, through the
+root's delay chain (``delaybuf_94`` to ``_105`` and ``clock_delay_0`` to
+``_4``, 17 buffers, 520 ps at SS in the clock ECO's probe of the tree).
+The register tree itself reaches its leaves about 440 ps after
+``clknet_0_clk_regs`` at SS. Both the root chain and the macro tree's
+path to the partition pins are delay that the balance added on top of
+each other; taking equal amounts from both would keep every internal
+path's skew and cut the latency, and with it the port paths' 10% (a
+latency of 550 ps at SS would leave about 55 ps at SS and 35 ps at FF
+instead of 95 and 60). That, at the tree step or as a further clock ECO,
+is the next step for the stream window; it has not been tried.
+
