@@ -151,8 +151,10 @@ Every open miss with its figure is in `signoff/pending`.
   ps at FF on the second clock ECO result, which leaves a setup-to-hold
   window that cell delay (2.47 times slower at SS than at FF) just misses
   (the window needs 2.29 on `pin_data[168]`). A lower clock latency at the
-  top, hold delay in wire rather than cells, or stream registers later at
-  SS and earlier at FF are what can close it (runs, gla_top_eco_clock;
+  top (the root's delay chain, 520 ps at SS, and the macro tree's path to
+  the partition pins are both balancing delay), hold delay in wire rather
+  than cells, or stream registers later at SS and earlier at FF are what
+  can close it (runs, gla_top_eco_clock;
   earlier readings took it for a corner swing, then for a short common
   path). The east edge's leaves came 122 ps late. The committed
   flow now inserts a clock ECO stage (`make eco-clock-gla_top`, runs,
