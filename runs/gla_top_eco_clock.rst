@@ -273,5 +273,11 @@ each other; taking equal amounts from both would keep every internal
 path's skew and cut the latency, and with it the port paths' 10% (a
 latency of 550 ps at SS would leave about 55 ps at SS and 35 ps at FF
 instead of 95 and 60). That, at the tree step or as a further clock ECO,
-is the next step for the stream window; it has not been tried.
+is the next step for the stream window; it has not been tried. On the
+second clock ECO result each partition pin sits behind 9 to 11 private
+``clock_delay`` buffers (BUFx4, the hook's balance at FF) after the macro
+tree's own buffers (probe, one corner: pins at 615.8 to 669.6 ps at SS),
+and the register tree behind the 17 buffers of the root chain; the
+partitions could be clocked from ``clkbuf_leaf_*_clk`` directly, about
+250 ps earlier at SS, and the root chain shortened by as much.
 
