@@ -244,8 +244,17 @@ setup step reads placement estimates throughout):
   refused where the design's count of slew and capacitance violations
   rises.
 
-The last of these versions is in this commit; its scratch session on the
-first clock ECO database had not finished when this record was written.
+The last of these versions then ran to the end of its edit step in a
+scratch session on the first clock ECO database (no routing): 19
+repeaters (14 for slew, 5 clock pins), 133 delay cells, 33 bypasses (8 of
+them removing the buffer) and 4 resizes in the 60 rounds of the setup
+step, 18 resizes refused on their second estimate, and 5 endpoints left
+stuck (``u_lane0/scan_in[0..3]`` at -32 to -107 ps and ``u_lane3/scan_en``
+at -21.8 ps, all in the flow's constraints, where scan_en is free); the
+legalizer moved new cells at most 36.5 um, and the edited database was
+written. That session's figures are placement estimates on the wrong
+database for the routed result and stand for nothing but the step's
+working order.
 The edit step's other changes ran in scratch sessions. On the threshold-swap
 database of the base run, without routing: every net read with placement
 estimates and clock wires on M5 read ``u_input.pin_data[22]`` at -36.7 ps
