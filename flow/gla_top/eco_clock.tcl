@@ -1,6 +1,6 @@
 # CLOCK ECO OF THE TOP (flow variant eco_clock, edit step)
 # Runs on the routed database after the threshold swaps, before the routing ECO (flow/eco_route.tcl), whose
-# routing step then routes the nets touched here. Two edits, both of the clock tree only:
+# routing step then routes the nets touched here. Three edits, all of the clock tree only:
 #
 # 1. Clock gates onto the register tree. The tree builder hung every clock gate on the partitions' macro tree,
 #    each behind a chain of delay buffers of its own, and balanced them at FF only: the output queue's and the
@@ -15,6 +15,12 @@
 #    stage's control registers there were clocked 122 ps after the port registers' mean at SS (sign-off:
 #    port skew 136.6 ps against 55.5). The lowest buffer above all such late leaves is fed instead through a
 #    new chain of repeaters from the register tree net that brings it nearest the mean, plus delay buffers.
+#
+# 3. Balancing delay. Every branch (the register tree and each partition's clock pin) carries delay chains at
+#    its root that the tree builder added to even the branches out, about 300 ps at SS in each. The same
+#    delay comes out of every branch, stage by stage as measured by the extraction, so that the branches stay
+#    even and the latency that the port paths pay derates on falls; dead branches (buffer chains ending in
+#    dummy loads only) go too.
 #
 # Choices are made with the real extraction's arrivals at the register tree's nets and with placement
 # estimates only for the new pieces of wire (arrival at the moved pin less arrival at its new driver, both
@@ -277,6 +283,121 @@ foreach name [dict keys $::late_pins] {
   set shift_late [expr { [tcl::mathop::+ {*}$offsets_late] / [llength $offsets_late] }]
   set shift_early [expr { [tcl::mathop::+ {*}$offsets_early] / [llength $offsets_early] }]
   lappend late_tops [list $top $most [expr { $input_late - $shift_late }] [expr { $input_early - $shift_early }] $shift_late $shift_early]
+}
+
+# Balancing delay (step 3, measured here with the extraction and cut at the end). The tree builder evened the
+# branches out by delay chains at their roots (flow/gla_top/cts_finish.tcl, BALANCE): 18 buffers before the
+# register tree's root (about 490 ps at SS) and 9 to 11 private BUFx4 before each partition's clock pin (270
+# to 330 ps). Every branch thus carries about 300 ps that balances nothing, and a port path, which takes no
+# common-path credit, pays the derates on the whole latency. A stage is a buffer that feeds only the stage
+# below it and stands within 20 um of it, so that taking it out joins two short wires; its delay is its
+# output's arrival less its driver's output's, at SS and FF.
+proc single_load { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 || [llength [$net getBTerms]] > 0 } {
+    return "NULL"
+  }
+  return [lindex $loads 0]
+}
+
+proc delay_stages { inst } {
+  set stages {}
+  while { 1 } {
+    set input [$inst findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || [single_load [$input getNet]] eq "NULL" } {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set parent [$driver getInst]
+    set parent_input [$parent findITerm A]
+    if { [$parent_input getNet] eq "NULL" || [[$parent_input getNet] getFirstOutput] eq "NULL" } {
+      break
+    }
+    if { [distance [location $driver] [location $input]] <= 20.0 } {
+      lassign [arrivals [list [pin_of $driver]]] out_late out_early
+      lassign [arrivals [list [pin_of [[$parent_input getNet] getFirstOutput]]]] in_late in_early
+      lappend stages [list [$parent getName] [expr { $out_late - $in_late }] [expr { $out_early - $in_early }]]
+    }
+    set inst $parent
+  }
+  return $stages
+}
+
+# Branches: the register tree's root buffer and each partition's clock pin driver, kept; the stages above them.
+set ::branch_stages [dict create]
+set ::branch_pins [dict create]
+dict set ::branch_stages registers [delay_stages [[[$block findNet clk_regs] getFirstOutput] getInst]]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set pin [$inst findITerm clk]
+    dict set ::branch_pins [$inst getName] $pin
+    dict set ::branch_stages [$inst getName] [delay_stages [[[$pin getNet] getFirstOutput] getInst]]
+  }
+}
+dict for {branch stages} $::branch_stages {
+  set late 0.0
+  set early 0.0
+  foreach stage $stages {
+    set late [expr { $late + [lindex $stage 1] }]
+    set early [expr { $early + [lindex $stage 2] }]
+  }
+  utl::info FLW 1111 "Branch $branch: [llength $stages] delay stages, [format %.1f $late] ps at SS, [format %.1f $early] at FF"
+}
+
+# Dead branches: buffers on clk whose cone holds no register, clock gate or partition, only the tree
+# builder's dummy loads. Step 1 leaves such chains where a moved gate's old net kept a dummy load, which
+# stops the pruning there.
+# A net's loads: the count of registers, clock gates and partitions on it, and the other cells with a driven
+# output, each with that output's net.
+proc clock_fanout { net } {
+  set sinks 0
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isSequential] } {
+      incr sinks
+      continue
+    }
+    set output [$inst findITerm Y]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+      lappend cells [list $inst [$output getNet]]
+    }
+  }
+  return [list $sinks $cells]
+}
+
+proc live_sinks { net } {
+  lassign [clock_fanout $net] sinks cells
+  foreach cell $cells {
+    incr sinks [live_sinks [lindex $cell 1]]
+  }
+  return $sinks
+}
+
+proc dead_tops { net } {
+  set tops {}
+  lassign [clock_fanout $net] sinks cells
+  foreach cell $cells {
+    lassign $cell inst output
+    if { [string match BUF* [[$inst getMaster] getName]] && [live_sinks $output] == 0 } {
+      lappend tops [$inst getName]
+    } else {
+      lappend tops {*}[dead_tops $output]
+    }
+  }
+  return $tops
 }
 
 # ESTIMATES FOR THE NEW WIRES
@@ -606,7 +727,123 @@ foreach entry $late_tops {
   lassign [chain_delay [$best getFirstOutput] $input] chain_late chain_early
   utl::info FLW 1107 "[$top getName] fed from [$best getName] through [llength $chain] new buffers: predicted [format %+.1f [expr { $net_late + $chain_late - $target_late + $late_aim }]] ps at SS, [format %+.1f [expr { $net_early + $chain_early - $target_early + $late_aim }]] at FF after the moved mean"
 }
-utl::info FLW 1108 "Clock ECO: $gate_moves clock gates moved, $leaf_moves port leaves fed anew, $::removed clock buffers removed, [dict size $::new_cells] added"
+# 3. BALANCING DELAY
+# Estimated arrivals before the dead branches and the cut, at the port registers and the partitions' clock pins.
+estimate_parasitics -placement
+lassign [arrivals $port_pins] before_mean_late before_mean_early
+set before_pins [dict create]
+dict for {branch pin} $::branch_pins {
+  dict set before_pins $branch [arrivals [list [pin_of $pin]]]
+}
+# Dead branches go first, each with every cell below it.
+proc remove_cone { inst } {
+  set count 1
+  set output [$inst findITerm Y]
+  if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr count [remove_cone [$iterm getInst]]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  } else {
+    odb::dbInst_destroy $inst
+  }
+  return $count
+}
+set dead_cells 0
+set ::dead_branches [dead_tops [[$block findBTerm clk] getNet]]
+foreach name $::dead_branches {
+  set inst [$block findInst $name]
+  lappend ::touched [[[$inst findITerm A] getNet] getName]
+  incr dead_cells [remove_cone $inst]
+}
+utl::info FLW 1112 "[llength $::dead_branches] dead clock branches removed, $dead_cells cells"
+
+# Equal delay out of every branch: the register chain's cut is tried from the deepest down, each partition
+# takes the number of its stages that comes nearest at both corners, and the deepest cut whose worst branch
+# is within cut_tolerance of it at both corners is made.
+set cut_tolerance 12.0
+proc cut_sums { stages } {
+  set sums [list [list 0.0 0.0]]
+  set late 0.0
+  set early 0.0
+  foreach stage $stages {
+    set late [expr { $late + [lindex $stage 1] }]
+    set early [expr { $early + [lindex $stage 2] }]
+    lappend sums [list $late $early]
+  }
+  return $sums
+}
+set register_sums [cut_sums [dict get $::branch_stages registers]]
+set chosen ""
+for { set count [expr { [llength $register_sums] - 1 }] } { $count > 0 } { incr count -1 } {
+  lassign [lindex $register_sums $count] cut_late cut_early
+  set counts [dict create registers $count]
+  set worst_error 0.0
+  dict for {branch stages} $::branch_stages {
+    if { $branch eq "registers" } {
+      continue
+    }
+    set best_count 0
+    set best_error ""
+    set index 0
+    foreach sum [cut_sums $stages] {
+      set error [worst [expr { [lindex $sum 0] - $cut_late }] [expr { [lindex $sum 1] - $cut_early }]]
+      if { $best_error eq "" || $error < $best_error } {
+        set best_count $index
+        set best_error $error
+      }
+      incr index
+    }
+    dict set counts $branch $best_count
+    set worst_error [expr { max($worst_error, $best_error) }]
+  }
+  if { $worst_error <= $cut_tolerance } {
+    set chosen $counts
+    break
+  }
+}
+
+set cut_cells 0
+if { $chosen eq "" } {
+  utl::info FLW 1113 "No common cut within [format %.1f $cut_tolerance] ps: the balancing delay stays"
+} else {
+  dict for {branch count} $chosen {
+    set late 0.0
+    set early 0.0
+    foreach stage [lrange [dict get $::branch_stages $branch] 0 [expr { $count - 1 }]] {
+      lassign $stage name stage_late stage_early
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          move_pin $iterm $input
+        }
+      }
+      utl::info FLW 1101 "Clock buffer $name removed with its net [$output getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      lappend ::touched [$input getName]
+      set late [expr { $late + $stage_late }]
+      set early [expr { $early + $stage_early }]
+      incr cut_cells
+    }
+    utl::info FLW 1113 "Branch $branch: $count delay stages removed, [format %.1f $late] ps at SS and [format %.1f $early] at FF by the extraction"
+  }
+}
+estimate_parasitics -placement
+lassign [arrivals $port_pins] after_mean_late after_mean_early
+utl::info FLW 1114 "Port registers' estimated mean clock arrival [format %+.1f [expr { $after_mean_late - $before_mean_late }]] ps at SS, [format %+.1f [expr { $after_mean_early - $before_mean_early }]] at FF"
+dict for {branch pin} $::branch_pins {
+  lassign [dict get $before_pins $branch] pin_late pin_early
+  lassign [arrivals [list [pin_of $pin]]] now_late now_early
+  utl::info FLW 1114 "$branch clock pin estimated [format %+.1f [expr { $now_late - $pin_late }]] ps at SS, [format %+.1f [expr { $now_early - $pin_early }]] at FF"
+}
+utl::info FLW 1108 "Clock ECO: $gate_moves clock gates moved, $leaf_moves port leaves fed anew, $::removed clock buffers removed, $dead_cells dead and $cut_cells balancing, [dict size $::new_cells] added"
 
 # LEGALIZATION AND ROUTING GUIDES
 # Only the new buffers may move.
