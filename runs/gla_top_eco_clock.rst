@@ -282,7 +282,8 @@ each other; taking equal amounts from both would keep every internal
 path's skew and cut the latency, and with it the port paths' 10% (a
 latency of 550 ps at SS would leave about 55 ps at SS and 35 ps at FF
 instead of 95 and 60). That, at the tree step or as a further clock ECO,
-is the next step for the stream window; it has not been tried. On the
+was the next step for the stream window; the third run below makes it as a
+further clock ECO step. On the
 second clock ECO result each partition pin sits behind 9 to 11 private
 ``clock_delay`` buffers (BUFx4, the hook's balance at FF) after the macro
 tree's own buffers (probe, one corner: pins at 615.8 to 669.6 ps at SS),
@@ -290,3 +291,68 @@ and the register tree behind the 17 buffers of the root chain; the
 partitions could be clocked from ``clkbuf_leaf_*_clk`` directly, about
 250 ps earlier at SS, and the root chain shortened by as much.
 
+
+Third run: balancing delay out of every branch
+----------------------------------------------
+
+The clock ECO's step 3 (commit 98b7215) measures, with the extraction, the
+delay stages above the register tree's root buffer and above each partition
+pin's driver: buffers that feed only the stage below them and stand within
+20 um of it. It removes the deepest equal cut whose worst branch is within
+12 ps of the register chain's at both corners, and removes the dead branches
+that the gate moves leave (buffer chains that end in the tree builder's
+dummy loads, where the old net kept a dummy load and the pruning stopped)::
+
+    [INFO FLW-1111] Branch registers: 17 delay stages, 437.7 ps at SS, 236.7 at FF
+    [INFO FLW-1111] Branch u_gate: 8 delay stages, 236.8 ps at SS, 130.3 at FF
+    [INFO FLW-1111] Branch u_lane1: 8 delay stages, 210.6 ps at SS, 110.2 at FF
+    [INFO FLW-1112] 2 dead clock branches removed, 39 cells
+    [INFO FLW-1113] Branch registers: 7 delay stages removed, 181.3 ps at SS and 95.5 at FF by the extraction
+    [INFO FLW-1113] Branch u_lane0: 7 delay stages removed, 178.9 ps at SS and 93.0 at FF by the extraction
+    [INFO FLW-1114] Port registers' estimated mean clock arrival -184.5 ps at SS, -96.8 at FF
+    [INFO FLW-1114] u_gate clock pin estimated -181.7 ps at SS, -94.4 at FF
+    [INFO FLW-1108] Clock ECO: 17 clock gates moved, 3 port leaves fed anew, 89 clock buffers removed, 39 dead and 42 balancing, 11 added
+
+The cut stops at seven stages because ``u_lane1`` has eight and the gate's
+eighth stage (56.5 ps, with the wire from the shared ``delaybuf_21``) would
+leave it 30 ps off; stages shared by two branches are not taken. The edit
+step ran in a scratch variant at this script's commit (its log is the
+variant's ``6_clock_edit.log``; the two helper procedures for dead branches
+were merged into one afterwards without a change of behaviour) and its
+database was routed, reported and written to GDS by the eco_clock recipe's
+remaining commands. Routed in one attempt: 413 markers after the first
+pass, 5, 4, then none, 61 min at eight threads (partly beside another
+routing run). One corner to a session on the result (scratch probe, flow's
+SDC):
+
+=======  ==============  ==============================  ================
+corner   mean (ps)       port registers off the mean     over 55.5 ps
+=======  ==============  ==============================  ================
+SS       806.0 (989.6)   -43.0 to +40.0 ps               0
+FF       530.1 (638.2)   -25.2 to +35.7 ps               0
+=======  ==============  ==============================  ================
+
+(in brackets: the second run). The latency fell by 183.6 ps at SS and
+108.1 ps at FF. Sign-off's timing checks on this result, before the routing
+ECO (scratch copy of the configuration as for the second run, ``--only
+corners,parasitics,slack,clocks,electrical``):
+
+=========================== ============================ ============================
+item                        second clock ECO result      third clock ECO result
+=========================== ============================ ============================
+stream inputs, setup at SS  -23.2 ps, 50 registers       -0.5 ps, 1 (``in_valid``)
+stream inputs, hold at FF   -15.2 ps, 270 registers      -4.4 ps, 154 registers
+setup, SS                   -119.6 ps, 75 endpoints      -97.7 ps, 13 (``out_ready`` paths)
+hold, FF                    -30.1 ps, 378 endpoints      -19.8 ps, 197 (scan inputs, stream inputs)
+port skew, SS               61.6 ps, 2 over              62.8 ps, 2 over (``SPARE_G11_8``/``_9``)
+clock-pin slew, TT          89.6 ps, 5 pins              89.8 ps, 5 pins
+slew                        8 pins at SS                 8 pins at SS
+=========================== ============================ ============================
+
+The stream window now holds with room: the routing ECO's edit step on this
+result put hold delay cells on 208 endpoints and refused none for setup
+(on the second result it had refused 270, the stream inputs among them).
+The spare flops ``SPARE_G11_8`` and ``_9`` stay 62.8 ps early at SS: a spare
+group's flops hang on their nearest leaf, and the clock ECO does not treat
+them as port registers (sign-off counts 547 port registers, the flow's
+``port_registers`` 539).
