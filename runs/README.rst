@@ -137,6 +137,9 @@ grt gla_top, s12        global, failed   n/a      n/a      n/a     0        n/a 
 eco-clock gla_top, 1st  GDS              -158.9   -1,877   n/a     0        0       n/a          `gla_top_eco_clock`_
 eco-route on 1st clock  edit, stopped    -99.5    n/a      n/a     n/a      n/a     n/a          `gla_top_eco_clock`_
 eco-clock gla_top, 2nd  GDS              -128.7   -2,838   -19.8   0        0       n/a          `gla_top_eco_clock`_
+eco-clock gla_top, 3rd  GDS              -106.7   -954     -20.6   0        0       n/a          `gla_top_eco_clock`_
+eco-route on 3rd clock  GDS              -42.1    -1,083   -18.4   0        0       16,669 cells `gla_top_eco_clock`_
+signoff gla_top, s12    full, cut off    -33.7    -339     -3.2    0        not run n/a          `gla_top_eco_clock`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

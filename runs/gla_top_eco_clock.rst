@@ -322,8 +322,9 @@ were merged into one afterwards without a change of behaviour) and its
 database was routed, reported and written to GDS by the eco_clock recipe's
 remaining commands. Routed in one attempt: 413 markers after the first
 pass, 5, 4, then none, 61 min at eight threads (partly beside another
-routing run). One corner to a session on the result (scratch probe, flow's
-SDC):
+routing run). The flow's final report on it: setup -106.7 ps (TNS -954 ps)
+and hold -20.6 ps, with the flow's constraints. One corner to a session on
+the result (scratch probe, flow's SDC):
 
 =======  ==============  ==============================  ================
 corner   mean (ps)       port registers off the mean     over 55.5 ps
@@ -356,3 +357,79 @@ The spare flops ``SPARE_G11_8`` and ``_9`` stay 62.8 ps early at SS: a spare
 group's flops hang on their nearest leaf, and the clock ECO does not treat
 them as port registers (sign-off counts 547 port registers, the flow's
 ``port_registers`` 539).
+
+Routing ECO and full sign-off on the third result
+-------------------------------------------------
+
+``make .../eco_route/6_final.gds`` at commit 98b7215 on the third clock
+ECO result. The edit step (``6_eco_edit.log``)::
+
+    [INFO FLW-0960] Routing ECO: 206 hold endpoints, 14 slew pins, 5 clock pins, worst setup slack -98.98
+    [INFO FLW-0962] HB1xp67_ASAP7_75t_R eco_hold_21715260 before hold13710/A, hold at u_input.pin_data[203]$_DFF_P_/D 9.38 setup 9.17
+    [INFO FLW-1057] input104/A bypasses hold14080 BUFx2_ASAP7_75t_R (removed), setup at u_input.pin_data[180]$_DFF_P_/D -1.51 to 17.88
+    [INFO FLW-1051] u_lane0/scan_in[1] stays at -66.02: no bypass or larger drive on its worst path raises it
+
+19 repeaters (14 on slew pins, 5 before clock pins), 208 delay cells (188
+HB1xp67, 13 HB2xp67, 2 HB3xp67, 5 HB4xp67, all of the R flavour; 144 of
+them on the stream inputs, 48 on ``u_output.merge_1_data``), none refused
+for setup, 52 bypasses of hold buffers on setup paths (42 at the stream
+inputs, 9 in the output stage), 4 resizes refused, and ``u_lane0/scan_in[0..3]``
+stuck at -12.4 to -66.0 ps in the flow's constraints only (sign-off's
+shift mode has no setup miss there). The legalizer moved new cells at
+most 36.5 um. Routed in one attempt: 1,754 markers after the first pass,
+then 114, 60, 9, 3, 3 and none, 58 min 53 s at eight threads. The flow's
+final report: setup -42.1 ps (``in_data[203]``), hold -18.4 ps, both with
+the flow's constraints. The floorplan check on the result: 16,669 cells,
+SLVT 10.8%, spare groups 5.73% of the cell area (the known miss), every
+other item passes.
+
+.. figure:: gla_top_clock_cut_route.png
+
+   The routing ECO database on the third clock ECO result, routed (the
+   flow's final picture, downscaled): partitions in the quadrants and the
+   centre column, the top's own routing in the channels.
+
+.. figure:: gla_top_clock_cut_clocks.png
+
+   The clock nets of the same database (the flow's clock picture,
+   downscaled): the root at the north edge, the register tree in the
+   column channels beside the gate and in the west middle channel.
+
+The full sign-off run on this database (``signoff run signoff/gla_top.toml
+-j 14 --record``, run s12):
+
+- Pass: lock, size, design, bench (16 of 16), coverage, mutants (27 of 30
+  over all modules with one more equivalent, 19 of 20 in control: the known
+  survivors of runs, bench_and_mutants), gatesim (24 of 24), structure,
+  equiv, rtl and crossings (the chain order and the renamed scan net of
+  commit 6aed7ec's stitching now hold in a routed top), placement, grid,
+  macros, routing, ir, power, corners, parasitics, sdc, constrained,
+  exceptions.
+- Open (slack): setup -33.7 ps at SS (58 endpoints, TNS -339 ps), hold
+  -3.2 ps at FF (22), every one a stream input register.
+- Open (clocks): port skew 63.4 ps at SS against 55.5 (``SPARE_G11_8`` and
+  ``_9``); clock-pin slew passes.
+- Fail (electrical): 9 loads of ``net8561`` at 320.3 to 323.7 ps against
+  320 ps, at FF only.
+- Not finished: drc and lvs were still running when the machine was shut
+  down, so levels, goals and record were not reached; the run wrote no
+  report and no record (``runs/signoff.csv`` keeps the base run's figures),
+  and its build folder was lost with the machine. The figures above are
+  what the run printed for each check as it ended.
+
+The stream inputs: before the routing ECO, sign-off read them at -0.5 ps
+of setup and -4.4 ps of hold; the edit step mended hold with delay cells
+and read setup after each cell with its calibrated estimate. On
+``u_input.pin_data[203]`` it predicted +9.2 ps of setup after an
+HB1xp67_R; sign-off reads -33.7 ps (+30.1 before the cell), and a probe on
+the result with its own extraction reads the same -33.74 ps and, with
+placement estimates, -10.6 ps. The cell itself takes 53.8 ps at SS on that
+path, next to the path's 117.9 ps HB4xp67_R from the base run's hold
+repair. The calibration offset that the step measured at its start did not
+hold to the end for these endpoints; which of the later edits moved them
+was not found in this session. Two remedies follow from the libraries
+(mid-table delays, SS over FF): a hold cell of the SLVT flavour
+scales less between the corners (HB1xp67: 1.72 for _SL, 1.80 for _L, 1.90
+for _R; HB4xp67: 1.72, 1.86, 2.05), so the same hold at FF costs less
+setup at SS, and a setup check of every delay cell after the edit step's
+last change would catch the misread ones before routing.
