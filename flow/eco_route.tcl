@@ -67,7 +67,17 @@ source $::env(PROJECT)/flow/eco_load.tcl
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Delay cells in the order of their delay at FF (mid-table of the libraries: 14.8 ps for HB1xp67_SL up to 48.7 for
+# HB4xp67_R). A hold cell grows along this ladder only until hold is met, so that it costs the least setup at
+# SS; the faster flavours also scale less from FF to SS (1.72 for HB1xp67_SL, 1.90 for _R, 2.05 for HB4xp67_R),
+# which is what a port path with a narrow window needs. On the top's stream inputs, the R-only ladder of
+# earlier runs put an HB1xp67_R (53.8 ps at SS on u_input.pin_data[203]) where about 7 ps of hold at FF was
+# missing (runs gla_top_eco_clock).
+set hold_cells {
+  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
+  HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}
 set block [ord::get_db_block]
 
 # A pin's own shapes, since the middle of a partition is far from its pins.
@@ -154,7 +164,7 @@ proc bypass_trial { inst load_name hold_floor endpoint global_floor violation_fl
   $load connect $input_net
   estimate_parasitics -placement
   set slack [worst_slack max -to $endpoint]
-  if { [worst_slack min -through [get_pins $load_name] -corner BC] < $hold_floor
+  if { [calibrated_hold_through [get_pins $load_name]] < $hold_floor
        || [worst_slack max] < $global_floor || [electrical_violations] > $violation_floor } {
     set slack -1e9
   }
@@ -182,6 +192,20 @@ foreach path_end [find_timing_paths -path_delay min -slack_max [expr { $hold_mar
 }
 set hold_pins [lsort -unique $hold_pins]
 set watch_pins [lsort -unique $watch_pins]
+
+# Endpoints within 60 ps of the setup margin are calibrated too, so that the setup step below reads them as the
+# extraction would: it read placement estimates alone, and on the top's stream inputs those were up to 23 ps
+# better than the routed result (runs gla_top_eco_clock).
+set setup_watch 60.0
+set calibrated_pins $watch_pins
+foreach path_end [find_timing_paths -path_delay max -slack_max [expr { $setup_margin + $setup_watch }] \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if { ![get_property $pin is_port] } {
+    lappend calibrated_pins [get_full_name $pin]
+  }
+}
+set calibrated_pins [lsort -unique $calibrated_pins]
 
 # SLEW AND CLOCK SLEW PINS
 set slew_pins {}
@@ -213,12 +237,95 @@ if { [llength $hold_pins] + [llength $slew_pins] + [llength $clock_pins] == 0 &&
   exit
 }
 
+# Sizes of each cell family and flavour that the flow may use, for the slew and setup steps.
+set families [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set drive [cell_drive $name]
+    set usable [expr { $drive ne "" }]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable } {
+      lassign $drive base strength vt
+      dict lappend families "$base $vt" [list $strength $name]
+    }
+  }
+}
+set registers [dict create]
+foreach cell [all_registers] {
+  dict set registers [get_full_name $cell] 1
+}
+
 # EDITS
 remove_fillers
 global_route -start_incremental
 set touched {}
 set new_cells [dict create]
 set count 0
+
+# A net over the slew limit first takes a larger driver of the same family and flavour: the smallest that
+# clears every pin of the net, and one size more, since the net is routed again and its other loads move with
+# it. In run s12 a repeater before each of six loads of a 59-load select net rerouted the net, and nine
+# loads that had met the limit ended 0.3 to 3.7 ps over it at FF (runs gla_top_eco_clock). Pins still over
+# take repeaters below.
+set slew_nets [dict create]
+foreach name $slew_pins {
+  dict lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+}
+dict for { net_name pins } $slew_nets {
+  set driver [driver_pin [get_nets $net_name]]
+  if { $driver eq "" || [get_property $driver is_port] } {
+    continue
+  }
+  set cell_name [get_full_name [get_cells -of_objects $driver]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set old [[$inst getMaster] getName]
+  set drive [cell_drive $old]
+  if { [[$inst getMaster] isBlock] || [dict exists $registers $cell_name] || $drive eq "" } {
+    continue
+  }
+  lassign $drive base strength vt
+  set larger {}
+  if { [dict exists $families "$base $vt"] } {
+    foreach candidate [lsort -real -index 0 [dict get $families "$base $vt"]] {
+      if { [lindex $candidate 0] > $strength } {
+        lappend larger [lindex $candidate 1]
+      }
+    }
+  }
+  set chosen ""
+  for { set index 0 } { $index < [llength $larger] } { incr index } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $larger $index]]
+    set over 0
+    foreach name [slew_violators] {
+      if { [lsearch -exact $pins $name] >= 0 || [string match "$cell_name/*" $name] } {
+        incr over
+      }
+    }
+    if { $over == 0 } {
+      set chosen [lindex $larger [expr { min($index + 1, [llength $larger] - 1) }]]
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  dict set new_cells $cell_name 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  utl::info FLW 1061 "$cell_name $old to $chosen for [llength $pins] slew pins of $net_name"
+}
+set still_over [slew_violators]
+set slew_pins [lmap name $slew_pins { if { [lsearch -exact $still_over $name] < 0 } { continue }; set name }]
 
 # Slew pins get a repeater of their driver's cell halfway from the driver.
 foreach name $slew_pins {
@@ -241,22 +348,38 @@ foreach name $slew_pins {
 # corrected by its difference between extraction and estimate before any cell goes in. On u_input.pin_data[22]
 # that difference was 18 ps of setup and 48 ps of hold (probe on the routing ECO database), mostly in the clock.
 set spef_slack [dict create]
-foreach name $watch_pins {
+foreach name $calibrated_pins {
   set pin [get_pins $name]
   dict set spef_slack $name [list [worst_slack min -to $pin] [worst_slack max -to $pin]]
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set slack_offset [dict create]
-foreach name $watch_pins {
+foreach name $calibrated_pins {
   set pin [get_pins $name]
   lassign [dict get $spef_slack $name] spef_min spef_max
   dict set slack_offset $name [list [expr { $spef_min - [worst_slack min -to $pin] }] [expr { $spef_max - [worst_slack max -to $pin] }]]
 }
-proc calibrated { kind name } {
+utl::info FLW 1060 "Calibrated endpoints: [llength $calibrated_pins] ([llength $watch_pins] for hold)"
+# An endpoint outside the calibrated set keeps its estimate.
+proc slack_offset { kind name } {
+  if { ![dict exists $::slack_offset $name] } {
+    return 0.0
+  }
   lassign [dict get $::slack_offset $name] offset_min offset_max
-  set slack [worst_slack $kind -to [get_pins $name]]
-  return [expr { $slack + ($kind eq "min" ? $offset_min : $offset_max) }]
+  return [expr { $kind eq "min" ? $offset_min : $offset_max }]
+}
+proc calibrated { kind name args } {
+  return [expr { [worst_slack $kind -to [get_pins $name] {*}$args] + [slack_offset $kind $name] }]
+}
+# The worst hold slack through a pin at FF, corrected by the offset of the endpoint where that path ends.
+proc calibrated_hold_through { pin } {
+  set paths [find_timing_paths -path_delay min -through $pin -corner BC -sort_by_slack -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  set path [lindex $paths 0]
+  return [expr { [get_property $path slack] + [slack_offset min [get_full_name [get_property $path endpoint]]] }]
 }
 
 # Clock pins get the same repeater, kept only if setup on the paths that it launches stays above its floor.
@@ -288,6 +411,7 @@ foreach name $clock_pins {
 # cell goes before the endpoint, or, where that takes setup below its floor because the setup path shares the
 # endpoint, before the first gate input along the hold path that keeps setup above it. An endpoint with no such
 # place keeps its nets.
+set delay_cells [dict create]
 foreach name $watch_pins {
   set pin [get_pins $name]
   for { set cells 0 } { $cells < 6 } { incr cells } {
@@ -341,6 +465,7 @@ foreach name $watch_pins {
       set chosen $master
     }
     lappend touched $net_name [get_full_name [get_nets -of_objects $site]]
+    dict lappend delay_cells $name [list [$inst getName] $setup_floor]
     utl::info FLW 962 "$chosen [$inst getName] before $site_name, hold at $name [format %.2f [calibrated min $name]] setup [format %.2f [calibrated max $name]]"
   }
 }
@@ -354,44 +479,28 @@ foreach name $watch_pins {
 # through six hold buffers (200 ps) and read -158.9 ps in the clock ECO's final report. The slew repeaters
 # are not sized. The step comes after every inserted cell: an insert_buffer after its edits stopped on an
 # inconsistent parasitics state (EST-0104).
-set families [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    set drive [cell_drive $name]
-    set usable [expr { $drive ne "" }]
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $name] } {
-        set usable 0
-      }
-    }
-    if { $usable } {
-      lassign $drive base strength vt
-      dict lappend families "$base $vt" [list $strength $name]
-    }
-  }
-}
 set refused [dict create]
 set dead_buffers {}
-set registers [dict create]
-foreach cell [all_registers] {
-  dict set registers [get_full_name $cell] 1
-}
-# Each round takes the worst endpoint short of the margin that is not yet stuck; a move must raise that
-# endpoint's slack and keep the design's worst. An endpoint where no move helps is left as stuck, and the
+# Each round takes the endpoint with the worst calibrated slack short of the margin that is not yet stuck; a
+# move must raise that endpoint's slack and keep the design's worst. Run s12 spent all of its 60 rounds (52
+# bypasses, 4 refused resizes, 4 stuck scan inputs) with stream inputs still short, so the rounds are now 200. An endpoint where no move helps is left as stuck, and the
 # next one is taken (on the first clock ECO result the step stopped on a path it could not mend while the
 # output stage's control registers behind it still had hold buffers to spare).
 set stuck [dict create]
-for { set round 1 } { $round <= 60 } { incr round } {
+for { set round 1 } { $round <= 200 } { incr round } {
   estimate_parasitics -placement
   set global_before [worst_slack max]
   set violations_before [electrical_violations]
+  # The endpoint with the worst calibrated slack; moves are judged on its estimate, whose offset is constant.
   set path ""
-  foreach candidate_path [find_timing_paths -path_delay max -sort_by_slack -slack_max $setup_margin \
-    -group_path_count 200 -endpoint_path_count 1] {
-    if { ![dict exists $stuck [get_full_name [get_property $candidate_path endpoint]]] } {
+  set path_slack 1e9
+  foreach candidate_path [find_timing_paths -path_delay max -sort_by_slack \
+    -slack_max [expr { $setup_margin + $setup_watch }] -group_path_count 1000 -endpoint_path_count 1] {
+    set candidate_name [get_full_name [get_property $candidate_path endpoint]]
+    set value [expr { [get_property $candidate_path slack] + [slack_offset max $candidate_name] }]
+    if { ![dict exists $stuck $candidate_name] && $value < $setup_margin && $value < $path_slack } {
       set path $candidate_path
-      break
+      set path_slack $value
     }
   }
   if { $path eq "" } {
@@ -400,6 +509,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
   set endpoint [get_property $path endpoint]
   set endpoint_name [get_full_name $endpoint]
   set before [get_property $path slack]
+  set offset [slack_offset max $endpoint_name]
   # The path's points go stale at the first trial, so its pins are read first.
   set path_pins {}
   foreach point [get_property $path points] {
@@ -437,7 +547,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
       set load_name [lindex $path_pins [expr { $index + 1 }]]
       if { $pass eq "bypass" } {
         if { [regexp {^(BUF|HB)} $old] && ![dict exists $new_cells $cell_name] && $load_name ne "" } {
-          set load_floor [expr { min($hold_margin, [worst_slack min -through [get_pins $load_name] -corner BC]) }]
+          set load_floor [expr { min($hold_margin, [calibrated_hold_through [get_pins $load_name]]) }]
           set slack [bypass_trial $inst $load_name $load_floor $endpoint [expr { $global_before - 0.1 }] $violations_before]
           if { $slack > $best_slack + 0.1 } {
             set best_slack $slack
@@ -446,7 +556,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
         }
         continue
       }
-      set hold_floor [expr { min($hold_margin, [worst_slack min -through $pin -corner BC]) }]
+      set hold_floor [expr { min($hold_margin, [calibrated_hold_through $pin]) }]
       set larger [expr { [dict exists $families "$base $vt"] ? [dict get $families "$base $vt"] : {} }]
       foreach candidate [lsort -real -index 0 $larger] {
         lassign $candidate candidate_strength candidate_name
@@ -455,7 +565,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
         }
         $inst swapMaster [[ord::get_db] findMaster $candidate_name]
         set slack [worst_slack max -to $endpoint]
-        if { $slack > $best_slack + 0.1 && [worst_slack min -through $pin -corner BC] >= $hold_floor } {
+        if { $slack > $best_slack + 0.1 && [calibrated_hold_through $pin] >= $hold_floor } {
           set best_slack $slack
           set best [list $cell_name $old $candidate_name]
         }
@@ -465,7 +575,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
   }
   if { $best eq "" } {
     dict set stuck $endpoint_name 1
-    utl::info FLW 1051 "$endpoint_name stays at [format %.2f $before]: no bypass or larger drive on its worst path raises it"
+    utl::info FLW 1051 "$endpoint_name stays at [format %.2f [expr { $before + $offset }]]: no bypass or larger drive on its worst path raises it"
     continue
   }
   lassign $best cell_name old chosen load_name
@@ -491,7 +601,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
       set note " (removed)"
     }
     estimate_parasitics -placement
-    utl::info FLW 1057 "$load_name bypasses $cell_name $old$note, setup at $endpoint_name [format %.2f $before] to [format %.2f $best_slack]"
+    utl::info FLW 1057 "$load_name bypasses $cell_name $old$note, setup at $endpoint_name [format %.2f [expr { $before + $offset }]] to [format %.2f [expr { $best_slack + $offset }]]"
     continue
   }
   # A resized cell's nets lose their estimate until the next estimate_parasitics, so the trials read high: the
@@ -503,7 +613,7 @@ for { set round 1 } { $round <= 60 } { incr round } {
     $inst swapMaster [[ord::get_db] findMaster $old]
     estimate_parasitics -placement
     dict set refused "$cell_name $chosen" 1
-    utl::info FLW 1058 "$cell_name $old to $chosen refused: setup at $endpoint_name [format %.2f $after] estimated again, against [format %.2f $before]"
+    utl::info FLW 1058 "$cell_name $old to $chosen refused: setup at $endpoint_name [format %.2f [expr { $after + $offset }]] estimated again, against [format %.2f [expr { $before + $offset }]]"
     continue
   }
   set best_slack $after
@@ -513,8 +623,52 @@ for { set round 1 } { $round <= 60 } { incr round } {
       lappend touched [[$iterm getNet] getName]
     }
   }
-  utl::info FLW 1050 "$cell_name $old to $chosen, setup at $endpoint_name [format %.2f $before] to [format %.2f $best_slack]"
+  utl::info FLW 1050 "$cell_name $old to $chosen, setup at $endpoint_name [format %.2f [expr { $before + $offset }]] to [format %.2f [expr { $best_slack + $offset }]]"
 }
+
+# DELAY CELLS READ AGAIN
+# The hold step read each delay cell's setup as it went in, but the cells, bypasses and resizes after it move
+# the same paths: in run s12 the step read +9.2 ps of setup at u_input.pin_data[203] after its cell, and the
+# placement estimate of the finished database read -10.6 ps (sign-off -33.7). Each endpoint with delay cells
+# is read again, calibrated; while its setup is under the floor that its first cell was chosen against, its
+# last cell steps one size down the ladder, and a cell at the ladder's foot is taken out, its loads going back
+# to its input net. Setup is kept before hold here, as in the hold step.
+proc unbuffer { inst } {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+estimate_parasitics -placement
+set stepped 0
+set taken_out 0
+dict for { name cells } $delay_cells {
+  set floor [lindex [lindex $cells 0] 1]
+  set names [lmap cell $cells { lindex $cell 0 }]
+  while { [llength $names] > 0 && [calibrated max $name] < $floor } {
+    set inst [$block findInst [lindex $names end]]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $hold_cells $master]
+    if { $step > 0 } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $hold_cells [expr { $step - 1 }]]]
+      incr stepped
+    } else {
+      unbuffer $inst
+      dict unset new_cells [lindex $names end]
+      set names [lrange $names 0 end-1]
+      incr taken_out
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 1062 "$name: [llength $names] delay cells, setup [format %.2f [calibrated max $name]] (floor [format %.2f $floor], offset [format %.2f [slack_offset max $name]]), hold [format %.2f [calibrated min $name]] (offset [format %.2f [slack_offset min $name]])"
+}
+utl::info FLW 1063 "Delay cells read again: [dict size $delay_cells] endpoints, $stepped steps down the ladder, $taken_out cells taken out"
 
 # LEGALIZATION
 # Buffers that the setup step left without loads go first.

@@ -22,13 +22,16 @@ proc buffer_tree_nets { root } {
   return $nets
 }
 
-# The registers on a stream port's path: those reached from an in_ or out_ port through at most four levels
-# of logic (nets with fewer than 20 pins), the same set whose clock arrivals sign-off holds near the mean.
-# Buffers and delay cells count no level, since hold repair puts up to five of them before an input register.
+# The registers on a port's path: those reached from an in_, out_, scan_in or scan_out port through at most
+# four levels of logic (nets with fewer than 20 pins), the same set whose clock arrivals sign-off holds near the
+# mean. Sign-off counts the scan ports' paths in func mode too: in run s12 its port skew miss was the two
+# spare flops that end scan chains and drive scan_out, which this set had left on their nearest leaf (547
+# port registers at sign-off, 539 here; runs gla_top_eco_clock). Buffers and delay cells count no level,
+# since hold repair puts up to five of them before an input register.
 proc port_registers { block } {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
-    if { ![regexp {^(in|out)_} [$bterm getName]] } {
+    if { ![regexp {^(in_|out_|scan_in|scan_out)} [$bterm getName]] } {
       continue
     }
     set input [expr { [$bterm getIoType] eq "INPUT" }]
