@@ -17,66 +17,58 @@ left out) in the column channels beside the gate and the input stage in the
 west middle channel, and the spare groups in red (runs, gla_top_base).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
-and flow are complete at full size. Both partitions are routed clean and
-streamed to GDS, and their results are their routed ECO databases.
-`gla_lane` passes sign-off (SIGNOFF PASS). `gla_gate` passes every check but
-the rtl check, a fault of the tool (it passes on the floorplan database and
-fails from the chain stitching on, where only scan wiring changes), so it
-stays SIGNOFF OPEN. `gla_top` of the current flow (commit `f8a98bb`) is routed without a
-detailed-routing marker, streamed with the partitions and put through the
-threshold-swap ECO, and its full sign-off run is recorded in
-`runs/signoff.csv` (runs, gla_top_base). That run passed every check of
-function, structure, equivalence, crossings, power, static drop (1.36%
-against 2%, after the new grid of runs, gla_top_grid), routing and layout
-that it made, DRC and LVS included. The top's result is now its routing
-ECO database (runs, gla_top_eco_route), on which the timing checks were run
-again: slew is clean, the output queue's hold and the setup miss on the
-gate's `feed_ready` are gone, and every setup and hold miss left (-32.3 ps
-at SS, -12.9 ps at FF) but one is at the stream input registers, whose
-gated clock branch swings from 96 ps early at SS to 92 ps late at FF
-against the budgets' reference; port skew (136.6 ps against 55.5) and
-clock-pin slew (97.9 ps against 60) stay open. Routing and LVS pass on
-the routing ECO database; DRC and static drop have not yet been run on it. The scan
-chains of the routed top shift clean. The committed flow now puts a clock
-ECO stage between the threshold swaps and the routing ECO (runs,
-gla_top_eco_clock); that chain has not yet been run to the end, so the
-top's figures here are from the routing ECO database built by the flow of
-commit `7c9e959`, and `make` now builds the top differently from them.
-RTL freeze is declared at the RTL of commit `34a461d` (below).
+and flow are complete at full size. Both partitions have been routed clean
+and streamed to GDS; `gla_lane` passed sign-off (SIGNOFF PASS) and
+`gla_gate` every check but the rtl check, a fault of the tool (SIGNOFF
+OPEN). The top's committed chain (synthesis to routing, threshold swaps,
+clock ECO, routing ECO) was run to the end at commit `98b7215` and put
+through a full sign-off run (run s12, runs, gla_top_eco_clock): every check
+that ended passed, function, structure, equivalence, rtl, crossings,
+placement, grid, routing, static drop and power among them, except slack
+(setup -33.7 ps at SS on 58 stream input registers, hold -3.2 ps at FF on
+22), clocks (port skew 63.4 ps against 55.5 on two spare flops that end
+scan chains) and electrical (9 pins of one net up to 3.7 ps over the slew
+limit at FF). DRC and LVS were still running when the machine was shut
+down, so that run wrote no report or record; `runs/signoff.csv` keeps the
+top's base run. The build folder was lost with that machine, so every level
+is being built again from the committed files. Commit `901123b` changes the
+routing ECO (a finer ladder of hold cells, calibrated setup reads, every
+delay cell's endpoint read again after the last edit, a larger driver for a
+net over the slew limit) and the set of port registers (scan ports
+included) for the three misses of run s12; it has not yet run on any
+level. RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
 
 Figures are from the partitions' routed ECO databases (partition flow of
-`cc5948f`, RTL of `1a46975`) and the top's routing ECO database (flow of
-`f8a98bb` with the routing ECO of this commit, RTL of `34a461d`), each recorded in the run named in the last column.
-The partitions' timing, DRC, IR drop and power are sign-off figures from
-the recorded runs in runs, partition_eco (`runs/signoff.csv`; power 66.9 mW
-a lane and 44.2 mW the gate at the bench's activity). The top's timing,
-electrical and power figures are from the timing checks of sign-off on its
-routing ECO database (runs, gla_top_eco_route); its routing and LVS also from a layout run on that database (runs,
-gla_top_eco_route), and its DRC and static drop from the full sign-off run of the base run's threshold-swap
-ECO database (runs, gla_top_base, recorded in `runs/signoff.csv`).
+`cc5948f`, RTL of `1a46975`), recorded in runs, partition_eco
+(`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW the gate at the
+bench's activity), and for the top from sign-off run s12 on its routing ECO
+database (chain of commit `98b7215`, RTL of `34a461d`; runs,
+gla_top_eco_clock), which ended every check but DRC and LVS. The top's DRC
+and its figures in `runs/signoff.csv` are from the full sign-off run of its
+base run's threshold-swap ECO database (runs, gla_top_base).
 
 | target | requirement | measured | where |
 |---|---|---|---|
 | chunk time, four heads, load included | at most 60,000 cycles | 48,855 | bench run `workload` (`FIGURE chunk_cycles`) |
-| function against the model | bit for bit | all bench runs pass; the top's routing ECO netlist passes every gate-level run (24 of 24), as do both partitions' (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_top_eco_route and gla_gate_signoff |
+| function against the model | bit for bit | all bench runs pass; the top's routing ECO netlist passes every gate-level run (24 of 24), as do both partitions' (20 of 20) | `signoff run signoff/gla_top.toml --only bench`; runs, gla_top_eco_clock and gla_gate_signoff |
 | accuracy against FP64 GLA | stated tolerances | 8 of 8 cases within | `python3 -m model.check_accuracy` |
 | coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (top bench) | runs, top_merge |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 (one more drawn mutant equivalent), 19 of 20 in the top's last sign-off run; gate and lane pass | runs, bench_and_mutants, gla_top_base and gla_gate_signoff |
+| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 (one more drawn mutant equivalent), 19 of 20 in control in sign-off run s12; gate and lane pass | runs, bench_and_mutants, gla_top_eco_clock and gla_gate_signoff |
 | lane cells | about 23,000 | 61,559 at synthesis | runs, partition_route |
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
-| top logic cells | about 10,000 | 7,996 at synthesis; 17,342 in the routing ECO database (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_eco_route |
+| top logic cells | about 10,000 | 7,996 at synthesis; 16,669 in the routing ECO database of run s12 (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_eco_clock |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -32.3 ps, 157 endpoints, all at the stream input registers (open) | runs, partition_eco and gla_top_eco_route |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top +9.2 ps at SS and -12.9 ps at FF (210 endpoints, all but one at the stream input registers, open) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top slew and capacitance clean, clock-pin slew 97.9 ps at TT (5 pins), port skew 136.6 ps against 55.5 (24 of 547 port registers, the edge leaves) (open) | runs, partition_eco and gla_top_eco_route |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -33.7 ps, 58 endpoints, all stream input registers (open) | runs, partition_eco and gla_top_eco_clock |
+| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -3.2 ps at FF (22 endpoints, all stream input registers, open) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top: clock-pin slew passes, port skew 63.4 ps against 55.5 (2 of 547 port registers, spare flops ending scan chains), slew 323.7 ps against 320 at FF on 9 pins of one net (open) | runs, partition_eco and gla_top_eco_clock |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
-| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.4% (routing ECO database) | floorplan check |
-| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.55% of its cell area, with every site covered (open) | floorplan check |
+| SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.8% (routing ECO database of run s12) | floorplan check |
+| spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.73% of its cell area, with every site covered (open) | floorplan check |
 | scan | full scan, chains in one clock domain | 4 chains a partition holding every scan flop, 5 at the top; every routed level's chains shift without error (the top's five on its routing ECO netlist through the partitions' netlists, 14,836 shift cycles) | floorplan check, `make scan-LEVEL` |
 | static IR drop | 3% in all (1% a partition, 2% top) | gate and lane: ir check passes; top 1.36% on VDD and 1.06% on VSS with the partitions' power at their centre lines (full sign-off run, met) | runs, gla_gate_signoff, gla_top_grid and gla_top_base |
-| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level (the top's DRC on the base run's threshold-swap ECO database; routing and LVS also pass on its routing ECO database, DRC not yet run on it) | runs, partition_route, gla_gate_signoff and gla_top_base |
+| routing, DRC, LVS | clean | every level routed to zero markers; routing, DRC (the top's on 456 of its 2,278 windows) and LVS pass at every level on the databases of their recorded runs (the top's on its base run's threshold-swap ECO database); on the top's routing ECO database of run s12 routing passes, and DRC and LVS did not end | runs, partition_route, gla_gate_signoff, gla_top_base and gla_top_eco_clock |
 
 The planned cell counts were off by a factor of about 2.5 at the plan's
 area per cell. As the plan asks, the outlines follow the synthesized size
@@ -143,41 +135,26 @@ reason from a report, a review or a failing test, named in its commit.
 
 Every open miss with its figure is in `signoff/pending`.
 
-- Setup (-32.3 ps at SS) and hold (-12.9 ps at FF) at the stream input
-  registers, port skew (136.6 ps against 55.5) and clock-pin slew (97.9 ps
-  at TT) at the top. The stream registers' nominal arrivals are within 21
-  ps of the mean, but a port path takes no common-path credit, so the 5%
-  derates cost it 10% of the whole clock latency: 122.7 ps at SS and 80.4
-  ps at FF on the second clock ECO result, which leaves a setup-to-hold
-  window that cell delay (2.47 times slower at SS than at FF) just misses
-  (the window needs 2.29 on `pin_data[168]`). A lower clock latency at the
-  top (the root's delay chain, 520 ps at SS, and the macro tree's path to
-  the partition pins are both balancing delay), hold delay in wire rather
-  than cells, or stream registers later at SS and earlier at FF are what
-  can close it (runs, gla_top_eco_clock;
-  earlier readings took it for a corner swing, then for a short common
-  path). The east edge's leaves came 122 ps late. The committed
-  flow now inserts a clock ECO stage (`make eco-clock-gla_top`, runs,
-  gla_top_eco_clock) before the routing ECO: the top's 17 clock gates move
-  onto the register tree, and the late port leaves get a new feed. Its
-  first run brought every port register within 41 ps of the mean at FF and
-  all but nine within 55.5 ps at SS; it also brought the output stage's
-  control registers 186 ps earlier, which broke the `out_ready` path that
-  hold repair had padded, and the routing ECO on it stalled near -99 ps.
-  The second run aims those leaves 30 ps after the mean and follows the
-  mean as the gates move: on its routed result every port register is
-  within 49.1 ps of the mean at SS and 37.6 ps at FF (a probe with the
-  flow's constraints, one corner a session), and sign-off's clocks check on
-  it reads a port skew of 61.6 ps (two spare flops over 55.5) before any
-  routing ECO; its setup (-119.6 ps) and hold (-30.1 ps) are still to be
-  mended by the routing ECO, the stream inputs among them. The routing ECO (now with calibrated estimates, bypasses of hold
-  buffers on setup paths, and clock-pin repeaters ahead of hold repair)
-  has not yet run to the end on it; in scratch sessions on the first
-  result its setup step took the `out_ready` paths from -146 ps to
-  positive and left four lane scan inputs at -32 to -107 ps. Earlier attempts at the edge leaves: copies of their tree paths (runs
-  s9 to s9c) and a repeater spine (scratch run s12).
-- DRC and static drop have not been run on the top's routing ECO database
-  (routing and LVS pass on it).
+- Setup (-33.7 ps at SS, 58 endpoints) and hold (-3.2 ps at FF, 22) at the
+  top's stream input registers, after sign-off run s12. A port path takes
+  no common-path credit, so the 5% derates cost it 10% of the whole clock
+  latency; the clock ECO's cut of the balancing delay (7 stages in every
+  branch, latency -184 ps at SS and -108 ps at FF) took these registers to
+  -0.5 ps of setup and -4.4 ps of hold before the routing ECO, whose hold
+  cells then cost more setup than its estimates read (runs,
+  gla_top_eco_clock). Commit `901123b` answers with a finer ladder of
+  hold cells (SLVT first), calibrated setup reads in the setup step, and a
+  second read of every delay cell's endpoint after the last edit; not yet
+  run.
+- Port skew 63.4 ps against 55.5 on two spare flops that end scan chains;
+  the flow's port register set now counts the scan ports (`901123b`, not
+  yet run). Nine pins of one net 0.3 to 3.7 ps over the slew limit at FF
+  after the routing ECO rerouted the net; the routing ECO now gives such a
+  net a larger driver first (`901123b`, not yet run).
+- DRC and LVS of the top's routing ECO database did not end (machine shut
+  down during run s12).
+- Every level is being built again from the committed files, the build
+  folder having been lost with the machine.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row, tried again with signoff 1.6d); the check on the
   floorplan database and equivalence of the routed netlist to the
@@ -187,7 +164,8 @@ Every open miss with its figure is in `signoff/pending`.
 - Flat timing, with each net across a partition's edge stitched into one
   network, misses setup by 85.4 ps at SS (556 endpoints at the stream
   inputs, the output and feed stages and four lane scan inputs) and the
-  top's own hold (runs, flat_timing).
+  top's own hold (runs, flat_timing, on the base run's top); it has not
+  been run on a routing ECO database of the top.
 - The bench's twelve runs take 43 s together on an idle host, against
   under 40 s (runs, bench_time).
 - The cell counts are about 2.5 times the plan's, at the plan's area per
