@@ -68,15 +68,15 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set clock_slew_limit $::env(ECO_CLOCK_SLEW)
 # Delay cells in the order of their delay at FF (mid-table of the libraries: 14.8 ps for HB1xp67_SL up to 48.7 for
-# HB4xp67_R). A hold cell grows along this ladder only until hold is met, so that it costs the least setup at
-# SS; the faster flavours also scale less from FF to SS (1.72 for HB1xp67_SL, 1.90 for _R, 2.05 for HB4xp67_R),
-# which is what a port path with a narrow window needs. On the top's stream inputs, the R-only ladder of
-# earlier runs put an HB1xp67_R (53.8 ps at SS on u_input.pin_data[203]) where about 7 ps of hold at FF was
-# missing (runs gla_top_eco_clock).
+# HB4xp67_R), leaving out the two that a cell with more delay at FF beats at SS (HB1xp67_R: 20.8 ps at FF and
+# 39.5 at SS against HB2xp67_SL's 21.5 and 36.2; HB3xp67_R against HB4xp67_L). A hold cell grows along this ladder
+# only until hold is met, so that it costs the least setup at SS; the faster flavours also scale less from FF to
+# SS (1.72 for HB1xp67_SL, 1.90 for _R, 2.05 for HB4xp67_R), which is what a port path with a narrow window
+# needs. On the top's stream inputs, the R-only ladder of earlier runs put an HB1xp67_R (53.8 ps at SS on
+# u_input.pin_data[203]) where about 7 ps of hold at FF was missing (runs gla_top_eco_clock).
 set hold_cells {
-  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L
-  HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_R
-  HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL
+  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
 }
 set block [ord::get_db_block]
 
@@ -411,6 +411,15 @@ foreach name $clock_pins {
 # cell goes before the endpoint, or, where that takes setup below its floor because the setup path shares the
 # endpoint, before the first gate input along the hold path that keeps setup above it. An endpoint with no such
 # place keeps its nets.
+# A delay cell of the given master before a pin, found through the pin, since the tool may number the names that
+# it is given. insert_buffer estimates the nets that it splits; a swapMaster would leave the cell's nets without
+# an estimate until the next estimate_parasitics, and the step would read the larger cells' setup too high.
+proc place_delay_cell { site master } {
+  incr ::count
+  insert_buffer -load_pins $site -buffer_cell $master -location [microns [pin_location $site]] \
+    -buffer_name eco_hold_$::count -net_name eco_hold_net_$::count
+  return [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $site]]]]
+}
 set delay_cells [dict create]
 foreach name $watch_pins {
   set pin [get_pins $name]
@@ -436,11 +445,7 @@ foreach name $watch_pins {
       set site [get_pins $site_name]
       set net [get_nets -of_objects $site]
       set net_name [get_full_name $net]
-      incr count
-      insert_buffer -load_pins $site -buffer_cell [lindex $hold_cells 0] -location [microns [pin_location $site]] \
-        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-      # The tool may number the names that it is given, so the new cell is found through the pin.
-      set inst [sta::sta_to_db_inst [get_cells -of_objects [driver_pin [get_nets -of_objects $site]]]]
+      set inst [place_delay_cell $site [lindex $hold_cells 0]]
       if { [calibrated max $name] >= $setup_floor && [calibrated min $name] > $hold } {
         break
       }
@@ -451,19 +456,22 @@ foreach name $watch_pins {
       utl::info FLW 1054 "No delay cell for $name: setup falls under its floor [format %.2f $setup_floor] at each of [llength $sites] places, hold [format %.2f $hold]"
       break
     }
-    dict set new_cells [$inst getName] 1
+    # Up the ladder: each larger cell replaces the last, until hold is met or setup would fall under its floor.
     set chosen [lindex $hold_cells 0]
     foreach master [lrange $hold_cells 1 end] {
       if { [calibrated min $name] >= $hold_margin } {
         break
       }
-      $inst swapMaster [[ord::get_db] findMaster $master]
+      remove_buffer $inst $site $net
+      set inst [place_delay_cell $site $master]
       if { [calibrated max $name] < $setup_floor } {
-        $inst swapMaster [[ord::get_db] findMaster $chosen]
+        remove_buffer $inst $site $net
+        set inst [place_delay_cell $site $chosen]
         break
       }
       set chosen $master
     }
+    dict set new_cells [$inst getName] 1
     lappend touched $net_name [get_full_name [get_nets -of_objects $site]]
     dict lappend delay_cells $name [list [$inst getName] $setup_floor]
     utl::info FLW 962 "$chosen [$inst getName] before $site_name, hold at $name [format %.2f [calibrated min $name]] setup [format %.2f [calibrated max $name]]"
