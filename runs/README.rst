@@ -140,6 +140,10 @@ eco-clock gla_top, 2nd  GDS              -128.7   -2,838   -19.8   0        0   
 eco-clock gla_top, 3rd  GDS              -106.7   -954     -20.6   0        0       n/a          `gla_top_eco_clock`_
 eco-route on 3rd clock  GDS              -42.1    -1,083   -18.4   0        0       16,669 cells `gla_top_eco_clock`_
 signoff gla_top, s12    full, cut off    -33.7    -339     -3.2    0        not run n/a          `gla_top_eco_clock`_
+eco-route gla_gate, s13 GDS              +11.6    0        n/a     0        0       n/a          `rebuild`_
+signoff gla_gate, s13   full sign-off    +15.3    0        +3.7    0        0       6,889 um2    `rebuild`_
+eco-route gla_lane, s13 GDS              +25.9    0        n/a     0        0       n/a          `rebuild`_
+signoff gla_lane, s13   full sign-off    +25.9    0        +3.8    0        0       10,778 um2   `rebuild`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -166,6 +170,7 @@ signoff gla_top, s12    full, cut off    -33.7    -339     -3.2    0        not 
 .. _bench_time: bench_time.rst
 .. _gla_top_eco_route: gla_top_eco_route.rst
 .. _gla_top_eco_clock: gla_top_eco_clock.rst
+.. _rebuild: rebuild.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

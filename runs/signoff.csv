@@ -1,32 +1,32 @@
 name,figure,value
 gla_gate,bench_chunk_cycles,48855
-gla_gate,cell_area_um2,6889.15
+gla_gate,cell_area_um2,6889.12
 gla_gate,core_area_um2,25402.3
 gla_gate,die_area_um2,25776.9
 gla_gate,excepted_endpoints,6
 gla_gate,exceptions,7
-gla_gate,hold_slack_ns,0.004375
+gla_gate,hold_slack_ns,0.003695
 gla_gate,max_delays_ns,1.111
 gla_gate,period_ns,1.111
-gla_gate,power_mw,44.1919
-gla_gate,setup_slack_ns,0.015257
+gla_gate,power_mw,44.1956
+gla_gate,setup_slack_ns,0.015265
 gla_gate,synth_cells,40296
 gla_gate,timed_endpoints,36742
-gla_gate,wire_length_um,365459
+gla_gate,wire_length_um,365461
 gla_lane,bench_chunk_cycles,48855
-gla_lane,cell_area_um2,10778.3
+gla_lane,cell_area_um2,10778.2
 gla_lane,core_area_um2,35039.2
 gla_lane,die_area_um2,35479
 gla_lane,excepted_endpoints,6
 gla_lane,exceptions,7
-gla_lane,hold_slack_ns,0.003715
+gla_lane,hold_slack_ns,0.003773
 gla_lane,max_delays_ns,1.111
 gla_lane,period_ns,1.111
-gla_lane,power_mw,66.9087
-gla_lane,setup_slack_ns,0.025425
+gla_lane,power_mw,66.1973
+gla_lane,setup_slack_ns,0.02587
 gla_lane,synth_cells,61552
 gla_lane,timed_endpoints,49154
-gla_lane,wire_length_um,565307
+gla_lane,wire_length_um,565340
 gla_top,bench_chunk_cycles,48855
 gla_top,cell_area_um2,2859.81
 gla_top,core_area_um2,222378
