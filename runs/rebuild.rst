@@ -79,3 +79,10 @@ Both runs wrote their figures to ``runs/signoff.csv``. Against the earlier
 rows: lane setup +25.4 to +25.9 ps, hold +3.7 to +3.8 ps, power 66.9 to
 66.2 mW (a larger driver where a repeater stood); gate hold +4.4 to +3.7 ps;
 cell areas and wire lengths move in the last digits.
+
+The floorplan check on both rebuilt routing ECO databases (``make
+check-floorplan-LEVEL ODB=.../eco_route/6_final.odb``) passes with the
+recorded figures: lane 52.0% utilization, SLVT 8.7% of 70,225 cells, 141
+spare groups at 1.98% of the cell area; gate 54.1%, SLVT 3.7% of 46,831
+cells, 84 spare groups at 1.85%; every placement site within 30 um of a
+spare group at both.

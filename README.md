@@ -18,9 +18,10 @@ west middle channel, and the spare groups in red (runs, gla_top_base).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
 and flow are complete at full size. Both partitions have been routed clean
-and streamed to GDS; `gla_lane` passed sign-off (SIGNOFF PASS) and
-`gla_gate` every check but the rtl check, a fault of the tool (SIGNOFF
-OPEN). The top's committed chain (synthesis to routing, threshold swaps,
+and streamed to GDS, and both were built again from a clean build folder
+in run s13 with the same figures up to the threshold swaps (runs,
+rebuild): `gla_lane` passes sign-off (SIGNOFF PASS) and `gla_gate` every
+check but the rtl check, a fault of the tool (SIGNOFF OPEN). The top's committed chain (synthesis to routing, threshold swaps,
 clock ECO, routing ECO) was run to the end at commit `98b7215` and put
 through a full sign-off run (run s12, runs, gla_top_eco_clock): every check
 that ended passed, function, structure, equivalence, rtl, crossings,
@@ -31,18 +32,20 @@ scan chains) and electrical (9 pins of one net up to 3.7 ps over the slew
 limit at FF). DRC and LVS were still running when the machine was shut
 down, so that run wrote no report or record; `runs/signoff.csv` keeps the
 top's base run. The build folder was lost with that machine, so every level
-is being built again from the committed files. Commit `901123b` changes the
+is being built again from the committed files (the partitions are done, the
+top is in its flow). Commits `901123b` and `a9bbaeb` change the
 routing ECO (a finer ladder of hold cells, calibrated setup reads, every
 delay cell's endpoint read again after the last edit, a larger driver for a
 net over the slew limit) and the set of port registers (scan ports
-included) for the three misses of run s12; it has not yet run on any
-level. RTL freeze is declared at the RTL of commit `34a461d` (below).
+included) for the three misses of run s12; on the partitions they placed
+one hold cell and one larger driver, and on the top they have not yet run. RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
 
-Figures are from the partitions' routed ECO databases (partition flow of
-`cc5948f`, RTL of `1a46975`), recorded in runs, partition_eco
-(`runs/signoff.csv`; power 66.9 mW a lane and 44.2 mW the gate at the
+Figures are from the partitions' routing ECO databases as built again from
+a clean build folder in run s13 (partition flow of `cc5948f` with the
+routing ECO of `a9bbaeb`, RTL of `1a46975`), recorded in runs, rebuild
+(`runs/signoff.csv`; power 66.2 mW a lane and 44.2 mW the gate at the
 bench's activity), and for the top from sign-off run s12 on its routing ECO
 database (chain of commit `98b7215`, RTL of `34a461d`; runs,
 gla_top_eco_clock), which ended every check but DRC and LVS. The top's DRC
@@ -60,9 +63,9 @@ base run's threshold-swap ECO database (runs, gla_top_base).
 | gate cells | about 19,000 | 40,302 at synthesis | runs, partition_route |
 | top logic cells | about 10,000 | 7,996 at synthesis; 16,669 in the routing ECO database of run s12 (floorplan check), most of the difference repair and hold buffers | runs, gla_top_queue and gla_top_eco_clock |
 | SRAMs | 34 | 34 (4 x 7 + 6) | RTL |
-| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.4 ps (sign-off, met); top -33.7 ps, 58 endpoints, all stream input registers (open) | runs, partition_eco and gla_top_eco_clock |
-| hold at SS and FF | clean | gate +4.4 ps and lane +3.7 ps (sign-off, met); top -3.2 ps at FF (22 endpoints, all stream input registers, open) | same |
-| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top: clock-pin slew passes, port skew 63.4 ps against 55.5 (2 of 547 port registers, spare flops ending scan chains), slew 323.7 ps against 320 at FF on 9 pins of one net (open) | runs, partition_eco and gla_top_eco_clock |
+| core clock at SS, 0.63 V, 100 C | 900 MHz | gate +15.3 ps and lane +25.9 ps (sign-off, met); top -33.7 ps, 58 endpoints, all stream input registers (open) | runs, rebuild and gla_top_eco_clock |
+| hold at SS and FF | clean | gate +3.7 ps and lane +3.8 ps (sign-off, met); top -3.2 ps at FF (22 endpoints, all stream input registers, open) | same |
+| slew, capacitance, fanout | within limits | gate and lane clean; clock slew at most 30.0 ps (gate) and 56.1 ps (lane) at TT; top: clock-pin slew passes, port skew 63.4 ps against 55.5 (2 of 547 port registers, spare flops ending scan chains), slew 323.7 ps against 320 at FF on 9 pins of one net (open) | runs, rebuild and gla_top_eco_clock |
 | utilization and shape | lane 52% (3:2), gate 54% (square), top 2:1 with channels of at most 12 um | lane 52.0%, 1.4964; gate 54.1%, 1.0000 (ECO databases); top 2.0000, channels 8.83 to 11.79 um | floorplan check |
 | SLVT share | at most 32% a level | lane 8.7%, gate 3.7% (ECO databases), top 10.8% (routing ECO database of run s12) | floorplan check |
 | spare groups | about 2% of cell area, no site over 30 um from one | lane 1.98%, gate 1.85%, each with every site covered; top 103 groups, 5.73% of its cell area, with every site covered (open) | floorplan check |
