@@ -144,6 +144,10 @@ eco-route gla_gate, s13 GDS              +11.6    0        n/a     0        0   
 signoff gla_gate, s13   full sign-off    +15.3    0        +3.7    0        0       6,889 um2    `rebuild`_
 eco-route gla_lane, s13 GDS              +25.9    0        n/a     0        0       n/a          `rebuild`_
 signoff gla_lane, s13   full sign-off    +25.9    0        +3.8    0        0       10,778 um2   `rebuild`_
+place gla_top, s13      detailed place   -74.1    -6,507   n/a     n/a      n/a     n/a          `rebuild`_
+tree gla_top, s13       clock tree       -21.0    n/a      -31.2   n/a      n/a     n/a          `rebuild`_
+grt gla_top, s13        global route     -53.6    -831     -26.3   0        n/a     n/a          `rebuild`_
+drt gla_top, s13        detailed route   n/a      n/a      n/a     n/a      3       n/a          `rebuild`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

@@ -86,3 +86,56 @@ recorded figures: lane 52.0% utilization, SLVT 8.7% of 70,225 cells, 141
 spare groups at 1.98% of the cell area; gate 54.1%, SLVT 3.7% of 46,831
 cells, 84 spare groups at 1.85%; every placement site within 30 um of a
 spare group at both.
+
+The top, as far as this session reached
+---------------------------------------
+
+``make eco-route-gla_top`` started once both partitions' views were
+written. The figures differ from the base run's (runs, gla_top_base)
+already at placement, before any top flow file changed since then is read,
+so the partitions' new views (the routing ECO results above, not those of
+commit acdef47) account for the difference there; from the tree step on,
+the port register set of commit 901123b also moves the mean that the tree
+hook aims at.
+
+==================== ============================== ==============================
+stage                run s13                        base run
+==================== ============================== ==============================
+placement            -74.1 ps, TNS -6,507 ps        -63.1 ps, TNS -7,132 ps
+clock tree           -21.0 ps, hold -31.2 ps        -34.7 ps, hold -39.5 ps
+global route         -53.6 ps, TNS -831 ps,         -20.8 ps, TNS -241 ps,
+                     no overflow                    no overflow
+==================== ============================== ==============================
+
+The tree hook moved 7 port registers of the output stage (FLW-1011); none
+of the scan ports' registers that the set now holds was more than 40 ps
+off the mean at the tree step. At global route the worst setup path runs
+from ``u_lane2`` to the enable of the output merge's clock gate
+(``u_output.u_merge_0_gate``), a gating check that the clock ECO's gate
+moves change, and the worst hold (-26.3 ps) is at a stream input register;
+no slew miss is left at the router's estimate (FLW-1041). Detailed routing
+at eight threads ran all of its iterations in 1 h 31 min and ended with 3
+markers (7,321 after the first pass, then 1,753, 1,608, 280, 156, 77, 50,
+47, 47, 13 from the 10th to the 23rd, 9, 8, 7, and 3 or 7 from the 32nd
+on); the base run had reached none. ``5_route_drc.rpt``::
+
+    violation type: Short
+        srcs: inst:u_gate net:op_addr\[10\]
+        bbox = (253.9680, 165.3760) - (254.0590, 165.4080) on Layer M6
+    violation type: Short
+        srcs: inst:u_gate net:op_addr\[10\]
+        bbox = (253.9680, 198.0160) - (254.0590, 198.0480) on Layer M6
+    violation type: Metal Spacing
+        srcs: net:_00213_ inst:u_gate
+        bbox = (405.5760, 247.3360) - (405.5940, 247.3510) on Layer M3
+
+All three lie on the gate's edges, against its abstract's obstructions:
+two M6 wires of ``op_addr[10]`` on the gate's west edge and one M3 wire on
+its east edge. The cause was not read in this session (the gate's abstract
+is written from its new routing ECO result, whose clock-pin repeater and
+hold cell the earlier abstract did not have). The flow went on to its
+final stage, where the session had to end; the stages after it (threshold
+swaps, clock ECO, routing ECO, sign-off) have not run on this rebuild, and
+the clock ECO's and routing ECO's routing step stops on any marker left
+after its own detailed route (FLW-0965), so these three must be gone by
+then.

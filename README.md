@@ -32,8 +32,9 @@ scan chains) and electrical (9 pins of one net up to 3.7 ps over the slew
 limit at FF). DRC and LVS were still running when the machine was shut
 down, so that run wrote no report or record; `runs/signoff.csv` keeps the
 top's base run. The build folder was lost with that machine, so every level
-is being built again from the committed files (the partitions are done, the
-top is in its flow). Commits `901123b` and `a9bbaeb` change the
+is being built again from the committed files: the partitions are done,
+and the top reached its final stage with 3 detailed-routing markers at the
+gate's edges (runs, rebuild). Commits `901123b` and `a9bbaeb` change the
 routing ECO (a finer ladder of hold cells, calibrated setup reads, every
 delay cell's endpoint read again after the last edit, a larger driver for a
 net over the slew limit) and the set of port registers (scan ports
@@ -157,7 +158,11 @@ Every open miss with its figure is in `signoff/pending`.
 - DRC and LVS of the top's routing ECO database did not end (machine shut
   down during run s12).
 - Every level is being built again from the committed files, the build
-  folder having been lost with the machine.
+  folder having been lost with the machine: the partitions are built and
+  signed off again (runs, rebuild); the rebuilt top's detailed route ended
+  with 3 markers against the gate's abstract (two M6 shorts of
+  `op_addr[10]` on its west edge, one M3 spacing on its east edge), and
+  its threshold swaps, clock ECO, routing ECO and sign-off have not run.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row, tried again with signoff 1.6d); the check on the
   floorplan database and equivalence of the routed netlist to the
