@@ -93,10 +93,12 @@ The block steers beats by their position in the chunk. A tag or
 but the beat is used as if it matched. A stream that has lost or gained a
 beat therefore stays misaligned until a core reset and a new sequence.
 
-Each beat is split into two internal words, so the block takes at most one
-beat every two cycles over a burst. It takes a chunk in about 42,000 cycles
-in steady state, and ``in_ready`` can stay low for most of a sub-chunk step
-(about 10,000 cycles) while the lanes finish the step. The requirement is
+Each beat is split into two internal words, so over a burst the block takes
+at most one beat every two cycles. With its two-beat buffer empty it can
+take two beats on consecutive edges, and it discards beats (SYNCING) at one
+a cycle. It takes a chunk in 46,496 cycles in steady state, and
+``in_ready`` can stay low for most of a sub-chunk step (about 10,000 cycles)
+while the lanes finish the step. The requirement is
 60,000 cycles a chunk, load included.
 
 Output stream
@@ -108,7 +110,8 @@ sub-chunk step sends 256 beats in the order token (0 to 15), 16-column
 group (0 to 3), head (0 to 3), and each beat holds the 16 BF16 outputs of
 one token, group and head.
 ``out_last`` marks the last beat of a chunk. The beats carry no tag, so the
-sink counts them from ``out_last``.
+sink counts them from ``out_last``. After a core reset the next beat is the
+first of a chunk, so the sink restarts its count.
 
 Outputs are finite BF16 values. The block saturates instead of producing
 Inf or NaN, and a zero result is +0.
@@ -230,8 +233,8 @@ cells in the GDS, and the kit's LEF gives their outline.
 Hand-off views
 --------------
 
-The Makefile builds these views from the final routed database of each
-revision, A0 and B0.
+The Makefile builds these views from the final routed database of revision
+A0. Revision B0 is not built yet.
 
 =========== ================================================================
 view        contents
@@ -253,7 +256,7 @@ simulation the RTL in ``rtl/`` runs with the behavioural memory model in
 ``sim/``.
 
 Revision B0 keeps the outline and pins of A0, changes only M1 and above,
-and is delivered with its own set of these views. It flushes subnormal
+and is to be delivered with its own set of these views. It flushes subnormal
 results of the state write-back to zero and sets ``STATUS.SCALE_ERR`` on a
 beat with the reserved scale code, a bit that reads 0 in A0.
 

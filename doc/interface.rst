@@ -53,7 +53,9 @@ beat other than a chunk's first is ignored and sets ``ORDER_ERR`` as well.
 
 ``in_ready`` comes from a flip-flop at the pin and does not depend on
 ``in_valid`` in the same cycle. The input stage turns each beat into two
-internal words, so it accepts at most one beat every two cycles.
+internal words, so over a burst it accepts at most one beat every two
+cycles. With its two-beat buffer empty it can take two beats on
+consecutive edges, and it discards beats (SYNCING) at one a cycle.
 
 Output stream
 -------------
@@ -71,7 +73,11 @@ An access is a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the engine
 performs the access in the ``clk`` domain and raises ``reg_ack`` (with
 ``reg_rdata`` for a read), the master lowers ``reg_req``, and the engine
-lowers ``reg_ack``. The master holds address and data until ``reg_ack`` is
+lowers ``reg_ack``. Outside resets, and at the specified clock frequencies,
+``reg_ack`` rises within five ``reg_clk`` cycles after ``reg_req`` rises, or
+within seven when ``reg_req`` rises less than two ``reg_clk`` cycles after
+``reg_ack`` fell, and falls at the first ``reg_clk`` edge at which
+``reg_req`` is low. The master holds address and data until ``reg_ack`` is
 high, and raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 Each access is performed exactly once. A write returns the register's old
 value on ``reg_rdata``.
@@ -99,7 +105,8 @@ address name         access contents
 - BUSY is 1 while any chunk whose first beat was accepted has not yet had
   its last output beat taken.
 - SYNCING is 1 after a core reset until a beat with the start flag is
-  accepted. Beats accepted while it is 1 are discarded.
+  accepted. Beats accepted while it is 1 are discarded unchecked: they
+  never set ORDER_ERR.
 - ORDER_ERR and SCALE_ERR are set by the input stage and cleared by writing
   1. A write that clears a bit in the same cycle as the input stage sets it
   leaves the bit set.

@@ -228,8 +228,8 @@ Within a step:
    cycles while U[k,v] is formed for v = 0..63, one a cycle, and the pass
    reads, updates and writes back each state row.
 
-About 10,400 cycles a step, 42,000 a chunk in steady state. Loading of the
-next sub-chunk overlaps the current step.
+In steady state the steps take 10,346 and 12,902 cycles in turn, 46,496 a
+chunk. Loading of the next sub-chunk overlaps the current step.
 
 The output of a step leaves in the order token t, group of 16 columns g
 (0 to 3), head h (0 to 3): one 256-bit beat holds o[t, 16g + j] of head h in
@@ -335,7 +335,7 @@ lane drops words of kinds 5 to 7.
 The gate forms two log gates and four rescaled elements a cycle and one
 decay value every 17 cycles. Its first ``sub_ready`` after reset comes about
 9,000 cycles after the first feed word, and a later sub-chunk needs about
-7,000 cycles, well inside a 10,400-cycle step.
+7,000 cycles, well inside the shorter step of 10,346 cycles.
 
 Sequencing
 ~~~~~~~~~~

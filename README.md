@@ -178,3 +178,7 @@ Every open miss with its figure is in `signoff/pending`.
   under 40 s (runs, bench_time).
 - The cell counts are about 2.5 times the plan's, at the plan's area per
   cell; the locked sizes are twice the requirements' (`locked-cells`).
+- Revision B0 is not built: there is no ECO patch of its two changes, no
+  Makefile target that applies it to a copy of the A0 database, no sign-off
+  configuration with a `[frozen]` table, and no XOR of the A0 and B0 GDS
+  below M1 (`revision-b0`).
