@@ -108,8 +108,9 @@ address name         access contents
   accepted. Beats accepted while it is 1 are discarded unchecked: they
   never set ORDER_ERR.
 - ORDER_ERR and SCALE_ERR are set by the input stage and cleared by writing
-  1. A write that clears a bit in the same cycle as the input stage sets it
-  leaves the bit set.
+  1. ORDER_ERR is set at the edge that accepts the mismatched beat, however
+  long the beat then waits in the input stage. A write that clears a bit in
+  the same cycle as the input stage sets it leaves the bit set.
 - A read returns a register's value before any update in the cycle in which
   it is performed.
 

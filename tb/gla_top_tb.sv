@@ -14,6 +14,8 @@ module gla_top_tb;
     localparam int STATUS_ORDER_ERR = 1;
     localparam int STATUS_SCALE_ERR = 2;
     localparam int STATUS_SYNCING = 3;
+    localparam logic [31:0] STATUS_ONLY_BUSY = 32'h1 << STATUS_BUSY;
+    localparam logic [31:0] STATUS_ONLY_SYNCING = 32'h1 << STATUS_SYNCING;
     localparam int CHUNK_IN_BEATS = 2048;
     localparam int CHUNK_OUT_BEATS = 1024;
     localparam int STEP_OUT_BEATS = 256;
@@ -107,6 +109,7 @@ module gla_top_tb;
     int source_pause_left = 0;
     longint in_accepted = 0;
     longint first_accept_cycle = -1;
+    longint start_cycle = -1;                    // clk_cycle when the latest chunk's first beat was taken
 
     logic [259:0] expected_queue [$];
     int expected_limit = -1;                     // output beats to check before the rest is ignored
@@ -121,6 +124,7 @@ module gla_top_tb;
     int sink_spaced_left = 0;                    // single ready cycles still to give, sink_spaced_gap cycles apart
     int sink_spaced_gap = 1;
     int sink_spaced_wait = 0;
+    longint sink_hold_at = NO_HOLD;              // checked output beats after which the sink waits
     bit previous_out_waiting = 1'b0;
     logic [256:0] previous_out_beat = '0;
 
@@ -146,6 +150,7 @@ module gla_top_tb;
     logic [31:0] master_data = '0;
     logic [31:0] master_result = '0;
     bit master_completed = 1'b0;
+    longint request_cycle = 0;                   // clk edges before reg_req last rose
     int master_hold_cycles = 0;                  // reg_clk cycles that reg_req stays high after reg_ack
     bit window_open = 1'b0;
     bit busy_seen [0:1];
@@ -305,6 +310,7 @@ module gla_top_tb;
         syncing_model = 1'b0;
         if (position_model == 0) begin
             chunks_started++;
+            start_cycle = clk_cycle;
         end
         position_model = (position_model + 1) % CHUNK_IN_BEATS;
     endfunction
@@ -417,7 +423,7 @@ module gla_top_tb;
         end
         previous_out_waiting = out_valid && !out_ready && rst_n;
         previous_out_beat = {out_last, out_data};
-        if (!armed) begin
+        if (!armed || out_checked >= sink_hold_at) begin
             out_ready <= 1'b0;
         end else if (sink_stall_left > 0) begin
             sink_stall_left--;
@@ -592,6 +598,7 @@ module gla_top_tb;
                 reg_addr <= master_address;
                 reg_wdata <= master_data;
                 reg_req <= 1'b1;
+                request_cycle = clk_cycle;
                 busy_seen = '{1'b0, 1'b0};
                 syncing_seen = '{1'b0, 1'b0};
                 window_chunks_low = chunks_done;
@@ -851,6 +858,114 @@ module gla_top_tb;
         clear_order_error(what);
     endtask
 
+    // TIMED READS
+    // A reg_clk period holds 7 or 8 clk edges, so a read raised at any phase could be performed on either
+    // of two clk edges after the request. A swept read therefore rises at a reg_clk edge near the middle
+    // of a clk cycle, where every point sees about one phase and the read lands on one edge.
+    realtime planned_request_time = 0.0;
+    longint planned_request_cycle = 0;
+
+    // The first such reg_clk edge with at least lead clk edges before it
+    task automatic plan_request(int lead);
+        real ahead;
+        @(negedge clk);
+        for (int j = 1; j <= 12; j++) begin
+            planned_request_time = reg_clk_rise_time + j * REG_PERIOD_NS;
+            ahead = (planned_request_time - clk_rise_time) / clk_period_ns;
+            if (ahead >= lead && ahead - $floor(ahead) > 0.3 && ahead - $floor(ahead) < 0.7) begin
+                planned_request_cycle = clk_cycle + longint'($floor(ahead));
+                return;
+            end
+        end
+        fail("no reg_clk edge falls near the middle of a clk cycle");
+        finish_bench();
+    endtask
+
+    task automatic timed_read(logic [11:0] address, output logic [31:0] value);
+        #(planned_request_time - REG_PERIOD_NS / 2.0 - $realtime);
+        reg_read(address, value);
+        if (request_cycle != planned_request_cycle) begin
+            fail($sformatf("a timed read rose after clk edge %0d instead of %0d", request_cycle, planned_request_cycle));
+        end
+    endtask
+
+    // Wait until the given clk edge has passed, and return before the next
+    task automatic wait_clk_edge(longint number);
+        if (clk_cycle > number) begin
+            fail($sformatf("clk edge %0d had passed when a timed step was due", number));
+        end
+        while (clk_cycle < number) begin
+            @(negedge clk);
+        end
+    endtask
+
+    // Edges of clk from the rise of reg_req to a transfer at the given clk_cycle, counting the first edge after the rise as 1
+    function automatic longint edges_after_request(longint cycle);
+        return cycle - request_cycle + 1;
+    endfunction
+
+    // STATUS AT A CHUNK BOUNDARY
+    // A read can go wrong only where it sees one transfer of a boundary and not the other. The core reset
+    // sweep shows a read that sees transfers up to clk edge 9 after reg_req and none on edge 10, so points
+    // on edges 7 to 10 cover the read's own edge and the three before it. Each point needs a chunk run to
+    // its end, so each sits at the end of the chunk that one run already sends.
+    localparam int BOUNDARY_EDGE_REVIEW = 10;
+    localparam int BOUNDARY_EDGE_SLOW_DECAY = 9;
+    localparam int BOUNDARY_EDGE_ROUNDING = 8;
+    localparam int BOUNDARY_EDGE_EXTREMES = 7;
+
+    // The running chunk's last output beat waits on the port with no beat at the source. A STATUS read
+    // rises, and that beat and the first beat of a new chunk from first_beat of the case both move on the
+    // clk edge offset edges after reg_req. The new chunk is not followed to its end.
+    task automatic status_across_boundary(int offset, int first_beat);
+        logic [31:0] value;
+        logic [31:0] count;
+        longint done;
+        done = chunks_done;
+        sink_hold_at = (done + 1) * CHUNK_OUT_BEATS - 1;
+        while (out_checked < sink_hold_at || !out_valid || in_valid || source_queue.size() > 0) begin
+            @(posedge clk);
+        end
+        if (!out_last) begin
+            fail($sformatf("output beat %0d waits with out_last low at the end of a chunk", out_checked));
+        end
+        reg_read(ADDR_CHUNK_COUNT, count);
+        if (count != 32'(done)) begin
+            fail($sformatf("CHUNK_COUNT read %0d with the last beat of chunk %0d waiting, expected %0d", count, done, done));
+        end
+
+        plan_request(8);
+        fork
+            begin
+                timed_read(ADDR_STATUS, value);
+            end
+            begin
+                wait_clk_edge(planned_request_cycle + offset - 2);
+                append_input(first_beat, CHUNK_IN_BEATS);
+                sink_hold_at = NO_HOLD;
+                sink_stall_left = 0;
+                sink_spaced_left = 1;
+                sink_spaced_wait = 0;
+            end
+        join
+        if (edges_after_request(last_out_cycles[$]) != offset || edges_after_request(start_cycle) != offset) begin
+            fail($sformatf("chunk boundary planned at clk edge %0d from the STATUS request: last output beat at edge %0d, first input beat at %0d",
+                           offset, edges_after_request(last_out_cycles[$]), edges_after_request(start_cycle)));
+        end
+        if (value != STATUS_ONLY_BUSY) begin
+            fail($sformatf("chunk boundary at clk edge %0d from the STATUS request: read %h, expected %h", offset, value,
+                           STATUS_ONLY_BUSY));
+        end
+        outputs_ignored = 1'b1;
+
+        reg_read(ADDR_CHUNK_COUNT, count);
+        if (count != 32'(done + 1)) begin
+            fail($sformatf("CHUNK_COUNT read %0d after chunk %0d ended at a boundary, expected %0d", count, done, done + 1));
+        end
+        expect_read(ADDR_STATUS, STATUS_ONLY_BUSY, $sformatf("after the chunk boundary at clk edge %0d from a STATUS request", offset));
+        check_register_state($sformatf("after the chunk boundary at clk edge %0d", offset));
+    endtask
+
     // OUTPUT BUDGET
     // All runs together must stay within 40 s of simulation, so most runs check only the output beats
     // that their purpose needs and stop there. A step leaves 256 beats, and 64 beats cover tokens 0 to 3.
@@ -980,10 +1095,88 @@ module gla_top_tb;
     endtask
 
     // CORE RESET
+    localparam int START_SWEEP_EDGES = 40;
+
+    // A minimum core reset, then a STATUS read with the start beat taken offset clk edges after reg_req
+    // rises, at or before the rise for offsets up to 0. Returns that read and the one after it.
+    task automatic status_across_start(int offset, output logic [31:0] value, output logic [31:0] next_value);
+        wait_random_phase();
+        drop_core_reset();
+        #(RESET_MIN_NS);
+        append_next_input(0, 1);
+        release_core_reset();
+        source_hold_at = in_accepted;
+        wait (in_ready);
+        plan_request(START_SWEEP_EDGES + 4);
+        fork
+            begin
+                timed_read(ADDR_STATUS, value);
+            end
+            begin
+                wait_clk_edge(planned_request_cycle + offset - 2);
+                source_hold_at = NO_HOLD;
+            end
+        join
+        if (edges_after_request(start_cycle) != offset) begin
+            fail($sformatf("start beat planned at clk edge %0d from the request was taken at edge %0d", offset,
+                           edges_after_request(start_cycle)));
+        end
+        reg_read(ADDR_STATUS, next_value);
+    endtask
+
+    // Every read shows SYNCING or BUSY alone. The request has one phase of clk at every point, so the
+    // offsets that read BUSY must all lie below those that read SYNCING. The reads are judged after the
+    // sweep, since the first error ends the run and the whole pattern is wanted.
+    task automatic sweep_status_across_start();
+        logic [31:0] reads [0:2*START_SWEEP_EDGES];
+        logic [31:0] next_reads [0:2*START_SWEEP_EDGES];
+        int lowest_syncing;
+        int highest_busy;
+        int offset;
+        for (int i = 0; i <= 2 * START_SWEEP_EDGES; i++) begin
+            status_across_start(i - START_SWEEP_EDGES, reads[i], next_reads[i]);
+        end
+
+        lowest_syncing = 2 * START_SWEEP_EDGES + 1;
+        highest_busy = -1;
+        for (int i = 0; i <= 2 * START_SWEEP_EDGES; i++) begin
+            if (reads[i] == STATUS_ONLY_SYNCING && lowest_syncing > i) begin
+                lowest_syncing = i;
+            end
+            if (reads[i] == STATUS_ONLY_BUSY) begin
+                highest_busy = i;
+            end
+        end
+        for (int i = 0; i <= 2 * START_SWEEP_EDGES; i++) begin
+            offset = i - START_SWEEP_EDGES;
+            if (reads[i] != STATUS_ONLY_BUSY && reads[i] != STATUS_ONLY_SYNCING) begin
+                fail($sformatf("start beat at clk edge %0d from the STATUS request: read %h, expected %h or %h",
+                               offset, reads[i], STATUS_ONLY_SYNCING, STATUS_ONLY_BUSY));
+            end else if (reads[i] == STATUS_ONLY_BUSY && i > lowest_syncing) begin
+                fail($sformatf("start beat at clk edge %0d from the STATUS request: read %h, but the earlier edge %0d read %h",
+                               offset, reads[i], lowest_syncing - START_SWEEP_EDGES, STATUS_ONLY_SYNCING));
+            end
+            if (next_reads[i] != STATUS_ONLY_BUSY) begin
+                fail($sformatf("start beat at clk edge %0d from the STATUS request: the next read returned %h, expected %h",
+                               offset, next_reads[i], STATUS_ONLY_BUSY));
+            end
+        end
+        if (reads[0] != STATUS_ONLY_BUSY) begin
+            fail($sformatf("start beat %0d clk edges before the STATUS request: read %h, expected %h", START_SWEEP_EDGES,
+                           reads[0], STATUS_ONLY_BUSY));
+        end
+        if (reads[2 * START_SWEEP_EDGES] != STATUS_ONLY_SYNCING) begin
+            fail($sformatf("start beat %0d clk edges after the STATUS request: read %h, expected %h", START_SWEEP_EDGES,
+                           reads[2 * START_SWEEP_EDGES], STATUS_ONLY_SYNCING));
+        end
+        $display("core_reset: STATUS read BUSY with the start beat up to clk edge %0d from the request, SYNCING from edge %0d",
+                 highest_busy - START_SWEEP_EDGES, lowest_syncing - START_SWEEP_EDGES);
+    endtask
+
     task automatic test_core_reset();
         logic [31:0] written;
         load_case("restart");
-        cycle_limit = 60000;
+        cycle_limit = 90000;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
 
@@ -1064,6 +1257,9 @@ module gla_top_tb;
         check_register_state("access in the first cycle after a core reset");
         check_outputs_then_stop(64);
         check_register_state("after the start of the restart case");
+
+        // STATUS across the start beat after minimum resets
+        sweep_status_across_start();
     endtask
 
     // REGISTER PORT RESET
@@ -1284,7 +1480,7 @@ module gla_top_tb;
     // key_scale were made for, and mixed_scales needs 64 beats of step 1, where its quantized keys land.
     task automatic test_review();
         load_case("special_codes");
-        cycle_limit = 140000;
+        cycle_limit = 170000;
         sink_ready_percent = 90;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
@@ -1296,8 +1492,9 @@ module gla_top_tb;
         restart_with_case("key_scale");
         check_outputs_then_stop(STEP_OUT_BEATS);
         restart_with_case("mixed_scales");
-        check_outputs_then_stop(STEP_OUT_BEATS + 64);
+        wait_outputs(STEP_OUT_BEATS + 64);
         check_register_state("after the review cases");
+        status_across_boundary(BOUNDARY_EDGE_REVIEW, 0);
     endtask
 
     // SEQUENCES
@@ -1355,23 +1552,25 @@ module gla_top_tb;
     // The decay first acts on the state term of step 1
     task automatic test_slow_decay();
         load_case("slow_decay");
-        cycle_limit = 40000;
+        cycle_limit = 65000;
         sink_ready_percent = 95;
-        append_input(0, case_in_count);
-        append_expected(0, case_out_count);
-        check_outputs_then_stop(STEP_OUT_BEATS + 64);
+        append_input(0, CHUNK_IN_BEATS);
+        append_expected(0, CHUNK_OUT_BEATS);
+        wait_outputs(STEP_OUT_BEATS + 64);
         check_status("after the start of the slow decay case");
+        status_across_boundary(BOUNDARY_EDGE_SLOW_DECAY, CHUNK_IN_BEATS);
     endtask
 
     // ROUNDING
     // Step 1 shows the subnormal K~ elements of heads 0 and 1 one at a time, and token 0 of step 2 the carried state of heads 2 and 3
     task automatic test_rounding();
         load_case("rounding");
-        cycle_limit = 50000;
+        cycle_limit = 65000;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
-        check_outputs_then_stop(2 * STEP_OUT_BEATS + 16);
+        wait_outputs(2 * STEP_OUT_BEATS + 16);
         check_status("after the rounding case");
+        status_across_boundary(BOUNDARY_EDGE_ROUNDING, 0);
     endtask
 
     // EXTREMES
@@ -1381,7 +1580,7 @@ module gla_top_tb;
     // pin and the synchronizer output agree.
     task automatic test_extremes();
         load_case("extremes");
-        cycle_limit = 50000;
+        cycle_limit = 70000;
         append_input(0, case_in_count);
         append_expected(0, case_out_count);
         wait_accepted(random_range(50, 400));
@@ -1397,8 +1596,9 @@ module gla_top_tb;
         append_expected(0, case_out_count);
         reg_write(ADDR_SCRATCH, next_random());
         check_register_state("access in the first cycle after the resets in test mode");
-        check_outputs_then_stop(2 * STEP_OUT_BEATS + 16);
+        wait_outputs(2 * STEP_OUT_BEATS + 16);
         check_status("after the extremes case in test mode");
+        status_across_boundary(BOUNDARY_EDGE_EXTREMES, 0);
     endtask
 
     // ORDER ERRORS

@@ -27,12 +27,15 @@ module top_input (
     input  wire         descriptor_full,
 
     // STATUS EVENTS
-    output reg          chunk_started,
-    output reg          order_error,
-    output reg          syncing
+    // Each is seen in the cycle after the beat's acceptance, so that a register read shows the stream as it stood
+    // at the last edge.
+    output wire         chunk_started,
+    output wire         order_error,
+    output wire         syncing
 );
 
     reg          pin_valid;
+    reg          pin_held;          // beat loaded before the last edge
     reg  [255:0] pin_data;
     reg  [7:0]   pin_scale;
     reg  [4:0]   pin_tag;
@@ -47,6 +50,7 @@ module top_input (
     reg          beat_last;
 
     reg  [10:0]  position;          // {sub-chunk, head, kind, beat} of the next kept beat
+    reg          waiting_start;     // beats discarded until a start flag
 
     wire         pin_clk;
     wire         beat_clk;
@@ -78,32 +82,40 @@ module top_input (
 
     wire word_load;
     wire beat_pop = word_load & beat_half;
+    wire pin_kept = !(waiting_start & !pin_start);
     wire pin_take = pin_valid & (!beat_valid | beat_pop);
-    wire pin_keep = pin_take & !(syncing & !pin_start);
+    wire pin_keep = pin_take & pin_kept;
 
     always @(posedge clk) begin
         if (!logic_reset_n) begin
             pin_valid <= 1'b0;
+            pin_held <= 1'b0;
             position <= 11'd0;
-            syncing <= 1'b1;
-            chunk_started <= 1'b0;
-            order_error <= 1'b0;
+            waiting_start <= 1'b1;
         end else begin
             if (in_ready) begin
                 pin_valid <= in_valid;
             end else if (pin_take) begin
                 pin_valid <= 1'b0;
             end
+            pin_held <= pin_valid & !in_ready;
             if (pin_keep) begin
                 position <= position + 11'd1;
             end
             if (pin_take & pin_start) begin
-                syncing <= 1'b0;
+                waiting_start <= 1'b0;
             end
-            chunk_started <= pin_keep & chunk_first;
-            order_error <= pin_keep & (tag_mismatch | start_misplaced | last_mismatch);
         end
     end
+
+    // STATUS EVENTS
+    // The position and the start search have moved past the previous beat by the edge that loads the next one
+    // into the pin register, so a newly accepted beat is checked in its first cycle there, however long it waits.
+    wire pin_new = pin_valid & !pin_held & pin_kept;
+
+    assign chunk_started = pin_new & chunk_first;
+    assign order_error = pin_new & (tag_mismatch | start_misplaced | last_mismatch);
+    assign syncing = waiting_start & !(pin_valid & pin_start);
 
     // BEAT REGISTER
     clock_gate u_beat_gate (

@@ -54,8 +54,12 @@ module top_reg_file (
     wire status_clear = write & (request_address == STATUS_ADDRESS) & request_wdata[1];
 
     // STATUS
-    wire busy = (chunks_in_flight != 3'd0);
-    wire [31:0] status = {28'd0, syncing, 1'b0, order_flag, busy};
+    // The events arrive in the cycle after their transfers, so a read takes them in ahead of the registers. A
+    // clearing write in the cycle of an order error clears it, since its beat was taken at the edge before.
+    wire [2:0] chunks_now = chunks_in_flight + {2'd0, chunk_started} - {2'd0, chunk_done};
+    wire order_now = order_flag | order_error;
+    wire busy = (chunks_now != 3'd0);
+    wire [31:0] status = {28'd0, syncing, 1'b0, order_now, busy};
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -64,8 +68,8 @@ module top_reg_file (
             chunks_in_flight <= 3'd0;
         end else begin
             acknowledge <= request_sync;
-            order_flag <= order_error | (order_flag & !status_clear);
-            chunks_in_flight <= chunks_in_flight + {2'd0, chunk_started} - {2'd0, chunk_done};
+            order_flag <= order_now & !status_clear;
+            chunks_in_flight <= chunks_now;
         end
     end
 
@@ -78,11 +82,13 @@ module top_reg_file (
         .gated_clk   (chunk_clk)
     );
 
+    wire [31:0] chunk_count_next = chunk_count + 32'd1;
+
     always @(posedge chunk_clk) begin
         if (!reset_n) begin
             chunk_count <= 32'd0;
         end else begin
-            chunk_count <= chunk_count + 32'd1;
+            chunk_count <= chunk_count_next;
         end
     end
 
@@ -124,7 +130,7 @@ module top_reg_file (
         case (request_address)
             ID_ADDRESS: selected = ID_VALUE;
             STATUS_ADDRESS: selected = status;
-            CHUNK_COUNT_ADDRESS: selected = chunk_count;
+            CHUNK_COUNT_ADDRESS: selected = chunk_done ? chunk_count_next : chunk_count;
             WRITE_COUNT_ADDRESS: selected = write_count;
             SCRATCH_ADDRESS: selected = scratch;
             default: selected = 32'd0;

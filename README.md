@@ -127,8 +127,12 @@ Python 3 with NumPy and mpmath.
 
 ## RTL freeze
 
-RTL freeze is declared at the RTL of commit `34a461d` (no RTL file has
-changed since). Coverage is 100% of lines and 99.9% of branches on the top
+RTL freeze is declared at the RTL of commit `34a461d`. One change has
+been made since, for a failing test: the input stage and register file
+give STATUS and CHUNK_COUNT the stream's transfers at the edges that
+define them, so that a read never shows a chunk between SYNCING and BUSY
+(bench runs `core_reset`, `review`, `slow_decay`, `rounding` and
+`extremes`). The layout figures below predate that change. Coverage is 100% of lines and 99.9% of branches on the top
 bench, and the top's full sign-off run on the current flow passed bench,
 coverage, mutants, gate simulation, equivalence and the rtl check (runs,
 gla_top_base). Its open items are in the clock tree, the ECO stage and
