@@ -267,17 +267,81 @@ $(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%
 .PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-clock-,$(CLOCK_ECO)) $(addprefix eco-route-,$(LEVELS))
 
 # HAND-OFF VIEWS
+# Every level is handed off from its routed ECO result: GDS, netlist, SPEF, abstract, Liberty at each corner,
+# and its constraints in each mode as sign-off reads them.
 HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := WC TC BC
 
-handoff: $(addprefix eco-route-,$(LEVELS)) views-gla_lane views-gla_gate
+# The top's views are written by the partitions' views rule, one session a corner.
+
+views-gla_top: eco-route-gla_top
+	$(MAKE) $(call signed,gla_top)/views.stamp VIEW_SOURCE=6_final
+
+# RESOLVED CONSTRAINTS
+# Each mode's SDC is read in one session for each corner, on the final database and its extraction, and is
+# written out with the reference pin of each port budget named (flow/resolve_sdc.tcl). at_mean_arrival picks
+# that register at each corner on its own, and the gate's picks differed at all three, so each mode has one
+# file a corner.
+resolved_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
+stamp_level = $(firstword $(subst /, ,$(1)))
+
+$(addprefix sdc-,$(LEVELS)): sdc-%: eco-route-%
+	$(MAKE) $(call signed,$*)/sdc.stamp
+
+$(WORK_HOME)/results/asap7/%/sdc.stamp: $(WORK_HOME)/results/asap7/%/6_final.odb $(WORK_HOME)/results/asap7/%/6_final.spef \
+		$$(foreach mode,$(HANDOFF_MODES),constraints/$$(call stamp_level,$$*)_$$(mode).sdc) flow/resolve_sdc.tcl
+	cd $(@D) && rm -f $(call resolved_sdc,$(call stamp_level,$*))
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		$(call orfs,$(call stamp_level,$*),run RUN_SCRIPT=$(PROJECT)/flow/resolve_sdc.tcl RUN_LOG_NAME_STEM=sdc_$${mode}_$$corner SDC_MODE=$$mode CORNERS=$$corner FLOW_VARIANT=$(lastword $(subst /, ,$*))) || exit 1; \
+	done; done
+	cd $(@D) && for file in $(call resolved_sdc,$(call stamp_level,$*)); do test -s $$file || exit 1; done
+	touch $@
+
+# HAND-OFF
+level_views = $(call view_files,$(1)) $(call resolved_sdc,$(1))
+handoff_files = $(foreach level,$(1),$(addprefix $(level),.gds .v .spef) $(call level_views,$(level)))
+
+handoff: $(addprefix eco-route-,$(LEVELS)) $(addprefix views-,$(LEVELS)) $(addprefix sdc-,$(LEVELS))
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-		for kind in gds v spef sdc; do cp $(call signed,$$level)/6_final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
-	done
-	for level in $(PARTITIONS); do \
-		cp $(call signed,$$level)/$$level.lef $(call signed,$$level)/$${level}_*C.lib $(HANDOFF)/ || exit 1; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
+	$(foreach level,$(LEVELS),$(foreach kind,gds v spef,cp $(call signed,$(level))/6_final.$(kind) $(HANDOFF)/$(level).$(kind) && ) \
+		cp $(addprefix $(call signed,$(level))/,$(call level_views,$(level))) $(HANDOFF)/ && ) true
+	$(MAKE) handoff-check
+
+# Every view must be there and hold something, and no constraint file may still source the sign-off command's
+# procedures or call them. HANDOFF_LEVELS names the levels whose views are looked for.
+HANDOFF_LEVELS = $(LEVELS)
+
+handoff-check:
+	@cd $(HANDOFF) && status=0; \
+	for file in $(call handoff_files,$(HANDOFF_LEVELS)); do \
+		test -s $$file || { echo "HANDOFF FAIL: $$file is missing or empty"; status=1; }; \
+	done; \
+	for file in *.sdc; do \
+		if grep -nE 'sdc\.tcl|at_mean_arrival|mean_clock_arrival|clock_arrival::' $$file; then echo "HANDOFF FAIL: $$file is not resolved"; status=1; fi; \
+	done; \
+	test $$status = 0 && echo "handoff: $(words $(call handoff_files,$(HANDOFF_LEVELS))) files in $(HANDOFF)"; \
+	exit $$status
+
+# The check must refuse each broken copy of the hand-off: an empty Liberty view, a missing abstract, and
+# constraints that source the sign-off command's procedures or call one. The copies link to the hand-off's files.
+HANDOFF_SELFTEST := build/handoff-selftest
+selftest_level = $(lastword $(HANDOFF_LEVELS))
+handoff_refused = rm -rf $(HANDOFF_SELFTEST)/$(1) && mkdir -p $(HANDOFF_SELFTEST)/$(1) && \
+	cp -s $(abspath $(HANDOFF))/* $(HANDOFF_SELFTEST)/$(1)/ && cd $(HANDOFF_SELFTEST)/$(1) && $(2) && cd $(PROJECT) && \
+	! $(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF_SELFTEST)/$(1) > $(HANDOFF_SELFTEST)/$(1).log 2>&1 && \
+	grep -H "HANDOFF FAIL: $(3)" $(HANDOFF_SELFTEST)/$(1).log
+
+handoff-selftest:
+	$(call handoff_refused,empty,rm $(selftest_level)_BC.lib && touch $(selftest_level)_BC.lib,$(selftest_level)_BC.lib is missing or empty)
+	$(call handoff_refused,missing,rm $(selftest_level).lef,$(selftest_level).lef is missing or empty)
+	$(call handoff_refused,source,{ grep -h -m1 '^source' $(PROJECT)/constraints/$(selftest_level)_func.sdc && cat $(selftest_level)_func_WC.sdc; } > resolved.tmp && \
+		rm $(selftest_level)_func_WC.sdc && mv resolved.tmp $(selftest_level)_func_WC.sdc,$(selftest_level)_func_WC.sdc is not resolved)
+	$(call handoff_refused,call,{ echo 'set outside [at_mean_arrival clk]' && cat $(selftest_level)_shift_BC.sdc; } > resolved.tmp && \
+		rm $(selftest_level)_shift_BC.sdc && mv resolved.tmp $(selftest_level)_shift_BC.sdc,$(selftest_level)_shift_BC.sdc is not resolved)
+
+.PHONY: views-gla_top $(addprefix sdc-,$(LEVELS)) handoff-check handoff-selftest
 
 .PHONY: $(addprefix scan-,$(LEVELS)) scan-selftest signoff handoff
 

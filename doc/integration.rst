@@ -247,8 +247,21 @@ Liberty     timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
 netlist     Verilog netlist of each level after routing, scan included
 SPEF        parasitics of each level from the kit's one set of extraction
             rules
-SDC         constraints of the ``func`` and ``shift`` modes
+SDC         constraints of the ``func`` and ``shift`` modes at each corner
 =========== ================================================================
+
+Each level's SDC comes once for each mode and corner (for example
+``gla_top_func_WC.sdc``, with WC, TC and BC for SS, TT and FF). It holds
+the constraints as sign-off reads them on the final layout, with propagated
+clocks, and loads in an SDC timer with the level's netlist and the Liberty
+views of its corner. Every port budget counts from the clock pin of one
+register near the mean clock arrival at that corner, and the file names
+that pin, so the files of one mode differ only in it. The Liberty views
+are written without input driving cells and with propagated clocks, so
+they carry the block's clock insertion delay. In shift mode OpenSTA passes
+no rising clock edge through a clock gate whose test enable is held high,
+so it leaves the registers behind the clock gates untimed, and a budget
+that counts from one of them is unconstrained there.
 
 The SRAM timing rests on the kit's typical-only view with a 10% derate, so
 the SS and FF figures of the Liberty view are estimates. For chip

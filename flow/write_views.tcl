@@ -54,5 +54,50 @@ if { $::env(VIEW_SOURCE) ne "3_place" } {
 # VIEWS
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 if { $::env(CORNERS) eq "WC" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # SUPPLY PIN LAYERS
+  # The abstract obstructs the whole outline on every layer that holds a shape. Above its routing layers the
+  # top has nothing but its supply straps, which are its pins on M9, so that layer is left open for the chip's
+  # grid to reach them.
+  set routing_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set open_layers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [[$bterm getNet] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [[$box getTechLayer] getRoutingLevel] > $routing_level } {
+          lappend open_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set open_layers [lsort -unique $open_layers]
+  if { [llength $open_layers] } {
+    set file [open $lef r]
+    set kept {}
+    set obstruction 0
+    set skipped 0
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^\s*OBS\s*$} $line] } {
+        set obstruction 1
+      } elseif { $obstruction && [regexp {^\s*END\s*$} $line] } {
+        set obstruction 0
+        set skipped 0
+      } elseif { $obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+        set skipped [expr { $layer in $open_layers }]
+      }
+      if { !$skipped } {
+        lappend kept $line
+      }
+    }
+    close $file
+    set file [open $lef w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+    utl::info FLW 983 "The abstract leaves $open_layers open, where only the supply pins lie"
+  }
 }

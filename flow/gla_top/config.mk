@@ -31,6 +31,9 @@ export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                       $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane_BC.lib \
                       $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate_BC.lib
+export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                      $(PARTITION_RESULTS)/gla_lane/$(LANE_VARIANT)/gla_lane_TC.lib \
+                      $(PARTITION_RESULTS)/gla_gate/$(GATE_VARIANT)/gla_gate_TC.lib
 
 # FLOORPLAN
 # Four lanes and the gate with channels of at most 12 um, in an outline of exactly 2:1.

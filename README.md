@@ -97,8 +97,11 @@ each level's ECO database, and then the project's own
 checks: the floorplan and scan-chain check on each final database, the scan
 shift simulation through every chain (`make scan-LEVEL`), the four-state
 simulation and flat timing across the hierarchy (`make flat-timing`). It
-takes hours. `make handoff` collects GDS, netlists, SPEF, LEF, Liberty and
-SDC in `build/handoff`. Stage targets: `synth-`, `floorplan-`, `place-`,
+takes hours. `make handoff` collects every level's GDS, netlist, SPEF,
+abstract, Liberty at three corners and SDC of each mode and corner, with
+its port budgets resolved on the final layout, in `build/handoff`, and
+fails on a missing or unresolved file (`make handoff-selftest` shows it
+refusing broken copies). Stage targets: `synth-`, `floorplan-`, `place-`,
 `cts-`, `route-`, `final-LEVEL`, `views-PARTITION`,
 `check-floorplan-LEVEL`, and `eco-LEVEL`, which swaps threshold flavours on a
 routed level's final database into the flow variant `eco`, the level's
