@@ -148,6 +148,12 @@ place gla_top, s13      detailed place   -74.1    -6,507   n/a     n/a      n/a 
 tree gla_top, s13       clock tree       -21.0    n/a      -31.2   n/a      n/a     n/a          `rebuild`_
 grt gla_top, s13        global route     -53.6    -831     -26.3   0        n/a     n/a          `rebuild`_
 drt gla_top, s13        detailed route   n/a      n/a      n/a     n/a      3       n/a          `rebuild`_
+bench, old RTL, s14     bench, failed    n/a      n/a      n/a     n/a      n/a     n/a          `status_events`_
+bench+mutants, s14      mutants          n/a      n/a      n/a     n/a      n/a     n/a          `status_events`_
+eco-route gla_gate, s14 GDS              +11.6    0        n/a     0        0       n/a          `status_events`_
+eco-route gla_lane, s14 GDS              +25.9    0        n/a     0        0       n/a          `status_events`_
+place gla_top, s14      detailed place   -11.5    -285     n/a     n/a      n/a     n/a          `status_events`_
+tree gla_top, s14       clock tree       -39.5    n/a      -164.2  n/a      n/a     n/a          `status_events`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -175,6 +181,7 @@ drt gla_top, s13        detailed route   n/a      n/a      n/a     n/a      3   
 .. _gla_top_eco_route: gla_top_eco_route.rst
 .. _gla_top_eco_clock: gla_top_eco_clock.rst
 .. _rebuild: rebuild.rst
+.. _status_events: status_events.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's

@@ -18,28 +18,27 @@ west middle channel, and the spare groups in red (runs, gla_top_base).*
 
 **Status: not signed off.** The RTL, testbench, reference model, constraints
 and flow are complete at full size. Both partitions have been routed clean
-and streamed to GDS, and both were built again from a clean build folder
-in run s13 with the same figures up to the threshold swaps (runs,
-rebuild): `gla_lane` passes sign-off (SIGNOFF PASS) and `gla_gate` every
-check but the rtl check, a fault of the tool (SIGNOFF OPEN). The top's committed chain (synthesis to routing, threshold swaps,
-clock ECO, routing ECO) was run to the end at commit `98b7215` and put
-through a full sign-off run (run s12, runs, gla_top_eco_clock): every check
-that ended passed, function, structure, equivalence, rtl, crossings,
-placement, grid, routing, static drop and power among them, except slack
-(setup -33.7 ps at SS on 58 stream input registers, hold -3.2 ps at FF on
-22), clocks (port skew 63.4 ps against 55.5 on two spare flops that end
-scan chains) and electrical (9 pins of one net up to 3.7 ps over the slew
-limit at FF). DRC and LVS were still running when the machine was shut
-down, so that run wrote no report or record; `runs/signoff.csv` keeps the
-top's base run. The build folder was lost with that machine, so every level
-is being built again from the committed files: the partitions are done,
-and the top reached its final stage with 3 detailed-routing markers at the
-gate's edges (runs, rebuild). Commits `901123b` and `a9bbaeb` change the
-routing ECO (a finer ladder of hold cells, calibrated setup reads, every
-delay cell's endpoint read again after the last edit, a larger driver for a
-net over the slew limit) and the set of port registers (scan ports
-included) for the three misses of run s12; on the partitions they placed
-one hold cell and one larger driver, and on the top they have not yet run. RTL freeze is declared at the RTL of commit `34a461d` (below).
+and streamed to GDS, and were built again from the committed files twice
+with the same figures (runs, rebuild and status_events): `gla_lane` passes
+sign-off (SIGNOFF PASS) and `gla_gate` every check but the rtl check, a
+fault of the tool (SIGNOFF OPEN). Commit `bb8deb4` changed the top's RTL
+(STATUS and CHUNK_COUNT take the stream's transfers at the edges that
+define them), so the top must be laid out and signed off again; its build
+from the committed files reached the clock tree in run s14 (placement
+-11.5 ps, hold -164.2 ps at a late register tree leaf of the two west-edge
+port registers in_ready and pin_valid; runs, status_events) and has not
+gone further. The top's last full chain, on the RTL before that change,
+was signed off as far as it went in run s12 (runs, gla_top_eco_clock):
+every check that ended passed except slack (setup -33.7 ps at SS on 58
+stream input registers, hold -3.2 ps at FF on 22), clocks (port skew 63.4
+ps against 55.5 on two spare flops that end scan chains) and electrical (9
+pins of one net up to 3.7 ps over the slew limit at FF); DRC and LVS did
+not end. Commits `901123b` and `a9bbaeb` change the routing ECO and the
+set of port registers for those three misses and have run only on the
+partitions. `make handoff` now writes every level's views, the top's
+abstract and Liberty included, and SDC resolved on the final layout
+(commit `7b39bdf`); its top rules have not run, since the top has no final
+database yet. RTL freeze is declared at the RTL of commit `34a461d` (below).
 
 ## Targets and measured results
 
@@ -164,12 +163,16 @@ Every open miss with its figure is in `signoff/pending`.
   net a larger driver first (`901123b`, not yet run).
 - DRC and LVS of the top's routing ECO database did not end (machine shut
   down during run s12).
-- Every level is being built again from the committed files, the build
-  folder having been lost with the machine: the partitions are built and
-  signed off again (runs, rebuild); the rebuilt top's detailed route ended
-  with 3 markers against the gate's abstract (two M6 shorts of
-  `op_addr[10]` on its west edge, one M3 spacing on its east edge), and
-  its threshold swaps, clock ECO, routing ECO and sign-off have not run.
+- The top is to be laid out again with the RTL of `bb8deb4` (run s14
+  reached the clock tree). Its tree leaves the leaf of the west-edge port
+  registers in_ready and pin_valid about 400 ps after the median flop at
+  FF, at the end of a repair-buffered net that runs round the north-west
+  lane, and the tree step only delays early leaves (runs,
+  status_events). In run s13 the detailed route ended with 3 markers
+  against the gate's abstract (two M6 shorts of `op_addr[10]` on its west
+  edge, one M3 spacing on its east edge).
+- The hand-off rules for the top (`views-gla_top`, `sdc-gla_top`, the M9
+  opening of its abstract) have not run.
 - The gate's rtl check fails from the chain stitching on, a fault of the
   tool (`tool:` row, tried again with signoff 1.6d); the check on the
   floorplan database and equivalence of the routed netlist to the
