@@ -76,6 +76,8 @@ stage                run s14                        run s13
 ==================== ============================== ==============================
 placement            -11.5 ps, TNS -285 ps          -74.1 ps, TNS -6,507 ps
 clock tree           -39.5 ps, hold -164.2 ps       -21.0 ps, hold -31.2 ps
+global route         -65.9 ps, TNS -6,206 ps,       -53.6 ps, TNS -831 ps,
+                     hold -147.8 ps, no overflow    no overflow
 ==================== ============================== ==============================
 
 The placement's worst paths run from scan_en to the stream input
@@ -99,5 +101,11 @@ The tree hook found no register tree net within 60 um that brings the two
 port registers nearer the mean (FLW-1010: 245.4 and 245.1 ps off, not
 moved), and hold repair stopped at -164.2 ps (RSZ-0064). The clock ECO
 feeds late port register leaves anew after routing (runs,
-gla_top_eco_clock); the tree step itself only delays early leaves. The session ended before
-global routing's figures were read; the later stages have not run.
+gla_top_eco_clock); the tree step itself only delays early leaves.
+
+At global route (5_global_route.rpt, the router's estimate) the worst hold
+path is the same, -147.8 ps into u_input.pin_valid, and hold repair placed
+878 buffers and stopped short (RSZ-0064, 517 endpoints found). Setup
+repair ended at -58.6 ps on u_output.out_data[233], an output register. Detailed
+routing started at 18:55 UTC; the later stages have not run in this
+session.
