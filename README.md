@@ -101,7 +101,7 @@ abstract, Liberty at three corners and SDC of each mode and corner, with
 its port budgets resolved on the final layout, in `build/handoff`, and
 fails on a missing or unresolved file (`make handoff-selftest` shows it
 refusing broken copies). Stage targets: `synth-`, `floorplan-`, `place-`,
-`cts-`, `route-`, `final-LEVEL`, `views-PARTITION`,
+`cts-`, `route-`, `final-LEVEL`, `views-LEVEL`, `sdc-LEVEL`,
 `check-floorplan-LEVEL`, and `eco-LEVEL`, which swaps threshold flavours on a
 routed level's final database into the flow variant `eco`, the level's
 result. The reference model regenerates the test cases with `python3 -m model.make_cases` and checks them with
