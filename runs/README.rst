@@ -155,6 +155,7 @@ eco-route gla_lane, s14 GDS              +25.9    0        n/a     0        0   
 place gla_top, s14      detailed place   -11.5    -285     n/a     n/a      n/a     n/a          `status_events`_
 tree gla_top, s14       clock tree       -39.5    n/a      -164.2  n/a      n/a     n/a          `status_events`_
 grt gla_top, s14        global route     -65.9    -6,206   -147.8  0        n/a     n/a          `status_events`_
+drt gla_top, s14        detailed route   n/a      n/a      n/a     n/a      2       n/a          `status_events`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

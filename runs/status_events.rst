@@ -106,6 +106,24 @@ gla_top_eco_clock); the tree step itself only delays early leaves.
 At global route (5_global_route.rpt, the router's estimate) the worst hold
 path is the same, -147.8 ps into u_input.pin_valid, and hold repair placed
 878 buffers and stopped short (RSZ-0064, 517 endpoints found). Setup
-repair ended at -58.6 ps on u_output.out_data[233], an output register. Detailed
-routing started at 18:55 UTC; the later stages have not run in this
-session.
+repair ended at -58.6 ps on u_output.out_data[233], an output register.
+
+Detailed routing at eight threads ran all its iterations in 1 h 07 min
+(6,460 markers after the first pass, 12 from the 9th, 6 from the 34th, 2 from
+the 48th to the end, 20.2 GB
+peak) and left two markers of the kind that run s13 left, a net's M6 wire
+reaching 0.059 um into the gate's abstract at its west edge
+(``5_route_drc.rpt``)::
+
+    violation type: Short
+        srcs: inst:u_gate net:op_data\[453\]
+        bbox = (253.9680, 204.6720) - (254.0590, 204.7040) on Layer M6
+    violation type: Short
+        srcs: inst:u_gate net:op_data\[453\]
+        bbox = (253.9680, 220.4160) - (254.0590, 220.4480) on Layer M6
+
+The gate's abstract has its signal pins on M6 at the edge (0.069 by 0.032
+um) and obstructs M6 over the whole block, pins included. The cause of
+the two wires was not read. The final stage was still running when the
+session ended; the threshold swaps, clock ECO, routing ECO and sign-off
+have not run.

@@ -24,9 +24,10 @@ sign-off (SIGNOFF PASS) and `gla_gate` every check but the rtl check, a
 fault of the tool (SIGNOFF OPEN). Commit `bb8deb4` changed the top's RTL
 (STATUS and CHUNK_COUNT take the stream's transfers at the edges that
 define them), so the top must be laid out and signed off again; its build
-from the committed files reached the clock tree in run s14 (placement
--11.5 ps, hold -164.2 ps at a late register tree leaf of the two west-edge
-port registers in_ready and pin_valid; runs, status_events) and has not
+from the committed files reached detailed routing's end in run s14
+(placement -11.5 ps; hold -164.2 ps after the tree at a late register tree
+leaf of the two west-edge port registers in_ready and pin_valid; 2
+markers against the gate's abstract; runs, status_events) and has not
 gone further. The top's last full chain, on the RTL before that change,
 was signed off as far as it went in run s12 (runs, gla_top_eco_clock):
 every check that ended passed except slack (setup -33.7 ps at SS on 58
@@ -164,13 +165,14 @@ Every open miss with its figure is in `signoff/pending`.
 - DRC and LVS of the top's routing ECO database did not end (machine shut
   down during run s12).
 - The top is to be laid out again with the RTL of `bb8deb4` (run s14
-  reached the clock tree). Its tree leaves the leaf of the west-edge port
+  reached the end of detailed routing). Its tree leaves the leaf of the west-edge port
   registers in_ready and pin_valid about 400 ps after the median flop at
   FF, at the end of a repair-buffered net that runs round the north-west
   lane, and the tree step only delays early leaves (runs,
-  status_events). In run s13 the detailed route ended with 3 markers
-  against the gate's abstract (two M6 shorts of `op_addr[10]` on its west
-  edge, one M3 spacing on its east edge).
+  status_events). Detailed routing ended with markers against the gate's
+  abstract in runs s13 (3) and s14 (2), each an M6 wire reaching 0.059 um
+  into the gate at its west edge (and in s13 one M3 spacing on its east
+  edge); the cause has not been read.
 - The hand-off rules for the top (`views-gla_top`, `sdc-gla_top`, the M9
   opening of its abstract) have not run.
 - The gate's rtl check fails from the chain stitching on, a fault of the
