@@ -201,10 +201,11 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 	$(MAKE) $(call signed,$*)/6_final.gds
 
 # Each routing attempt of an ECO runs in a session of its own, and one that stops on pins without access
-# (DRT-1231) has saved the database with those nets unrouted for the next. $(1): level, $(2): settings.
+# (DRT-1231) or with markers on a few nets (FLW-1117) has saved the database with those nets unrouted for the
+# next. $(1): level, $(2): settings.
 route_attempts = for attempt in 1 2 3; do \
 		$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(2)) && break; \
-		grep -q DRT-1231 $(WORK_HOME)/logs/asap7/$(1)/$(3)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
+		grep -qE 'DRT-1231|FLW-1117' $(WORK_HOME)/logs/asap7/$(1)/$(3)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
 	done
 
 # CLOCK ECO
@@ -263,6 +264,11 @@ $(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%
 	cp $(call route_results,$*)/6_1_fill.sdc $(call route_results,$*)/6_final.sdc
 	cp $(call results,$*)/scan_chains.txt $(call route_results,$*)/
 	test -s $(call route_results,$*)/6_final.gds
+
+# The threshold-swap and clock ECO results are sources of the routing ECO, reached by a chain of pattern rules,
+# which makes them intermediate files: make would delete them once the routing ECO is done, or when it is stopped,
+# and build them again on its next call.
+.PRECIOUS: $(WORK_HOME)/results/asap7/%/eco/6_final.gds $(WORK_HOME)/results/asap7/%/eco_clock/6_final.gds
 
 .PHONY: $(addprefix eco-,$(LEVELS)) $(addprefix eco-clock-,$(CLOCK_ECO)) $(addprefix eco-route-,$(LEVELS))
 

@@ -44,8 +44,31 @@ if { $::env(ECO_STEP) eq "route" } {
     orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_EDITED).odb
     utl::error FLW 964 "Detailed route stopped on pins without access, route again from $::env(ECO_EDITED).odb"
   }
+  # A marker that the router's iterations left stays between the same wires in every attempt from the same
+  # database, since the router repeats itself at a fixed thread count. The routed database is saved with the wires
+  # of each signal net that a marker names destroyed, and the next attempt routes those nets again among wires
+  # that are all in place. Markers on more than 20 nets, or on no signal net, end the step.
   if { [file size $drc_report] > 0 } {
-    utl::error FLW 965 "Detailed route ends with markers, see 6_eco_route_drc.rpt"
+    set file [open $drc_report]
+    set text [read $file]
+    close $file
+    set nets {}
+    foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        dict set nets $name $net
+      }
+    }
+    if { [dict size $nets] == 0 || [dict size $nets] > 20 } {
+      utl::error FLW 965 "Detailed route ends with markers, see 6_eco_route_drc.rpt"
+    }
+    file copy -force $drc_report $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt
+    dict for { name net } $nets {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 1118 "Wires of $name destroyed for a marker"
+    }
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_EDITED).odb
+    utl::error FLW 1117 "Detailed route ends with markers on [dict size $nets] nets, route them again from $::env(ECO_EDITED).odb"
   }
 
   filler_placement $::env(FILL_CELLS)

@@ -1,6 +1,6 @@
 # CLOCK ECO OF THE TOP (flow variant eco_clock, edit step)
 # Runs on the routed database after the threshold swaps, before the routing ECO (flow/eco_route.tcl), whose
-# routing step then routes the nets touched here. Three edits, all of the clock tree only:
+# routing step then routes the nets touched here. Three edits of the clock tree, and one of routing tracks:
 #
 # 1. Clock gates onto the register tree. The tree builder hung every clock gate on the partitions' macro tree,
 #    each behind a chain of delay buffers of its own, and balanced them at FF only: the output queue's and the
@@ -21,6 +21,9 @@
 #    delay comes out of every branch, stage by stage as measured by the extraction, so that the branches stay
 #    even and the latency that the port paths pay derates on falls; dead branches (buffer chains ending in
 #    dummy loads only) go too.
+#
+# 4. Partition edge tracks (made first, below): the M3, M5 and M7 tracks at the partitions' west and east edges
+#    are obstructed, and the nets on them routed again.
 #
 # Choices are made with the real extraction's arrivals at the register tree's nets and with placement
 # estimates only for the new pieces of wire (arrival at the moved pin less arrival at its new driver, both
@@ -400,6 +403,101 @@ proc dead_tops { net } {
   return $tops
 }
 
+# PARTITION EDGE TRACKS (edit 4)
+# The partitions obstruct M1 to M6 and the top routes over them on M7. On the vertical layers, a track at a
+# partition's west or east edge takes a via whose pad on the layer below or above reaches into that layer's
+# obstruction or within its spacing, and the detailed router's repair iterations left such markers in place:
+# two M6 shorts of op_data[453], an M7 wire on the gate's west edge with a via at each end 0.059 um inside it
+# (run s14; op_addr[10] in run s13), and an M2 spacing of op_data[380], 0.015 um from the gate's east edge, from
+# the pad of a via on the M3 track 0.029 um outside it (the clock ECO's route in run s15). A track is safe once
+# its via pads keep the spacing: 0.044 um from the edge on M3 (the M4 pad of a via up), 0.055 on M5 (M6 pad) and
+# 0.059 on M7 (M6 pad). Each of these layers is obstructed on both sides of the west and east edges, over one
+# pitch on M3 and M5 (which, with the wire's half width and spacing, keeps every track nearer than 0.063 and
+# 0.084 um free of wires) and 0.09 um on M7 (0.138 um), and each net with a wire or a via pad there is routed
+# again. The partitions have no pins on these layers at those edges; the gate's clock pins are on M5 at its
+# north edge.
+set ::edge_layers {M3 0.036 M5 0.048 M7 0.09}
+proc edge_bands { block } {
+  set bands {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach { layer half } $::edge_layers {
+      set half [expr { round($half * $::dbu) }]
+      foreach x [list [$box xMin] [$box xMax]] {
+        lappend bands [list $layer [expr { $x - $half }] [$box yMin] [expr { $x + $half }] [$box yMax]]
+      }
+    }
+  }
+  return $bands
+}
+proc in_band { layer shape bands } {
+  foreach band $bands {
+    lassign $band band_layer x0 y0 x1 y1
+    if { $band_layer eq $layer && [$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+set edge_bands [edge_bands $block]
+set edge_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        # A via's pads on its two layers, each about the via's centre.
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          continue
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if { [in_band $layer $shape $edge_bands] } {
+          dict set edge_nets [$net getName] 1
+        }
+      }
+    }
+  }
+}
+# Supply wires on these layers that a band would cover are reported, since the router would count them.
+set tech [ord::get_db_tech]
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![$sbox isVia] && [in_band [[$sbox getTechLayer] getName] $sbox $edge_bands] } {
+        utl::warn FLW 1116 "Supply wire of [$net getName] on [[$sbox getTechLayer] getName] at ([$sbox xMin] [$sbox yMin]) lies in a partition edge band"
+      }
+    }
+  }
+}
+foreach band $edge_bands {
+  lassign $band layer x0 y0 x1 y1
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}
+foreach name [dict keys $edge_nets] {
+  lappend ::touched $name
+  utl::info FLW 1115 "$name has a wire or via pad on a partition's edge track and is routed again"
+}
+utl::info FLW 1115 "[llength $edge_bands] partition edge bands obstructed on [dict keys $::edge_layers], [dict size $edge_nets] nets routed again"
+
 # ESTIMATES FOR THE NEW WIRES
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -647,7 +745,9 @@ foreach entry $late_tops {
   set home [$input getNet]
   utl::info FLW 1104 "[$top getName] holds $most late port registers, [format %.1f $shift_late] ps late at SS and [format %.1f $shift_early] at FF on the mean"
 
-  # Every register tree net outside the buffer's own branch, early enough, tried nearest first.
+  # Every register tree net outside the buffer's own branch, early enough: the eight nearest, and the eight
+  # earliest, since a high net reaches a far leaf early and delay buffers make up the rest (run s15: the eight
+  # nearest nets to a leaf at the west edge all came 34 ps or more after the target).
   set own [dict create]
   foreach net [buffer_tree_nets [[$top findITerm Y] getNet]] {
     dict set own [$net getName] 1
@@ -662,11 +762,19 @@ foreach entry $late_tops {
     if { $net_late > $target_late - 20.0 } {
       continue
     }
-    lappend candidates [list [distance [location [$net getFirstOutput]] [location $input]] $net]
+    lappend candidates [list [distance [location [$net getFirstOutput]] [location $input]] $net $net_late]
+  }
+  set tried [dict create]
+  foreach candidate [concat [lrange [lsort -real -index 0 $candidates] 0 7] [lrange [lsort -real -index 2 $candidates] 0 7]] {
+    dict set tried [[lindex $candidate 1] getName] [lindex $candidate 1]
   }
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-    set net [lindex $candidate 1]
+  # Failing a feed within 15 ps, the one nearest the target is taken if it comes at least 15 ps nearer than
+  # the home net does: the port skew limit is then missed by less, and the hold of the leaf's input paths
+  # takes less delay.
+  set home_error [expr { max($shift_late - $mean_shift_late - $late_aim, $shift_early - $mean_shift_early - $late_aim) }]
+  set fallback ""
+  foreach net [dict values $tried] {
     set chain [build_chain $net [location $input]]
     set last [expr { [llength $chain] > 0 ? [[lindex $chain end] findITerm Y] : [$net getFirstOutput] }]
     move_pin $input [$last getNet]
@@ -680,6 +788,11 @@ foreach entry $late_tops {
     utl::info FLW 1105 "  from [$net getName]: [llength $chain] repeaters, [format %+.1f $error_late] ps at SS, [format %+.1f $error_early] at FF against the target"
     # Too late cannot be mended; too early takes delay buffers.
     if { $error_late > 15.0 || $error_early > 15.0 } {
+      set cost [expr { max($error_late, $error_early) }]
+      if { $cost < $home_error - 15.0 && ($fallback eq "" || $cost < $fallback_cost) } {
+        set fallback $net
+        set fallback_cost $cost
+      }
       continue
     }
     set cost [worst $error_late $error_early]
@@ -687,6 +800,10 @@ foreach entry $late_tops {
       set best $net
       set best_cost $cost
     }
+  }
+  if { $best eq "" && $fallback ne "" } {
+    utl::info FLW 1106 "[$top getName]: no register tree net reaches it within 15 ps, [$fallback getName] comes [format %+.1f $fallback_cost] ps off the target against [format %+.1f $home_error] on [$home getName]"
+    set best $fallback
   }
   if { $best eq "" } {
     utl::info FLW 1106 "[$top getName] stays on [$home getName]: no register tree net reaches it early enough"
