@@ -156,6 +156,14 @@ place gla_top, s14      detailed place   -11.5    -285     n/a     n/a      n/a 
 tree gla_top, s14       clock tree       -39.5    n/a      -164.2  n/a      n/a     n/a          `status_events`_
 grt gla_top, s14        global route     -65.9    -6,206   -147.8  0        n/a     n/a          `status_events`_
 drt gla_top, s14        detailed route   n/a      n/a      n/a     n/a      2       n/a          `status_events`_
+final gla_top, s14      GDS              -37.0    -132     -99.5   0        2       2,961 um2    `status_events`_
+eco gla_top, s15        GDS              +4.3     0        -96.1   0        2       n/a          `status_events`_
+eco-clock gla_top, s15  GDS              -173.0   -960     -115.9  0        0       n/a          `status_events`_
+eco-route gla_top, s15  GDS              -40.7    -975     -40.1   0        0       2,972 um2    `status_events`_
+signoff gla_lane, s15   full sign-off    +25.9    0        +3.8    0        0       10,778 um2   `status_events`_
+signoff gla_gate, s15   full sign-off    +15.3    0        +3.7    0        0       6,889 um2    `status_events`_
+signoff gla_top, s15    no decks         -38.5    -698     -33.9   0        0       2,641 um2    `status_events`_
+flat, stitched, s15     flat timing      -85.8    n/a      -8.0    n/a      n/a     n/a          `status_events`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
