@@ -240,7 +240,8 @@ Sign-off of the top (run s15)
 Three runs on the routing ECO database, each with its own folder: the
 checks of the RTL (``--only lock,design,bench,coverage,mutants``), the
 rest but the decks (``--only`` every other check, folder ``gla_top``, from
-which flat timing reads), and the decks (``--only drc,lvs``)::
+which flat timing reads), and the decks (``--only drc,lvs``, then ``--only
+drc``)::
 
     SIGNOFF PARTIAL gla_top (not signed off): 5 passed; not run: ...
     SIGNOFF FAIL gla_top (not signed off): 17 passed; failed: goals, record; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: lock, design, bench, coverage, mutants, drc, lvs
@@ -256,6 +257,7 @@ gatesim          pass, 24 of 24
 equiv, rtl       pass
 routing          pass (6 of 6)
 lvs              pass (7 of 7, 1,093 s)
+drc              pass (3 of 3, 456 of 2,278 windows)
 ir, power, grid  pass (power 313.8 mW, partitions at their own runs' power)
 slack            open: setup -38.5 ps at SS (99 endpoints, in_data[138] to
                  u_input.pin_data[138]); hold -33.9 ps at FF (270 endpoints,
@@ -339,8 +341,14 @@ the merge stage's registers fed from the lanes (u_output.merge_1_data[132],
 -6.4 ps) and the stream input registers (u_input.pin_data[219], -8.0 ps in
 shift mode).
 
-Not done in run s15: the decks' DRC of the top (started beside the other
-checks; see below), a whole sign-off run with ``--record``, and the two
+``.ci/run`` on a clean clone of bf0bbe5 with an empty HOME passed (``ci:
+every step passed``, about 21 min).
+
+DRC of the top (``--only drc``, its own folder, ten jobs; the first decks
+run was stopped after LVS passed, to free the jobs): ``PASS drc 3 of 3
+items passed, 2738 s``, the deck on 456 of the die's 2,278 windows.
+
+Not done in run s15: a whole sign-off run with ``--record``, and the two
 mends that the misses above name (the clock ECO's cut of a staying clock
 gate's chain, and the ECO steps' global route over the gate), each of
 which needs the clock ECO and the routing ECO to run again (about 2 h 30
