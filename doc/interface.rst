@@ -76,8 +76,9 @@ performs the access in the ``clk`` domain and raises ``reg_ack`` (with
 lowers ``reg_ack``. Outside resets, and at the specified clock frequencies,
 ``reg_ack`` rises within five ``reg_clk`` cycles after ``reg_req`` rises, or
 within seven when ``reg_req`` rises less than two ``reg_clk`` cycles after
-``reg_ack`` fell, and falls at the first ``reg_clk`` edge at which
-``reg_req`` is low. The master holds address and data until ``reg_ack`` is
+``reg_ack`` fell, or within eight when it rises less than three ``reg_clk``
+cycles after ``reg_rst_n`` rose, and falls at the first ``reg_clk`` edge at
+which ``reg_req`` is low. The master holds address and data until ``reg_ack`` is
 high, and raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 Each access is performed exactly once. A write returns the register's old
 value on ``reg_rdata``.
