@@ -285,6 +285,10 @@ foreach cell [all_registers] {
 
 # EDITS
 remove_fillers
+# At the top, the global router sees the gate as the base run's global route does, open on M7 over it
+# (flow/grt_blocks.tcl), so that a net rerouted here crosses the gate's column as the base run's did and
+# not round the gate on the lower layers. The partitions hold no such block, and the file changes nothing there.
+source [file join $::env(PROJECT) flow grt_blocks.tcl]
 global_route -start_incremental
 set touched {}
 set new_cells [dict create]

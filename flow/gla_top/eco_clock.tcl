@@ -16,11 +16,11 @@
 #    port skew 136.6 ps against 55.5). The lowest buffer above all such late leaves is fed instead through a
 #    new chain of repeaters from the register tree net that brings it nearest the mean, plus delay buffers.
 #
-# 3. Balancing delay. Every branch (the register tree and each partition's clock pin) carries delay chains at
-#    its root that the tree builder added to even the branches out, about 300 ps at SS in each. The same
-#    delay comes out of every branch, stage by stage as measured by the extraction, so that the branches stay
-#    even and the latency that the port paths pay derates on falls; dead branches (buffer chains ending in
-#    dummy loads only) go too.
+# 3. Balancing delay. Every branch (the register tree, each partition's clock pin and each clock gate that
+#    step 1 leaves on the macro tree) carries delay chains at its root that the tree builder added to even the
+#    branches out, about 300 ps at SS in each. The same delay comes out of every branch, stage by stage as
+#    measured by the extraction, so that the branches stay even and the latency that the port paths pay
+#    derates on falls; dead branches (buffer chains ending in dummy loads only) go too.
 #
 # 4. Partition edge tracks (made first, below): the M3, M5 and M7 tracks at the partitions' west and east edges
 #    are obstructed, and the nets on them routed again.
@@ -308,11 +308,12 @@ proc single_load { net } {
   return [lindex $loads 0]
 }
 
-proc delay_stages { inst } {
+# With a dict of output arrivals by buffer name, the delays come from it (arrivals taken before earlier edits).
+proc delay_stages { inst { load_of single_load } { measured "" } } {
   set stages {}
   while { 1 } {
     set input [$inst findITerm A]
-    if { $input eq "NULL" || [$input getNet] eq "NULL" || [single_load [$input getNet]] eq "NULL" } {
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || [$load_of [$input getNet]] eq "NULL" } {
       break
     }
     set driver [[$input getNet] getFirstOutput]
@@ -325,8 +326,16 @@ proc delay_stages { inst } {
       break
     }
     if { [distance [location $driver] [location $input]] <= 20.0 } {
-      lassign [arrivals [list [pin_of $driver]]] out_late out_early
-      lassign [arrivals [list [pin_of [[$parent_input getNet] getFirstOutput]]]] in_late in_early
+      set grandparent [[[$parent_input getNet] getFirstOutput] getInst]
+      if { $measured eq "" } {
+        lassign [arrivals [list [pin_of $driver]]] out_late out_early
+        lassign [arrivals [list [pin_of [[$parent_input getNet] getFirstOutput]]]] in_late in_early
+      } elseif { [dict exists $measured [$parent getName]] && [dict exists $measured [$grandparent getName]] } {
+        lassign [dict get $measured [$parent getName]] out_late out_early
+        lassign [dict get $measured [$grandparent getName]] in_late in_early
+      } else {
+        break
+      }
       lappend stages [list [$parent getName] [expr { $out_late - $in_late }] [expr { $out_early - $in_early }]]
     }
     set inst $parent
@@ -345,7 +354,7 @@ foreach inst [$block getInsts] {
     dict set ::branch_stages [$inst getName] [delay_stages [[[$pin getNet] getFirstOutput] getInst]]
   }
 }
-dict for {branch stages} $::branch_stages {
+proc report_branch { branch stages } {
   set late 0.0
   set early 0.0
   foreach stage $stages {
@@ -353,6 +362,9 @@ dict for {branch stages} $::branch_stages {
     set early [expr { $early + [lindex $stage 2] }]
   }
   utl::info FLW 1111 "Branch $branch: [llength $stages] delay stages, [format %.1f $late] ps at SS, [format %.1f $early] at FF"
+}
+dict for {branch stages} $::branch_stages {
+  report_branch $branch $stages
 }
 
 # Dead branches: buffers on clk whose cone holds no register, clock gate or partition, only the tree
@@ -401,6 +413,53 @@ proc dead_tops { net } {
     }
   }
   return $tops
+}
+
+# A net's only load whose cone holds a register, clock gate or partition, or NULL.
+proc single_live_load { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return "NULL"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set output [[$iterm getInst] findITerm Y]
+    if { [$master isBlock] || [$master isSequential] || \
+      ($output ne "NULL" && [$output getNet] ne "NULL" && [live_sinks [$output getNet]] > 0) } {
+      lappend loads $iterm
+    }
+  }
+  return [expr { [llength $loads] == 1 ? [lindex $loads 0] : "NULL" }]
+}
+
+# Clock gates' branches: the driver of each gate's clock pin, kept, and the stages above it. A gate that step 1
+# leaves on the macro tree hangs there behind a private chain like a partition's clock pin, and is cut with
+# the other branches, so that its registers keep their place against the port registers' mean. Its chain can
+# share nets with the chains of gates that step 1 moves, so it is walked in step 3, once those are pruned,
+# with the buffers' output arrivals taken here with the extraction, as the other branches' are. A net that
+# still holds a dead branch then (dummy loads only, which the dead branches below take away) does not end the
+# walk, since only loads whose cone holds a sink count.
+set ::gate_homes [dict create]
+set ::buffer_arrivals [dict create]
+foreach entry $gates {
+  set inst [lindex $entry 0]
+  dict set ::gate_homes [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while { $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set name [[$driver getInst] getName]
+    if { [dict exists $::buffer_arrivals $name] } {
+      break
+    }
+    dict set ::buffer_arrivals $name [arrivals [list [pin_of $driver]]]
+    set input [[$driver getInst] findITerm A]
+    if { [$input getNet] eq "NULL" } {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
 }
 
 # PARTITION EDGE TRACKS (edit 4)
@@ -502,6 +561,8 @@ utl::info FLW 1115 "[llength $edge_bands] partition edge bands obstructed on [di
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 remove_fillers
+# The global router sees the gate as the base run's global route does, open on M7 (flow/grt_blocks.tcl).
+source [file join $::env(PROJECT) flow grt_blocks.tcl]
 global_route -start_incremental
 
 # The estimate's scale on the register tree: its stages (a tree net's driver against its parent's) summed with
@@ -845,7 +906,21 @@ foreach entry $late_tops {
   utl::info FLW 1107 "[$top getName] fed from [$best getName] through [llength $chain] new buffers: predicted [format %+.1f [expr { $net_late + $chain_late - $target_late + $late_aim }]] ps at SS, [format %+.1f [expr { $net_early + $chain_early - $target_early + $late_aim }]] at FF after the moved mean"
 }
 # 3. BALANCING DELAY
-# Estimated arrivals before the dead branches and the cut, at the port registers and the partitions' clock pins.
+# Gates still on the net that they hung on at the start are branches of their own.
+dict for {name home} $::gate_homes {
+  set clock [[$block findInst $name] findITerm CLK]
+  if { [[$clock getNet] getName] ne $home } {
+    continue
+  }
+  set stages [delay_stages [[[$clock getNet] getFirstOutput] getInst] single_live_load $::buffer_arrivals]
+  if { [llength $stages] == 0 } {
+    continue
+  }
+  dict set ::branch_stages $name $stages
+  dict set ::branch_pins $name $clock
+  report_branch $name $stages
+}
+# Estimated arrivals before the dead branches and the cut, at the port registers and the branches' clock pins.
 estimate_parasitics -placement
 lassign [arrivals $port_pins] before_mean_late before_mean_early
 set before_pins [dict create]
