@@ -247,6 +247,18 @@ route_settings = ECO_PARASITICS=$(call route_parasitics,$(1)) ECO_SETUP_MARGIN=$
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	FLOW_VARIANT=eco_route ECO_SOURCE=6_eco_vt ECO_EDITED=6_eco_edit ECO_RESULT=6_1_fill
 
+# PORT WINDOW TRIM
+# At the top, the routed result's final report and extraction are read once more by flow/eco_trim.tcl, which sets
+# the last ps of the port paths' setup and hold windows by threshold swaps (no routing), and the report and GDS
+# are then made from its database.
+TRIM_ECO := gla_top
+ECO_TRIM_MARGIN := 1
+trim_settings = FLOW_VARIANT=eco_route ECO_SOURCE=6_final ECO_PARASITICS=6_final ECO_RESULT=6_1_fill \
+	ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
+trim_step = $(call orfs,$(1),do-6_report FLOW_VARIANT=eco_route) && \
+	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim CORNERS="WC BC" $(trim_settings)) && \
+	test -s $(call route_results,$(1))/6_1_fill.odb
+
 # The step runs again only when its source variant's result is newer than its own.
 $(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
 	$(if $(filter $*,$(CLOCK_ECO)),$(MAKE) eco-clock-$*)
@@ -260,6 +272,7 @@ $(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(call route_settings,$*))
 	test -s $(call route_results,$*)/6_1_fill.odb || { $(call route_attempts,$*,$(call route_settings,$*),eco_route); }
 	test -s $(call route_results,$*)/6_1_fill.odb
+	$(if $(filter $*,$(TRIM_ECO)),$(call trim_step,$*))
 	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco_route)
 	cp $(call route_results,$*)/6_1_fill.sdc $(call route_results,$*)/6_final.sdc
 	cp $(call results,$*)/scan_chains.txt $(call route_results,$*)/

@@ -22,12 +22,11 @@ proc buffer_tree_nets { root } {
   return $nets
 }
 
-# The registers on a port's path: those reached from an in_, out_, scan_in or scan_out port through at most
-# four levels of logic (nets with fewer than 20 pins), the same set whose clock arrivals sign-off holds near the
-# mean. Sign-off counts the scan ports' paths in func mode too: in run s12 its port skew miss was the two
-# spare flops that end scan chains and drive scan_out, which this set had left on their nearest leaf (547
-# port registers at sign-off, 539 here; runs gla_top_eco_clock). Buffers and delay cells count no level,
-# since hold repair puts up to five of them before an input register.
+# The registers on a port's path as the tree step sees them: those reached from an in_, out_, scan_in or
+# scan_out port through at most four levels of logic (nets with fewer than 20 pins). Buffers and delay cells
+# count no level, since hold repair puts up to five of them before an input register. Sign-off's set is
+# larger: the output stage's counters lie five levels behind out_ready, so the clock ECO takes the timed set
+# below instead.
 proc port_registers { block } {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
@@ -70,4 +69,34 @@ proc port_registers { block } {
     }
   }
   return [dict keys $registers]
+}
+
+# The registers on a port's path as sign-off counts them: every register that a timed path joins to an in_,
+# out_, scan_in or scan_out port, whatever its depth (549 on the routing ECO database of run s16 with the scan
+# enable free, against 545 in the set above, which missed u_output.buffer_count[1] and [2] five levels behind
+# out_ready and left them on a leaf 124 ps after the mean at SS). Needs the design timed.
+proc port_registers_timed { block } {
+  set patterns {in_* out_* scan_in* scan_out*}
+  set registers [dict create]
+  # A later search frees the path objects of an earlier one, so each set's pins are taken at once.
+  foreach path_end [find_timing_paths -from [get_ports -quiet -filter "direction == input" $patterns] \
+    -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set registers [$path_end pin] 1
+  }
+  foreach path_end [find_timing_paths -to [get_ports -quiet -filter "direction == output" $patterns] \
+    -path_delay max -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
+    dict set registers [sta::get_property $path_end startpoint] 1
+  }
+  set found [dict create]
+  foreach pin [dict keys $registers] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if { [$master isSequential] && ![$master isBlock] } {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
 }

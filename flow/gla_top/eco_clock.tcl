@@ -154,7 +154,7 @@ foreach net $tree_nets {
 }
 set port_pins {}
 set port_iterms {}
-foreach inst [port_registers $block] {
+foreach inst [port_registers_timed $block] {
   set iterm [$inst findITerm CLK]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
     continue
