@@ -256,6 +256,7 @@ ECO_TRIM_MARGIN := 1
 trim_settings = FLOW_VARIANT=eco_route ECO_SOURCE=6_final ECO_PARASITICS=6_final ECO_RESULT=6_1_fill \
 	ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 trim_step = $(call orfs,$(1),do-6_report FLOW_VARIANT=eco_route) && \
+	cp $(call route_results,$(1))/6_1_fill.sdc $(call route_results,$(1))/6_final.sdc && \
 	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim CORNERS="WC BC" $(trim_settings)) && \
 	test -s $(call route_results,$(1))/6_1_fill.odb
 

@@ -6,9 +6,9 @@
 # routed database with its own extraction (which equals sign-off's at SS: runs status_events), by threshold
 # swaps only, which move no pin or wire and need no routing.
 #
-# For each endpoint short of either check, the cells of its worst path take the next faster flavour where setup
-# is the shorter side, or the next slower one where hold is, one swap at a time, as long as the smaller of the two
-# slacks rises. A swap is kept only if the total negative slack, setup and hold, of every other endpoint is no
+# For each endpoint short of either check, the cells of its worst path (and in a second pass its capture
+# register) take the next faster flavour where setup is the shorter side, or the next slower one where hold is,
+# one swap at a time, as long as the smaller of the two slacks rises. A swap is kept only if the total negative slack, setup and hold, of every other endpoint is no
 # worse. Drivers of nets over the slew limit take the next faster flavour if the design's worst and total negative
 # slack, setup and hold, are no worse.
 source $::env(PROJECT)/flow/eco_load.tcl
@@ -17,6 +17,10 @@ set margin $::env(ECO_TRIM_MARGIN)
 set faster [dict create R L L SL]
 set slower [dict create SL L L R]
 set tolerance 1e-3
+# In pass 2 the other endpoints' total negative slack may move by this much (ps): a register in another flavour
+# loads its clock leaf differently, which moved the leaf's other registers by 0.01 ps (u_input.pin_data[209] in
+# RVT, run s17). Pass 1 swaps no register and holds them to $tolerance.
+set pass_tolerance [dict create 1 $tolerance 2 0.05]
 
 # The flavour of a cell swapped through a table; returns the old master, or "" where there is none.
 proc swap_through { inst table } {
@@ -147,9 +151,9 @@ proc others { pin } {
     [expr { [sta::total_negative_slack -min] - min(0.0, [raw_slack min $pin]) }]]
 }
 
-proc others_no_worse { before after } {
+proc others_no_worse { before after slack_tolerance } {
   foreach old $before new $after {
-    if { $new < $old - $::tolerance } {
+    if { $new < $old - $slack_tolerance } {
       return 0
     }
   }
@@ -192,51 +196,77 @@ foreach name [slew_violators] {
 }
 
 # WINDOWS
+# Pass 1 swaps the cells of each short endpoint's worst path. Pass 2 takes the endpoints still short and swaps
+# their capture register as well: a stream input register in RVT in place of LVT reads 1.2 to 1.6 ps more hold at
+# FF for 5 to 6 ps of setup at SS (probe on run s17's trimmed database, u_input.pin_data[37], [85], [209], [241]).
+# ECO_TRIM_FROM_PASS starts at a later pass, on a database that the earlier passes have already trimmed.
+proc capture_inst { pin } {
+  if { [$pin is_top_level_port] } {
+    return {}
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+    return {}
+  }
+  return [list $inst]
+}
+
+set first_pass [expr { [info exists ::env(ECO_TRIM_FROM_PASS)] ? $::env(ECO_TRIM_FROM_PASS) : 1 }]
 set swaps 0
-set ends [short_ends min [short_ends max [dict create]]]
-foreach name [lsort [dict keys $ends]] {
-  set pin [dict get $ends $name]
-  set setup [end_slack max $pin]
-  set hold [end_slack min $pin]
-  set start_setup $setup
-  set start_hold $hold
-  for { set step 0 } { $step < 8 && min($setup, $hold) < $margin } { incr step } {
-    if { $setup < $hold } {
-      set kind max
-      set table $faster
-    } else {
-      set kind min
-      set table $slower
-    }
-    set kept 0
-    foreach inst [path_insts $kind $pin] {
-      set reference [others $pin]
-      set old [swap_through $inst $table]
-      if { $old eq "" } {
-        continue
+set ends [dict create]
+for { set pass $first_pass } { $pass <= 2 } { incr pass } {
+  set pass_swaps 0
+  set ends [short_ends min [short_ends max [dict create]]]
+  foreach name [lsort [dict keys $ends]] {
+    set pin [dict get $ends $name]
+    set setup [end_slack max $pin]
+    set hold [end_slack min $pin]
+    set start_setup $setup
+    set start_hold $hold
+    for { set step 0 } { $step < 8 && min($setup, $hold) < $margin } { incr step } {
+      if { $setup < $hold } {
+        set kind max
+        set table $faster
+      } else {
+        set kind min
+        set table $slower
       }
-      set new_setup [end_slack max $pin]
-      set new_hold [end_slack min $pin]
-      if { min($new_setup, $new_hold) > min($setup, $hold) + $tolerance && [others_no_worse $reference [others $pin]] } {
-        set setup $new_setup
-        set hold $new_hold
-        incr swaps
-        set kept 1
+      set candidates [path_insts $kind $pin]
+      if { $pass == 2 } {
+        lappend candidates {*}[capture_inst $pin]
+      }
+      set kept 0
+      foreach inst $candidates {
+        set reference [others $pin]
+        set old [swap_through $inst $table]
+        if { $old eq "" } {
+          continue
+        }
+        set new_setup [end_slack max $pin]
+        set new_hold [end_slack min $pin]
+        if { min($new_setup, $new_hold) > min($setup, $hold) + $tolerance && [others_no_worse $reference [others $pin] [dict get $pass_tolerance $pass]] } {
+          set setup $new_setup
+          set hold $new_hold
+          incr pass_swaps
+          set kept 1
+          break
+        }
+        $inst swapMaster $old
+      }
+      if { !$kept } {
         break
       }
-      $inst swapMaster $old
     }
-    if { !$kept } {
-      break
+    if { $setup != $start_setup || $hold != $start_hold } {
+      utl::info FLW 1072 "Pass $pass, $name: setup [format %.2f $start_setup] to [format %.2f $setup], hold [format %.2f $start_hold] to [format %.2f $hold]"
     }
   }
-  if { $setup != $start_setup || $hold != $start_hold } {
-    utl::info FLW 1072 "$name: setup [format %.2f $start_setup] to [format %.2f $setup], hold [format %.2f $start_hold] to [format %.2f $hold]"
-  }
+  utl::info FLW 1076 "Window trim pass $pass: $pass_swaps swaps on [dict size $ends] endpoints"
+  incr swaps $pass_swaps
 }
 
 set after_totals [totals]
-utl::info FLW 1073 "Window trim: $swaps swaps on [dict size $ends] endpoints, $slew_swaps for slew; setup [format %.2f [lindex $after_totals 0]] ps (total [format %.1f [lindex $after_totals 2]]), hold [format %.2f [lindex $after_totals 1]] ps (total [format %.1f [lindex $after_totals 3]])"
+utl::info FLW 1073 "Window trim: $swaps swaps, $slew_swaps for slew; setup [format %.2f [lindex $after_totals 0]] ps (total [format %.1f [lindex $after_totals 2]]), hold [format %.2f [lindex $after_totals 1]] ps (total [format %.1f [lindex $after_totals 3]])"
 report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
