@@ -164,6 +164,13 @@ signoff gla_lane, s15   full sign-off    +25.9    0        +3.8    0        0   
 signoff gla_gate, s15   full sign-off    +15.3    0        +3.7    0        0       6,889 um2    `status_events`_
 signoff gla_top, s15    no decks         -38.5    -698     -33.9   0        0       2,641 um2    `status_events`_
 flat, stitched, s15     flat timing      -85.8    n/a      -8.0    n/a      n/a     n/a          `status_events`_
+eco-clock gla_top, s16  GDS              -173.0   -917     -115.9  0        0       n/a          `top_timing_mend`_
+eco-route gla_top, s16  GDS              -41.8    -873     -6.3    0        0       n/a          `top_timing_mend`_
+signoff gla_top, s16    timing only      -30.8    -267     -5.0    n/a      n/a     n/a          `top_timing_mend`_
+eco-clock gla_top, s17  GDS              -159.1   -603     -50.8   0        0       2,917 um2    `top_timing_mend`_
+eco-route gla_top, s17  GDS, trimmed     -7.1     -278     -10.8   0        0       2,938 um2    `top_timing_mend`_
+signoff gla_top, s17    full sign-off    -0.7     -0.9     -2.6    0        0       2,608 um2    `top_timing_mend`_
+flat, stitched, s17     flat timing      -86.2    n/a      +2.9    n/a      n/a     n/a          `top_timing_mend`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst
@@ -192,6 +199,7 @@ flat, stitched, s15     flat timing      -85.8    n/a      -8.0    n/a      n/a 
 .. _gla_top_eco_clock: gla_top_eco_clock.rst
 .. _rebuild: rebuild.rst
 .. _status_events: status_events.rst
+.. _top_timing_mend: top_timing_mend.rst
 
 The "dev" run used a development netlist with the gate's ports and SRAMs,
 before the gate's RTL synthesized. It is no part of the design. The top's
