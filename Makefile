@@ -202,10 +202,10 @@ $(addprefix eco-,$(LEVELS)): eco-%: final-%
 
 # Each routing attempt of an ECO runs in a session of its own, and one that stops on pins without access
 # (DRT-1231) or with markers on a few nets (FLW-1117) has saved the database with those nets unrouted for the
-# next. $(1): level, $(2): settings.
+# next. $(1): level, $(2): settings, $(3): flow variant, $(4): log name stem (6_eco_route if empty).
 route_attempts = for attempt in 1 2 3; do \
-		$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt ECO_STEP=route $(2)) && break; \
-		grep -qE 'DRT-1231|FLW-1117' $(WORK_HOME)/logs/asap7/$(1)/$(3)/6_eco_route_$$attempt.log && test $$attempt -lt 3 || exit 1; \
+		$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(or $(4),6_eco_route)_$$attempt ECO_STEP=route $(2)) && break; \
+		grep -qE 'DRT-1231|FLW-1117' $(WORK_HOME)/logs/asap7/$(1)/$(3)/$(or $(4),6_eco_route)_$$attempt.log && test $$attempt -lt 3 || exit 1; \
 	done
 
 # CLOCK ECO
@@ -257,7 +257,29 @@ trim_settings = FLOW_VARIANT=eco_route ECO_SOURCE=6_final ECO_PARASITICS=6_final
 	ECO_TRIM_MARGIN=$(ECO_TRIM_MARGIN)
 trim_step = $(call orfs,$(1),do-6_report FLOW_VARIANT=eco_route) && \
 	cp $(call route_results,$(1))/6_1_fill.sdc $(call route_results,$(1))/6_final.sdc && \
-	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=6_eco_trim CORNERS="WC BC" $(trim_settings)) && \
+	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=$(or $(2),6_eco_trim) CORNERS="WC BC" $(trim_settings)) && \
+	test -s $(call route_results,$(1))/6_1_fill.odb
+
+# PARTITION PIN REPEATERS
+# At the top, a partition pin whose slew at SS is over ECO_REPEAT_SLEW (ps), which the partitions' views do not
+# judge, takes a buffer: an input pin a repeater halfway along its net's route, an output pin a buffer where the
+# route leaves the partition; any other pin still over the slew limit takes a repeater too (flow/eco_repeat.tcl).
+# The floor leaves room for the partition's own wire behind the pin: in flat timing of run s17's data, lane 1's
+# first cell behind scan_in[0] saw 438 ps where the pin saw 312, and lane 2's behind scan_in[3] 373 ps where the
+# pin saw 244. The step works on the trimmed database; the new nets are routed by the routing step, and the window
+# trim then runs again on the new routing.
+REPEAT_ECO := gla_top
+ECO_REPEAT_SLEW := 200
+ECO_REPEAT_CELL := BUFx8_ASAP7_75t_L
+repeat_settings = FLOW_VARIANT=eco_route ECO_SOURCE=6_trimmed ECO_PARASITICS=6_final ECO_EDITED=6_repeat_edit \
+	ECO_RESULT=6_1_fill ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_REPEAT_SLEW=$(ECO_REPEAT_SLEW) ECO_REPEAT_CELL=$(ECO_REPEAT_CELL)
+repeat_step = cp $(call route_results,$(1))/6_1_fill.odb $(call route_results,$(1))/6_trimmed.odb && \
+	cp $(call route_results,$(1))/6_1_fill.sdc $(call route_results,$(1))/6_trimmed.sdc && \
+	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/eco_repeat.tcl RUN_LOG_NAME_STEM=6_repeat_edit CORNERS="WC BC" $(repeat_settings)) && \
+	test -s $(call route_results,$(1))/6_repeat_edit.odb && \
+	rm -f $(call route_results,$(1))/6_1_fill.odb && \
+	{ $(call route_attempts,$(1),$(repeat_settings),eco_route,6_repeat_route); } && \
 	test -s $(call route_results,$(1))/6_1_fill.odb
 
 # The step runs again only when its source variant's result is newer than its own.
@@ -267,13 +289,15 @@ $(addprefix eco-route-,$(LEVELS)): eco-route-%: eco-%
 
 $(WORK_HOME)/results/asap7/%/eco_route/6_final.gds: $(WORK_HOME)/results/asap7/%/$$(call route_source,$$*)/6_final.gds
 	mkdir -p $(call route_results,$*)
-	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
+	rm -f $(call route_results,$*)/6_eco_edit.odb $(call route_results,$*)/6_repeat_edit.odb $(call route_results,$*)/6_trimmed.* \
+		$(call route_results,$*)/6_1_fill.* $(call route_results,$*)/6_final.*
 	cp $(WORK_HOME)/results/asap7/$*/$(call route_source,$*)/6_1_fill.odb $(call route_results,$*)/6_eco_vt.odb
 	cp $(WORK_HOME)/results/asap7/$*/$(call route_source,$*)/6_1_fill.sdc $(call route_results,$*)/6_eco_vt.sdc
 	$(call orfs,$*,run RUN_SCRIPT=$(PROJECT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_edit ECO_STEP=edit CORNERS="WC BC TC" $(call route_settings,$*))
 	test -s $(call route_results,$*)/6_1_fill.odb || { $(call route_attempts,$*,$(call route_settings,$*),eco_route); }
 	test -s $(call route_results,$*)/6_1_fill.odb
 	$(if $(filter $*,$(TRIM_ECO)),$(call trim_step,$*))
+	$(if $(filter $*,$(REPEAT_ECO)),$(call repeat_step,$*) && $(call trim_step,$*,6_repeat_trim))
 	$(call orfs,$*,do-6_report do-gds FLOW_VARIANT=eco_route)
 	cp $(call route_results,$*)/6_1_fill.sdc $(call route_results,$*)/6_final.sdc
 	cp $(call results,$*)/scan_chains.txt $(call route_results,$*)/

@@ -27,3 +27,28 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+
+# An ECO edit's end: the new and resized cells (a dict keyed by name) are legalized with every other cell locked,
+# so that every other wire stays as routed; the touched nets (a list of names) lose their wires, and the
+# incremental global route that the edit began routes them.
+proc legalize_and_route { new_cells touched } {
+  set block [ord::get_db_block]
+  set released {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend released $inst
+    }
+  }
+  detailed_placement
+  foreach inst $released {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}

@@ -739,27 +739,8 @@ foreach name $dead_buffers {
     destroy_dead_buffer $inst
   }
 }
-# Only the new cells may move, so that every other wire stays as routed.
-set released {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend released $inst
-  }
-}
-detailed_placement
-foreach inst $released {
-  $inst setPlacementStatus PLACED
-}
-
-# ROUTING
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
+# Only the new cells move, and only the touched nets are routed again.
+legalize_and_route $new_cells $touched
 
 # EDITED DATABASE
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_EDITED).odb

@@ -264,6 +264,23 @@ foreach side {max min} check {setup hold} {
 report_tns -digits 1
 report_tns -min -digits 1
 
+# SLEW AND CAPACITANCE
+# Sign-off at the top reads each partition through its timing view, which holds no slew limit at the partition's
+# pins, so the slew that the top's wire brings to a partition's first cell, and the load on a partition's output
+# cell, are judged only here, against each pin's Liberty limit. Placed data has estimated wires, so there the
+# counts are a note.
+set slew_over [sta::max_slew_violation_count]
+set cap_over [sta::max_capacitance_violation_count]
+set text "$slew_over pins over their slew limit, $cap_over over their capacitance limit"
+if { $stage eq "placed" } {
+  puts "NOTE  $text (estimated wires)"
+} else {
+  verdict [expr { $slew_over == 0 && $cap_over == 0 }] $text
+  if { $slew_over || $cap_over } {
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+  }
+}
+
 # CLOCK-PIN SLEW
 # An SDC that limits clock paths with set_max_transition -clock_path gets every clock network pin measured here.
 set clock_limit ""
