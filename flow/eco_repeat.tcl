@@ -112,9 +112,18 @@ proc box_touches { a b } {
   lassign $b bx0 by0 bx1 by1
   return [expr { $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 }]
 }
-proc box_holds { box x y } {
-  lassign $box x0 y0 x1 y1
-  return [expr { $x0 <= $x && $x <= $x1 && $y0 <= $y && $y <= $y1 }]
+proc nearest_box { boxes x y } {
+  set best -1
+  set best_distance 1e18
+  for { set index 0 } { $index < [llength $boxes] } { incr index } {
+    lassign [lindex $boxes $index] x0 y0 x1 y1
+    set distance [expr { max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1) }]
+    if { $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 proc route_line { net from to } {
   set boxes {}
@@ -123,19 +132,13 @@ proc route_line { net from to } {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set count [llength $boxes]
-  set start -1
-  set goal -1
-  for { set index 0 } { $index < $count } { incr index } {
-    if { $start < 0 && [box_holds [lindex $boxes $index] {*}$from] } {
-      set start $index
-    }
-    if { $goal < 0 && [box_holds [lindex $boxes $index] {*}$to] } {
-      set goal $index
-    }
-  }
-  if { $start < 0 || $goal < 0 } {
+  if { $count == 0 } {
     return [list $from $to]
   }
+  # A pin's shapes' centre can lie just outside its guide (wire4742/Y in run s18, 0.2 um west of its gcell, which
+  # left the line straight and the repeater by the driver), so the nearest guide is taken.
+  set start [nearest_box $boxes {*}$from]
+  set goal [nearest_box $boxes {*}$to]
   set previous [dict create $start -1]
   set queue [list $start]
   while { [llength $queue] > 0 && ![dict exists $previous $goal] } {

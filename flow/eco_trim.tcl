@@ -160,11 +160,21 @@ proc others_no_worse { before after slack_tolerance } {
   return 1
 }
 
-# Endpoints short of a check, by name; ports as well as register pins.
+# Endpoints short of a check as sign-off would read it, by name; ports as well as register pins. The session's
+# slack of a port path is off by the reference offset, so the search reaches that much further: in run s18 the
+# offset at WC was -4.25 ps, and stream inputs with +1.1 ps here, -3.2 ps at sign-off, were never visited.
 proc short_ends { kind ends } {
-  foreach path_end [find_timing_paths -path_delay $kind -slack_max $::margin -group_path_count 100000 \
+  set reach [expr { $::margin + abs([dict get $::reference_offset [expr { $kind eq "max" ? "WC" : "BC" }]]) }]
+  # The pins are taken first: each find_timing_paths frees the path ends of the one before.
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay $kind -slack_max $reach -group_path_count 100000 \
     -endpoint_path_count 1] {
-    dict set ends [get_full_name [$path_end pin]] [$path_end pin]
+    lappend pins [$path_end pin]
+  }
+  foreach pin $pins {
+    if { [end_slack $kind $pin] < $::margin } {
+      dict set ends [get_full_name $pin] $pin
+    }
   }
   return $ends
 }
