@@ -171,6 +171,9 @@ eco-clock gla_top, s17  GDS              -159.1   -603     -50.8   0        0   
 eco-route gla_top, s17  GDS, trimmed     -7.1     -278     -10.8   0        0       2,938 um2    `top_timing_mend`_
 signoff gla_top, s17    full sign-off    -0.7     -0.9     -2.6    0        0       2,608 um2    `top_timing_mend`_
 flat, stitched, s17     flat timing      -86.2    n/a      +2.9    n/a      n/a     n/a          `top_timing_mend`_
+eco-route gla_top, s18  GDS, pin buffers -2.2     -31      -13.0   0        0       2,948 um2    `top_timing_mend`_
+signoff gla_top, s18    full sign-off    -3.2     -63.2    -2.2    0        0       2,618 um2    `top_timing_mend`_
+flat, stitched, s18     flat timing      -71.4    -9,021   +0.2    n/a      n/a     n/a          `top_timing_mend`_
 ======================= ================ ======== ======== ======= ======== ======= ============ ====================
 
 .. _synthesis: synthesis.rst

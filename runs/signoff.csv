@@ -28,16 +28,16 @@ gla_lane,synth_cells,61552
 gla_lane,timed_endpoints,49154
 gla_lane,wire_length_um,565340
 gla_top,bench_chunk_cycles,48855
-gla_top,cell_area_um2,2607.84
+gla_top,cell_area_um2,2618.16
 gla_top,core_area_um2,222378
 gla_top,die_area_um2,223459
 gla_top,excepted_endpoints,434
 gla_top,exceptions,15
-gla_top,hold_slack_ns,-0.002622
+gla_top,hold_slack_ns,-0.002224
 gla_top,max_delays_ns,1.111
 gla_top,period_ns,1.111
-gla_top,power_mw,313.734
-gla_top,setup_slack_ns,-0.000721
+gla_top,power_mw,313.73
+gla_top,setup_slack_ns,-0.003161
 gla_top,synth_cells,7895
 gla_top,timed_endpoints,14225
-gla_top,wire_length_um,555820
+gla_top,wire_length_um,555934

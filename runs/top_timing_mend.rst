@@ -1,4 +1,4 @@
-The top's timing after the STATUS change mended (runs s16 and s17)
+The top's timing after the STATUS change mended (runs s16 to s18)
 =================================================================
 
 Run s15 built the top with the RTL of bb8deb4 and left its setup, hold,
@@ -68,7 +68,7 @@ Commit 784d221
 --------------
 
 - ``port_registers_timed`` (flow/gla_top/clock_sets.tcl): the clock ECO
-  takes every register that a timed path joins to an in_, out_, scan_in or
+  takes every register that a timed path joins to an ``in_``, ``out_``, scan_in or
   scan_out port (549 on run s16's database with the scan enable free). The
   tree step keeps its four-level set, so that a rebuilt base run is
   unchanged.
@@ -244,3 +244,169 @@ FF, shift      +855.5 ps                     +2.9 ps
 Not done in run s17: a routing ECO for the 27 stream inputs short of hold
 and the slew pin, and the repeater on the scan_in[1] net that flat timing
 asks for.
+
+Run s18: buffers at the partitions' pins
+----------------------------------------
+
+Run s17 left flat timing 0.8 ps worse than run s12 (-86.2 ps against
+-85.4), on scan_in[1] into lane 0. A probe of sign-off's timing at the top
+(its SPEF, one corner a session) read that net's slew at lane 0's pin at
+295.6 ps and its wire at 98.1 ps, from one BUFx16f across 279 um; the
+lane's view then held its scalar setup and no slew limit, so the top's
+sign-off saw +55.2 ps there. Sign-off at the top judges no partition pin's
+slew: the same probe read 10 partition input pins over 320 ps at SS (lane
+3's scan_in[2] at 643.4 ps worst) and 172 over 160 ps, and gate and lane
+outputs up to 400.7 ps (u_gate/scan_out[2]). Flat timing of run s17's
+sign-off data with each pin's Liberty limit (probe, then the check that
+``scripts/flat_timing.tcl`` now makes) read 18 pins over their slew
+limit, all first cells behind partition pins but place9758/A::
+
+    FAIL  setup worst slack -86.2 ps, 400 endpoints below zero
+    FAIL  18 pins over their slew limit, 0 over their capacitance limit
+    FLAT TIMING FAIL: 2 misses (final, slow, func)
+
+(u_lane3/hold13971/A 746.1 ps worst; lane 1's first cell behind
+scan_in[0] at 438.0 ps where the pin read 312.4, lane 2's behind scan_in[3]
+at 373.0 ps where the pin read 243.7, hence the floor of 200 ps below.)
+
+Commit 4709764: ``flow/eco_repeat.tcl``, run at the top after the window
+trim, gives each partition output pin over ``ECO_REPEAT_SLEW`` (200 ps at
+SS) a BUFx8 (LVT) where its route leaves the partition, then each partition
+input pin still over it, and each other pin over the slew limit, a repeater
+halfway along the route; a buffer stays only if its pin's estimated slew
+falls and setup and hold through the pin (estimates corrected by their
+difference from the extraction) stay as good or above the ECO's margins.
+The routing step routes the new nets and the window trim runs again. Run
+s18 ran these steps of the rule (``repeat_step`` and ``trim_step``, through
+``make --eval`` on the rule's own macros) on run s17's trimmed routing ECO
+database, then the rule's report and GDS, 22:00 to 00:57 UTC (an idle
+gap of about an hour and a half in it). The edit ran before the commit, in
+which its legalization and routing lines became the shared procedure
+``legalize_and_route`` with the same commands::
+
+    [INFO FLW-1080] Repeater candidates: 11 partition output pins, 54 input pins
+    [INFO FLW-1085] Repeaters and buffers: 59 kept of 65 candidates
+
+Six input pins fell under the floor from a buffer before them on the same
+net and were left (FLW-1086); none was refused. Legalization moved no cell
+more than 2.1 um. The routing step routed to 0 markers at its first attempt
+(33.5 min at eight threads). The trim read the new routing (the reference
+register at WC now 4.25 ps from sign-off's)::
+
+    [INFO FLW-1070] Window trim from: setup 1.09 ps (total 0.0), hold -2.06 ps (total -2.1)
+    [INFO FLW-1076] Window trim pass 1: 184 swaps on 151 endpoints
+    [INFO FLW-1073] Window trim: 184 swaps, 1 for slew; setup 1.09 ps (total 0.0), hold -2.06 ps (total -2.1)
+
+The flow's final report (its own SDC): setup -2.2 ps (total -31.3), hold
+-13.0 ps, 0 slew, capacitance or fanout violations, standard cells 2,948.5
+um2.
+
+.. image:: gla_top_s18_eco_route.png
+
+The routing ECO database of run s18 (``scripts/layout_image.tcl`` with
+``HIGHLIGHT`` set to ``eco_pin_*``).
+
+Two faults were seen in this run and mended afterwards in commit 579a583,
+which run s18's database predates:
+
+- The trim chose its endpoints by the session's slack; with the session's
+  reference register 4.25 ps before sign-off's at WC, the stream inputs
+  at +1.1 ps in the session (-3.2 ps at sign-off) were never visited. A
+  probe with the mended trim on run s18's database (flow variant s18trim)
+  made 40 swaps on 41 endpoints and ended at +4.28 ps in the session, +0.03
+  ps with the offset; hold stayed at -2.06 ps on one endpoint. Not signed
+  off.
+- The repeater site came from guides that contain the pins' centres;
+  wire4742/Y lies 0.2 um west of its guide, so the line fell back to a
+  straight one and scan_in[1]'s repeater went 87 um from the driver, not
+  halfway: in flat timing it drives 31 fF and lane 0's first hold buffer
+  still takes 119.6 ps. With the nearest guide taken, the line on run
+  s17's database follows the route and its half lies at (252.2, 88.1) um.
+
+Sign-off of the top (run s18)
+-----------------------------
+
+A whole run with ``--record`` on the routing ECO database of run s18
+(``signoff run signoff/gla_top.toml -j 12 --record``, 00:57 to 01:53 UTC;
+the pending row of the slew miss was taken out before it, since the flow's
+final report read no pin over the limit)::
+
+    OPEN  slack        39 of 42 items passed
+          fail setup/func/SS: -0.003161 ns (at least 0), in_data[81] to u_input.pin_data[81]$_DFF_P_/D; 36 of 6814 endpoints miss, by 0.06321 ns in all
+          fail hold/func/FF: -0.002224 ns (at least 0), in_valid to u_input.pin_valid$_SDFFE_PN0P_/D; 1 of 6773 endpoints miss, by 0.002224 ns in all
+          fail hold/shift/FF: -0.002224 ns (at least 0), in_valid to u_input.pin_valid$_SDFFE_PN0P_/D; 1 of 6771 endpoints miss, by 0.002224 ns in all
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed, 1620 s
+    PASS  drc          3 of 3 items passed, 3253 s
+    OPEN  levels       1 of 2 items passed (gla_gate's run is OPEN, its rtl row)
+    SIGNOFF OPEN gla_top (not signed off): 27 passed; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its 14 figures are in ``runs/signoff.csv`` (cell area 2,618.2 um2, power
+313.73 mW). IR drop 1.34% on VDD and 1.05% on VSS; mutants pass (the run
+names survivors 14, 17 and 20 of the drawn set and 98 of the control set);
+gate simulation 24 of 24. The setup misses are the
+endpoints that the trim did not visit (above); the hold miss at
+u_input.pin_valid is the one the trim read at -2.06 ps.
+
+================ ============ ============ ============ ============
+check            run s12      run s15      run s17      run s18
+                 (before)
+================ ============ ============ ============ ============
+setup at SS      -33.7 ps, 58 -38.5 ps, 99 -0.7 ps, 2   -3.2 ps, 36
+hold at FF       -3.2 ps, 22  -33.9 ps,    -2.6 ps, 27  -2.2 ps, 1
+                              270
+port skew        63.4 ps, 2   131.0 ps,    passes       passes
+                              271
+slew             323.7 ps, 9  668.4 and    323.7 ps, 1  passes
+                 pins         628.6 ps     pin
+flat setup, SS   -85.4 ps,    -85.8 ps,    -86.2 ps,    -71.4 ps,
+                 556          339          400          344
+flat hold, FF    -29.9 ps,    -8.0 ps,     +2.9 ps      +0.2 ps
+                 133          112
+flat slew        not judged   not judged   18 pins over 0 pins over
+================ ============ ============ ============ ============
+
+Every check of run s18 is better than run s12's; against run s17, setup at
+SS is 2.5 ps worse (the trim's fault above), and flat hold at FF has 2.7
+ps less margin, still passing.
+
+Flat timing of run s18 (``make flat-timing`` on its sign-off data, the
+partitions' of run s15):
+
+============== ============================= ==============================
+case           setup                         hold
+============== ============================= ==============================
+SS, func       -71.4 ps, 344 endpoints       +27.0 ps
+SS, shift      +616.8 ps                     +27.0 ps
+FF, func       +94.5 ps                      +0.2 ps
+FF, shift      +855.5 ps                     +0.2 ps
+============== ============================= ==============================
+
+Each case reads 0 pins over their slew limit and 0 over their capacitance
+limit. The worst setup path is scan_in[1] into lane 0's stored[175] scan
+input: wire4742 now drives 9.4 fF to the repeater, which drives 31.0 fF to
+the lane's pin, and lane 0's first hold buffer takes 119.6 ps (179.6 in run
+s17); next are lane 0's g_key_scale[11].scale[2] (-45.2 ps) and the stream
+input registers (u_input.pin_data[81], -40.1 ps).
+
+Project checks on the same database
+-----------------------------------
+
+- Floorplan check: every item passes but the spare share (103 groups,
+  6.21% of the cell area, row ``spare-share-top``); SLVT 11.9% of 15,551
+  cells; channels 11.77 to 11.80 um and 8.75 to 8.78 um; 5 scan chains
+  hold all 3,106 scan flops.
+- Scan (``make scan-gla_top``): ``SCAN PASS: 5 chains, 14836 shift cycles``.
+- Hand-off: the top's views (one session a corner) and resolved SDC (one
+  session a mode and corner) from the final database, gathered as the
+  ``handoff`` rule does; ``handoff-check`` (39 files) and
+  ``handoff-selftest`` pass. The resolved SDC's port references equal
+  those in sign-off's effective SDC: u_output.buffer_0_data[22] (SS),
+  u_reg_file.read_data[11] (TT) and u_input.beat_data[39] (FF) for clk;
+  request_address[3], request_wdata[14] and request_wdata[0] for reg_clk.
+- The gate's rtl check again (``--only rtl``, its own folder, signoff
+  1.6d): the same 3,135 registers and four SRAM address inputs fail.
+
+Not done in run s18: a build and sign-off with commit 579a583, and a
+delay cell for u_input.pin_valid's hold.
