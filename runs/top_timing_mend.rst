@@ -314,8 +314,11 @@ which run s18's database predates:
   at +1.1 ps in the session (-3.2 ps at sign-off) were never visited. A
   probe with the mended trim on run s18's database (flow variant s18trim)
   made 40 swaps on 41 endpoints and ended at +4.28 ps in the session, +0.03
-  ps with the offset; hold stayed at -2.06 ps on one endpoint. Not signed
-  off.
+  ps with the offset; hold stayed at -2.06 ps on one endpoint. Sign-off's
+  slack check alone on that database (``--only slack``, a copy of the
+  configuration that names it, a folder of its own): setup passes (+0.031
+  ps), hold -2.224 ps at u_input.pin_valid, as in run s18. That database is
+  a probe, not the signed-off result.
 - The repeater site came from guides that contain the pins' centres;
   wire4742/Y lies 0.2 um west of its guide, so the line fell back to a
   straight one and scan_in[1]'s repeater went 87 um from the driver, not

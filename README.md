@@ -165,7 +165,8 @@ Every open miss with its figure is in `signoff/pending`.
   by threshold swaps on the routed database. In run s18 the trim chose its
   endpoints by its own session's slack, 4.25 ps off sign-off's for port
   paths, and left the 36 setup misses unvisited; commit `579a583` mends
-  that (a probe on the same database ended at +0.03 ps of setup), not yet
+  that (on a probe copy of the same database, sign-off's slack check alone
+  passed setup at +0.031 ps), not yet
   built or signed off. Hold at pin_valid needs a delay cell, another
   routing ECO (runs, top_timing_mend). Run s12 missed setup by 33.7 ps and
   hold by 3.2 ps on the same registers.
